@@ -1,0 +1,459 @@
+Merlin-NLU interface
+====================
+
+Merlin-NLU takes rows of INT16 values from the matrix engine on a valid/ready
+stream, computes softmax, layer norm or GELU on each row, and returns INT8
+results on a second stream in the order the rows arrived. Software sets the
+row lengths, scales and the layer-norm gamma and beta over an AHB-Lite slave
+on the fabric clock. This document gives everything that can be seen at the
+ports and registers. The arithmetic of each function is defined in the
+specification (Merlin-NLU specification, section Arithmetic) and by the
+reference model.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hrst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - clk
+     - input beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - clk
+     - input beat accepted when high together with ``in_valid``; from a flop
+   * - ``in_data``
+     - in
+     - 128
+     - clk
+     - lane i (0 to 7) in bits 16i+15:16i, INT16
+   * - ``in_last``
+     - in
+     - 1
+     - clk
+     - last beat of a row
+   * - ``in_mode``
+     - in
+     - 2
+     - clk
+     - 0 softmax, 1 layer norm, 2 GELU, 3 reserved; read on a row's first beat
+   * - ``out_valid``
+     - out
+     - 1
+     - clk
+     - output beat valid; from a flop
+   * - ``out_ready``
+     - in
+     - 1
+     - clk
+     - output beat accepted when high together with ``out_valid``
+   * - ``out_data``
+     - out
+     - 64
+     - clk
+     - lane i in bits 8i+7:8i; UINT8 for softmax, INT8 otherwise; from flops
+   * - ``out_last``
+     - out
+     - 1
+     - clk
+     - last beat of a row; from a flop
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - only 2 (32 bits) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - bus ready, high when the previous transfer ends
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - slave ready; from a flop
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - read data; from flops
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - 0 OKAY, 1 ERROR; from a flop
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test, bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 24
+     - clk or hclk
+     - one input a scan chain
+   * - ``scan_out``
+     - out
+     - 24
+     - clk or hclk
+     - one output a scan chain
+
+The scan chains are stitched after synthesis. In the RTL ``scan_out`` is tied
+low and ``scan_in`` is unread.
+
+Input stream
+------------
+
+A beat is taken on a rising ``clk`` edge where ``in_valid`` and ``in_ready``
+are both high. Once ``in_valid`` is raised, ``in_data``, ``in_last`` and
+``in_mode`` must hold steady until the beat is taken. ``in_ready`` may rise
+and fall while ``in_valid`` is low.
+
+Rows and lengths
+~~~~~~~~~~~~~~~~
+
+A row is a sequence of beats. Its first beat's ``in_mode`` sets its function,
+and ``in_mode`` on later beats is ignored. Each function has a programmed row
+length (``SM_LEN``, ``LN_LEN``, ``GELU_LEN``) of 8 to 1,024 elements, a
+multiple of 8. A row closes at the first of these two beats:
+
+* the beat with ``in_last`` high;
+* the beat that brings the row to its programmed length.
+
+A row that closes without ``in_last``, or whose ``in_last`` comes before the
+programmed length, sets the sticky ``LENGTH`` error flag. It is still
+processed with the elements it has, and the next beat starts a new row. The
+layer-norm scalars then use the programmed length and reciprocal, as they
+always do.
+
+A row whose first beat has mode 3 (reserved) is taken and dropped. It
+produces no output, sets the sticky ``MODE`` error flag, and closes at
+``in_last`` or at 1,024 elements. It never sets ``LENGTH``.
+
+When in_ready is high
+~~~~~~~~~~~~~~~~~~~~~
+
+Softmax and layer-norm rows are buffered. GELU rows stream through without a
+buffer. The input port decides on each row before it takes the row's first
+beat, so that a GELU beat never waits inside the block behind a buffered row.
+
+* ``in_ready`` is low while the core is in reset, and after a core reset
+  until the core holds a committed configuration (``STATUS.CONFIG_VALID`` on
+  the fabric side, see Configuration).
+* After the last beat of a softmax or layer-norm row, ``in_ready`` is low for
+  at least one cycle. The port then looks at the waiting ``in_mode`` and
+  raises ``in_ready`` once the row can go in without waiting inside: a
+  softmax or layer-norm row when a row buffer is free, a GELU row when no
+  earlier row has an output beat still to leave the block, a reserved row at
+  once.
+* Within a GELU row, ``in_ready`` stays high as long as fewer than 12 GELU
+  beats have been taken and not yet left at the output port. This bounds the
+  latency of every GELU beat to 12 cycles whenever ``out_ready`` stays high,
+  also after an output stall.
+* A pending commit or load request closes the input at the next row
+  boundary. ``in_ready`` then stays low until the request is served.
+* A GELU row that follows a GELU row needs no pause.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in ``clk`` cycles from the edge that takes a beat at the
+input to the edge that takes its result at the output. With ``out_ready``
+high, every GELU beat has a latency of 11 cycles. The steady-state figures at
+8 lanes, with ``out_ready`` high and rows of 1,024 elements sent back to back,
+are at most 300 cycles a softmax row, 160 a layer-norm row and 128 a GELU row.
+At 4 lanes each beat takes two cycles and the row figures double.
+
+Output stream
+-------------
+
+A beat leaves on a rising ``clk`` edge where ``out_valid`` and ``out_ready``
+are both high. While ``out_valid`` is high and ``out_ready`` low,
+``out_data`` and ``out_last`` hold. Every row of m elements gives m/8 output
+beats, lane i of output beat j being element 8j+i of the row, and
+``out_last`` marks the row's last beat. Rows leave in the order they
+arrived. ``out_ready`` may be low for any time; no result is lost.
+
+AHB-Lite slave
+--------------
+
+The slave decodes 4 KiB. Only word transfers (``ahb_hsize`` 2, address bits
+1:0 zero) are accepted. Every register read and write and every gamma or
+beta write completes with no wait state and an OKAY response, unless this
+section gives an ERROR for it. An ERROR takes two cycles (``ahb_hreadyout``
+low and ``ahb_hresp`` high, then both high), and a transfer answered with
+ERROR changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+
+The ERROR cases are:
+
+* ``ahb_hsize`` other than 2, or address bits 1:0 not zero;
+* an address that no register, gamma or beta word occupies;
+* a write to a read-only register;
+* a write of a length register with a value that is not a multiple of 8 in
+  8 to 1,024;
+* a write to ``CTRL`` with ``COMMIT`` set while a commit is pending;
+* a gamma or beta write outside the load window (see Gamma and beta);
+* a gamma or beta read (the memories are read on ``clk`` only);
+* a transfer addressed to the slave while it is in reset (see Resets).
+
+Registers
+~~~~~~~~~
+
+Fields not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E4C_55nn
+     - nn is LANES
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``COMMIT`` (write 1 to commit the shadow set, reads 1 while a
+       commit is pending), bit 1 ``LOAD`` (gamma and beta load request)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``COMMIT_PENDING``, bit 1 ``WINDOW_OPEN``, bit 2
+       ``CONFIG_VALID``
+   * - 0x00C
+     - ``ERROR``
+     - RW1C
+     - 0
+     - bit 0 ``LENGTH``, bit 1 ``MODE``
+   * - 0x010
+     - ``SM_LEN``
+     - RW
+     - 1024
+     - bits 10:0, softmax row length in elements
+   * - 0x014
+     - ``SM_SCALE``
+     - RW
+     - 0
+     - bits 15:0, log2(e) times the input scale, Q0.16
+   * - 0x018
+     - ``LN_LEN``
+     - RW
+     - 1024
+     - bits 10:0, layer-norm row length n in elements
+   * - 0x01C
+     - ``LN_RECIP``
+     - RW
+     - 0x4000
+     - bits 23:0, round(2^24 / n)
+   * - 0x020
+     - ``LN_SHIFT``
+     - RW
+     - 0
+     - bits 3:0, right shift after the gamma multiply
+   * - 0x024
+     - ``GELU_LEN``
+     - RW
+     - 1024
+     - bits 10:0, GELU row length in elements
+   * - 0x028
+     - ``GELU_CLIP``
+     - RW
+     - 0
+     - bits 14:0, input magnitude where the error function saturates
+   * - 0x02C
+     - ``GELU_C``
+     - RW
+     - 0
+     - bits 15:0, polynomial constant
+   * - 0x030
+     - ``GELU_ONE``
+     - RW
+     - 0
+     - bits 15:0, the integer form of one
+   * - 0x034
+     - ``GELU_MULT``
+     - RW
+     - 0
+     - bits 15:0, output multiplier
+   * - 0x038
+     - ``GELU_SHIFT``
+     - RW
+     - 0
+     - bits 5:0, output right shift
+   * - 0x400 to 0x7FC
+     - ``GAMMA``
+     - WO
+     -
+     - gamma word w, half h at 0x400 + 8w + 4h
+   * - 0x800 to 0xBFC
+     - ``BETA``
+     - WO
+     -
+     - beta word w, half h at 0x800 + 8w + 4h
+
+Gamma and beta word w holds the INT8 values of elements 8w to 8w+7. Half 0
+carries elements 8w to 8w+3 in bytes 0 to 3, half 1 elements 8w+4 to 8w+7.
+Their contents are not reset and are undefined until written.
+
+Configuration
+~~~~~~~~~~~~~
+
+The registers from ``SM_LEN`` to ``GELU_SHIFT`` form the shadow set. The core
+works from its own active copy, so a shadow write never changes a row in
+flight. Writing ``CTRL`` with ``COMMIT`` set copies the shadow set, at the end
+of that write, into a held set and starts a commit. The held set is not
+cleared by ``hrst_n``. The core then closes its input at the next row
+boundary, waits until every row it has taken has left at the output, copies
+the held set into its active set and reopens the input. ``COMMIT_PENDING``
+reads 1 from the commit write until the core's acknowledgement has returned
+to ``hclk``. A commit never splits a row: each row is computed entirely with
+one configuration.
+
+After a core reset the core has no active set. It asks the fabric side for
+the held set, which comes back through the same commit path, and keeps
+``in_ready`` low until it has it. ``CONFIG_VALID`` is set by the first commit
+and cleared by ``hrst_n``. While it is clear, a core leaving reset waits for
+the next commit. A fabric reset alone leaves the core's active set in place.
+
+Gamma and beta
+~~~~~~~~~~~~~~
+
+The gamma and beta memories are read by the layer-norm output pass on
+``clk`` and written from the AHB side on ``hclk``. The memory has no rule for
+a read and a write that meet, so writes happen only inside a load window in
+which the core reads neither memory.
+
+#. Software sets ``CTRL.LOAD``.
+#. The core closes its input at the next row boundary, waits until every row
+   it has taken has left, and reports the window open. ``STATUS.WINDOW_OPEN``
+   then reads 1.
+#. Software writes gamma and beta words. A write completes with OKAY only
+   while ``LOAD`` is set and the window is open as seen on ``hclk``.
+   Commits are accepted and applied inside the window.
+#. Software clears ``LOAD``. The window closes on ``hclk`` at the end of that
+   write. A gamma or beta write whose address phase overlaps the data phase
+   of any ``CTRL`` write gets ERROR. The core sees the clear through its
+   synchronizer, reports the window closed and reopens its input.
+#. A new load request starts only once ``hclk`` has seen the window reported
+   closed. ``LOAD`` may be set again at once; the request then waits.
+
+Every other gamma or beta write gets ERROR and changes nothing. Rows taken
+before the load request use the old gamma and beta; rows taken after the
+window closes use the new ones.
+
+Errors
+~~~~~~
+
+``LENGTH`` and ``MODE`` are set by the core and cross to ``hclk`` through a
+four-phase handshake, a few cycles of each clock after the row that set them
+is taken. They stay set until software writes 1 to them. A clear and a new
+event in the same cycle leave the flag set.
+
+Resets
+------
+
+Each reset is taken into its own domain through a two-flop synchronizer,
+for assertion and release alike, so the logic enters and leaves reset on
+its own clock edges. In scan test ``test_mode`` bypasses the synchronizers.
+Each reset must be held low for at least 8 cycles of its own clock, with
+that clock running. This covers the synchronizer, the clock gates' latches,
+which the reset forces open, and the deepest reset path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While the logic is in reset
+     - After it
+   * - ``rst_n`` alone
+     - ``in_ready`` and ``out_valid`` are low. Every row taken and not yet
+       output is dropped, and a row half taken is dropped. A pending load
+       window closes.
+     - The next beat starts a new row. The core fetches the held set
+       before it raises ``in_ready``. Sticky error flags, the shadow and held
+       sets, gamma and beta are kept. A load request still set reopens the
+       window.
+   * - ``hrst_n`` alone
+     - ``ahb_hreadyout`` is low. The shadow set, ``CTRL``, ``ERROR`` and
+       ``CONFIG_VALID`` are cleared. A commit in progress either completes
+       or is dropped, so the core has the old or the new set. The load
+       window closes.
+     - Transfers follow the rules below. The core's active set is kept and
+       the stream runs on.
+   * - both
+     - both of the above
+     - The core waits for a commit before it raises ``in_ready``.
+
+A transfer whose data phase the fabric reset cuts, and a transfer whose
+address phase is taken on the bus while the slave is in reset, both end
+after the slave leaves reset with an ERROR response, and change nothing. The
+slave keeps one flop outside the reset for this, which follows the bus
+whenever ``ahb_hready`` is high. The slave leaves reset on the second rising
+``hclk`` edge after ``hrst_n`` rises. The core leaves reset on the second
+rising ``clk`` edge after ``rst_n`` rises, and a beat offered then is taken
+once the core holds its set.
