@@ -99,8 +99,8 @@ GELU
 ~~~~
 
 GELU(x) = x (1 + erf(x / sqrt 2)) / 2 uses the second-order integer form of
-the error function, sgn(x) (1 - 0.2888 (min(|x'|, 1.769) - 1.769)^2), scaled
-into the registers. For each element:
+the error function, ``sgn(x) (1 - 0.2888 (min(|x'|, 1.769) - 1.769)^2)``
+with ``x' = x / sqrt(2)``, scaled into the registers. For each element:
 
 #. ``a = min(|x|, GELU_CLIP)`` and ``d = GELU_CLIP - a`` (15 bits);
 #. ``sq = rhu(d * d, 15)``;
@@ -112,3 +112,654 @@ The model's ``gelu_constants()`` gives the register values for an input
 and output scale. For an input scale of 2^-12 and an output scale of 2^-4
 they are 10,247, 3,546, 3,546, 37,854 and 36, and the result is within 0.8
 LSB of the exact GELU.
+
+Units
+-----
+
+Each unit is one module, in one file under ``rtl/``. Lane units are
+instantiated once per lane, and ``LANES`` is 8 (4 is accepted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Input port
+     - ``nlu_in_port``
+     - clk
+     - Skid register, row framing and mode capture, beat split at 4 lanes
+   * - Row statistics
+     - ``nlu_row_stats``
+     - clk
+     - Running max, sum and sum of squares while a row arrives
+   * - Exponential sum
+     - ``nlu_exp_sum``
+     - clk
+     - Sum of the exponentials in pass one, apart from the arrival trees
+   * - Reduction trees
+     - ``nlu_max_tree``, ``nlu_add_tree``
+     - clk
+     - Pipelined max and add trees, set by width and leaf count
+   * - Input row buffers
+     - ``nlu_row_buffer`` (two)
+     - clk
+     - Ping-pong row storage in two macros each
+   * - Exponential lanes
+     - ``nlu_exp_lane``
+     - clk
+     - Pass one, from x minus max to the UINT16 exponential
+   * - Exponential buffer
+     - ``nlu_exp_buffer``
+     - clk
+     - The exponentials of one row, in two macros
+   * - Scalar unit
+     - ``nlu_scalar``
+     - clk
+     - Mean, variance, reciprocal and inverse root, in request order
+   * - Probability lanes
+     - ``nlu_prob_lane``
+     - clk
+     - Pass two, exponential times reciprocal to UINT8
+   * - Norm lanes
+     - ``nlu_norm_lane``
+     - clk
+     - Normalized value times gamma plus beta to INT8
+   * - GELU lanes
+     - ``nlu_gelu_lane``
+     - clk
+     - Streaming polynomial, one beat a cycle
+   * - Gamma and beta
+     - ``nlu_gamma_beta``
+     - hclk write, clk read
+     - One macro each, eight INT8 values a word
+   * - Sequencer
+     - ``nlu_sequencer``
+     - clk
+     - Row descriptors, pass scheduling, scalar requests, output order
+   * - Output port
+     - ``nlu_out_port``
+     - clk
+     - Result select, output FIFO and credits, skid register
+   * - AHB slave
+     - ``nlu_ahb_regs``
+     - hclk
+     - Registers, gamma and beta writes, error responses
+   * - Configuration crossing
+     - ``nlu_config_sync``
+     - both
+     - Held set, commit and load handshakes, status and errors back to hclk
+   * - Wrappers
+     - ``nlu_sram_1r1w``, ``nlu_clock_gate``, ``nlu_sync``,
+       ``nlu_reset_sync``
+     -
+     - The only modules that name kit cells or macros
+
+All eight memories are the kit's ``fakeregfile_128x64``, which holds 128
+words of 64 bits and has one read port (``rclk``), one write port (``wclk``)
+and a bit write mask. It measures 8.36 by 33.6 um and has all its pins on
+the west edge, on M4. The kit gives it a typical Liberty view only, so its
+timing carries a 10% derate and figures that depend on it are estimates. The
+kit's simulation model has the wrong ports, so we simulate with a model
+written from the Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Write clock
+     - Read clock
+     - Word
+   * - Input row buffer A
+     - 2
+     - clk
+     - clk
+     - lanes 0 to 3 or 4 to 7 of one beat, INT16
+   * - Input row buffer B
+     - 2
+     - clk
+     - clk
+     - same as A
+   * - Exponential buffer
+     - 2
+     - clk
+     - clk
+     - lanes 0 to 3 or 4 to 7 of one beat, UINT16
+   * - Gamma
+     - 1
+     - hclk
+     - clk
+     - eight INT8 values of one beat
+   * - Beta
+     - 1
+     - hclk
+     - clk
+     - eight INT8 values of one beat
+
+Macro inputs come from flops, and macro outputs are registered before they
+are used. Multipliers of 16 by 16 bits or wider take two pipeline stages.
+The running max, the sum and the sum of squares are single-cycle loops, so
+their lane trees are pipelined ahead of the accumulator and only one compare
+or one add stays inside the loop. The broadcast values (row max, reciprocal,
+mean and inverse root) are registered again in each lane next to the
+multipliers that use them, and synthesis keeps these copies.
+
+Schedule and throughput
+-----------------------
+
+The counts below are ``clk`` cycles for rows of 1,024 elements (128 beats)
+at 8 lanes, sent back to back with ``out_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Row time
+     - Planned
+     - Limit
+   * - Softmax
+     - 128 + L1 + R + 128 + T, with L1 + R + T at most 30
+     - 286 or less
+     - 300
+   * - Layer norm
+     - 128 + S/2 plus turnaround, with S at most 48
+     - about 152
+     - 160
+   * - GELU
+     - one beat a cycle
+     - 128
+     - 128
+   * - GELU latency
+     - input register 1, lane 9, output register 1
+     - 11
+     - 12
+
+Softmax schedule
+~~~~~~~~~~~~~~~~
+
+A softmax row is written into a free row buffer as it arrives, while the row
+statistics keep its running max. Pass one reads the buffer, forms the
+exponentials, writes them into the exponential buffer and sums them. The
+scalar unit then forms the reciprocal, and pass two reads the exponential
+buffer and sends the probabilities. The row buffer is free once pass one has
+read it, but there is only one exponential buffer, so pass one of the next
+row must wait until pass two has finished reading. One row therefore takes
+128 + L1 + R + 128 + T cycles in steady state. L1 is the depth of pass one
+from the first buffer read to the last add into the sum, R is the latency of
+the reciprocal and T is the turnaround before the next pass one. We budget
+L1 + R + T at 30 cycles, which gives 286 against the 300 allowed. The next
+row arrives in the other buffer meanwhile, and its 128 cycles of arrival are
+well inside the row time.
+
+Layer-norm schedule
+~~~~~~~~~~~~~~~~~~~
+
+A layer-norm row is written into a free row buffer while the row statistics
+form its sum and sum of squares. The scalar unit needs S cycles after the
+last beat for the mean, the variance and the inverse root. The output pass
+then reads the row buffer together with gamma and beta. Each buffer goes
+through arrival (128), the scalars (S) and the output pass (128) before it
+takes a new row, so the two buffers finish two rows in 256 + S cycles. That
+is 128 + S/2 a row, and with S at most 48 it comes to 152. The remaining 8
+cycles of the 160 allowed cover the turnaround, which includes the pause of
+one or two cycles that the input port takes at each buffered row.
+
+The scalar unit serves requests in order. A softmax reciprocal and a
+layer-norm root requested together delay one another, which the limits allow
+because they are set for each function in steady state.
+
+GELU latency
+~~~~~~~~~~~~
+
+GELU rows have no buffer and stream at one beat a cycle. The latency is
+counted from the edge that takes a beat at the input port to the edge that
+takes its result at the output port, and with ``out_ready`` high it is 11
+cycles: the input register (1), the nine lane stages and the output register
+(1). The lane stages are the clip and the distance (1), the squarer (2), the
+erf term with its sign plus one (1), the multiply by x (2), the multiply by
+``GELU_MULT`` (2), and the rounding and saturation (1). With ``out_ready``
+high the output FIFO is empty, and a result goes from its lane's last stage
+straight into the output register.
+
+Output credits
+~~~~~~~~~~~~~~
+
+The pipelines behind the memories and the GELU lanes do not stall. The
+output FIFO has 16 entries and the output port keeps a count of free
+credits, which starts at 16. A beat enters one of these pipelines only when
+a credit is free and takes that credit with it. This holds for the reads of
+pass two and of the layer-norm output pass and for a GELU beat at the input
+port. The credit comes back when the beat leaves the FIFO. A beat inside a
+pipeline therefore always has a FIFO entry, so the stages advance each cycle
+whatever ``out_ready`` does, and a read already issued to a macro is always
+caught by the register behind it. Backpressure acts only where beats enter.
+These pipelines hold at most ten beats (the GELU path from the input
+register through its nine lane stages), and with ``out_ready`` high a credit
+comes back about 11 cycles after it was taken. Sixteen entries therefore
+keep one beat a cycle flowing.
+
+GELU beats taken at the input and not yet accepted at the output are limited
+to 12. Without this limit one output stall would raise the GELU latency for
+the rest of a continuous stream. For example, after a stall of 20 cycles the
+input would have gone on taking beats until the credits ran out, and once
+``out_ready`` came back the FIFO would drain at one beat a cycle while the
+input filled it at the same rate. Each later beat would then wait behind a
+full FIFO. With the limit, a beat is taken only when at most 11 others are
+ahead of it, and these leave at one a cycle, so it leaves at most 12 cycles
+after it was taken. GELU beats take credits as well, but the limit of 12
+binds first, because a GELU row enters only when no buffered row has a beat
+left to send.
+
+At 4 lanes a beat takes two cycles, so every row figure doubles (softmax
+572, layer norm about 304 and GELU 256), and the locked goals would be
+restated before release.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Shift
+     - Logic
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the rest of the block
+   * - ``hclk``
+     - 400 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - AHB slave, shadow and held sets, ``CTRL``, ``ERROR``, ``STATUS``,
+       the write side of gamma and beta, the fabric half of the crossing
+
+Resets
+~~~~~~
+
+Each reset passes through a plain two-flop synchronizer in its domain
+(``nlu_reset_sync``), for assertion and release alike, and the flops take
+the synchronized reset synchronously. No ASAP7 scan flop has an asynchronous
+reset, so no flop in the block is asynchronous. Assertion is synchronized as
+well as release because an asynchronous assertion would reach clock-gate
+enables and synchronous flops at any point of the cycle. That can give a
+runt pulse on a gated clock, a gamma word written half old and half new, or
+a metastable ``in_ready``. In scan test ``test_mode`` takes the reset pins
+past the synchronizers. While ``hrst_n`` is low the slave holds
+``ahb_hreadyout`` low, and one flop outside the reset follows the bus
+whenever ``ahb_hready`` is high, so that a transfer addressed during the
+reset ends with ERROR after it.
+
+A synchronous reset needs clock edges, so the clock gates are forced open
+while their domain is in reset. The minimum length of a reset follows from
+the cycles between the pin falling and the last flop taking the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Two-flop synchronizer
+     - 2
+   * - Clock-gate latch, forced open by the reset
+     - 1
+   * - Deepest reset path, a register that follows a reset flop (such as a
+       memory wrapper's write enable)
+     - 2
+   * - Margin
+     - 3
+   * - Minimum length, with the clock running
+     - 8
+
+So ``rst_n`` must stay low for 8 ns and ``hrst_n`` for 20 ns. What each
+reset clears alone and together is given in the interface document
+(Merlin-NLU interface, section Resets).
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration crosses from ``hclk`` to ``clk`` by a four-phase request
+and acknowledge, each through a two-flop synchronizer. The held set (146
+bits) is a qualified bus. It is loaded before the request rises and does not
+change until the acknowledge has come back, and the core samples it only
+after it has seen the synchronized request, so its bits need no
+synchronizers. Its paths are bounded to one ``clk`` period by
+``set_max_delay``, which leaves the two synchronizer cycles as margin.
+``hrst_n`` does not clear the held set, so a fabric reset during a commit
+leaves the core with the old set or the new one.
+
+A pending commit closes the input at the next row boundary. The core applies
+the held set once every accepted row has left, then reopens the input. A
+core reset reloads the last committed set through the same handshake.
+``CONFIG_VALID`` is cleared by ``hrst_n``, and while it is clear a core that
+leaves reset waits for the next commit.
+
+Load window
+~~~~~~~~~~~
+
+The gamma and beta memories are written on ``hclk`` and read on ``clk``, and
+the macro has no rule for a read that meets a write. They are therefore
+written only inside a load window, while the core reads neither of them.
+``CTRL.LOAD`` crosses to ``clk`` as a level. The core then closes its input
+at the next row boundary, waits until the accepted rows have left, and
+raises the open status, which crosses back to ``hclk``. The input stays
+closed until the core has seen ``LOAD`` cleared, and commits are applied
+inside the window. Clearing ``LOAD`` closes the window on ``hclk`` at once.
+The last gamma or beta write reaches the macro no later than the ``hclk``
+edge that ends the clearing write. The clear must pass the core's
+synchronizer first, so the core's next read reaches the macro at least two
+``clk`` cycles after that edge and cannot meet the write. After a clear, the
+window stays closed on ``hclk`` and the request stays low until ``hclk`` has
+seen the open status fall, so a quick clear and set cannot reopen the window
+on a stale status.
+
+Errors and status
+~~~~~~~~~~~~~~~~~
+
+The sticky ``LENGTH`` and ``MODE`` flags are set on ``clk`` and cross to
+``hclk`` each by a four-phase handshake, so no event is lost however close
+together two events come. ``COMMIT_PENDING`` and ``WINDOW_OPEN`` are formed
+on ``hclk`` from the handshakes above. The sign-off crossing check lists
+each of these schemes.
+
+Scan and clock gating
+---------------------
+
+The block has full scan in 24 chains. Each chain stays within one clock
+domain, so no lockup latch is needed, and the ``hclk`` domain (about 650
+flops) is expected to take two of them. We expect 9,000 to 11,000 flops. The
+first synthesis fixes the number of chains so that none holds more than 450
+flops, which leaves room for flops added by an ECO under the limit of 500.
+The synchronizers are plain flops now that assertion is synchronized too, so
+they are scanned like any other flop.
+
+The scan flops are ``SDFH*`` cells, whose only output is ``QN``. The
+functional flops are ``DFFHQN*`` cells, which have ``QN`` only as well, so
+the swap after the floorplan keeps the registers' polarity. The chains are
+stitched by location after the first global placement. In shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. In
+functional mode both are 0. They are static. The functional constraints hold
+both at 0 by case analysis, and the shift constraints hold ``scan_en`` at 1.
+
+Clock gates are ``ICG*`` cells behind ``nlu_clock_gate``, with the test
+enable on ``scan_en``, so all gated clocks run during shift. Each pipeline
+stage has a gate of its own, enabled by that stage's valid bits, so a unit
+idles whenever it holds no beat, whatever row is at the input. The reset
+forces all enables on, as described under Resets.
+
+Floorplan
+---------
+
+The figures here are plans. Measured figures are in ``runs/`` and the
+README.
+
+Outline
+~~~~~~~
+
+We expect about 10,000 scan flops at 0.36 um2 and 42,000 other cells at
+about 0.10 um2, since most of the datapath is adders. That is about 7,900
+um2 of cells. The eight macros add 8 x 8.36 x 33.6 = 2,250 um2. At 52%
+utilization the core needs (7,900 + 2,250) / 0.52 = 19,500 um2, and with the
+width twice the height that is about 200 by 100 um. We define utilization as
+the synthesized cell area, scan flops included, plus the macro area, over
+the core area, and our floorplan check measures it. The outline is fixed at
+RTL freeze from the first synthesis.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``in_*`` (133)
+     - M4
+   * - East
+     - ``out_*`` (67)
+     - M4
+   * - South
+     - ``ahb_*`` (86), clocks and resets (4), ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out`` (50)
+     - M5
+   * - North
+     - none
+     -
+
+The height is split into eight lane bands of equal height, lane 0 at the
+south. Lane i's data pins are centred in band i at a pitch of 0.384 um
+(eight M4 tracks), and bit b of ``out_data`` for lane i sits on the same
+track as bit b of ``in_data`` for lane i. The top can then route each lane
+straight across. At 100 um each band is 12.5 um high and a lane's 16 input
+pins take 5.8 um of it. The control pins of each stream sit in the gap at
+the boundary between bands 3 and 4. On the south edge ``clk`` sits at the
+middle. The AHB pins, ``hclk`` and ``hrst_n`` lie east of it, towards the
+gamma and beta macros, and ``rst_n`` and the test pins lie west of it.
+
+Placement
+~~~~~~~~~
+
+Data flows west to east inside each lane band. From west to east come the
+input port, the row statistics and the GELU lanes, then the input row
+buffers, then the exponential lanes, the exponential sum and the norm lanes,
+then the exponential buffer with gamma and beta, and last the probability
+lanes and the output port. The GELU lanes sit next to the input port, so
+that INT8 results cross the die rather than INT16 operands. The scalar unit
+and the row statistics trees sit at mid-height, where the paths to all eight
+bands are shortest. Each third of the width gets a cell-area budget from the
+first synthesis, so that no region starts far above the block's 52%.
+
+A script places the macros from the data flow. The four input buffer macros
+form a 2 by 2 group in the west third, with the lanes 0 to 3 pair in the
+south half and the lanes 4 to 7 pair in the north half. The exponential,
+gamma and beta macros form a 2 by 2 group in the east third. The two macros
+of a row in a group stand back to back, so each pin edge faces open logic.
+In the east group gamma and beta face west towards the norm lanes, and the
+exponential buffer faces east towards the probability lanes. In the west
+group buffer A faces west and buffer B faces east, because each buffer
+exchanges as many bits with the input port as with the lanes. A pin edge has
+a channel of at least 10 um in front of it for hold buffers. The macros
+block M1 to M4 only, so data that must pass a group crosses it on M5 and M6.
+
+Layers
+~~~~~~
+
+Signals use M1 to M7, with routing from M2. The middle third of the width (x
+from 66.7 to 133.3 um) holds no M7 shape at all, signal or supply, via
+landings included, because the top owns those tracks for its north-south
+buses. Vertical routing there uses M3 and M5. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The cells take power from M1 and M2 rails, which M5 and M6 straps feed.
+Above them an M8 and M9 mesh carries the block's power pins on M9. In the
+outer thirds the mesh drops to M6 through via stacks. In the middle third no
+stack can pass M7, so that third is fed sideways on the M6 straps from both
+ends. Each macro's M4 supply pins are strapped on M5.
+
+The static drop is held within 3% per rail, which is 19 mV at 0.63 V. We
+expect roughly 40 mW at the workload, 20 mW of it in the eight macros (2.5
+mW each), so about 65 mA flows in each rail. The outer thirds take their
+current almost straight down from M9. The middle third draws about a third
+of the logic power, about 7 mW or 11 mA, fed from both ends over 67 um. For
+a load spread evenly between two fed ends the worst drop is I R / 8, where R
+is the end-to-end resistance of the straps. If we give this path 12.6 mV
+(2%) and keep 1% for the mesh, the vias and the rails, R must be 9 ohm or
+less. One minimum-width M6 track is about 12 ohm/um, or 800 ohm over 67 um,
+so each net needs the equivalent of about 90 tracks. That is about 6% of the
+1,560 M6 tracks in 100 um, and we plan 6% per net or more. The first power
+figure sets the final strap width.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge on M5. The target is 350 ps
+or less of insertion at SS with 80 ps or less of skew, counted over all
+clock pins, the memories' included. A memory clock pin loads about as much
+as 50 flops, so each has its own leaf driver, balanced with the registers.
+The tree is built with clock wires estimated on M5 and with large buffers.
+The port budgets count from the mean clock arrival at the port registers, so
+these registers are kept within 30 ps of their mean. ``hclk`` has a small
+separate tree near the south edge.
+
+The sign-off command measures latency and skew over registers only, so our
+clock script measures insertion, skew and clock slew at each clock pin,
+memories included, at each corner, and ``make signoff`` fails when a figure
+is over.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core clock
+     - 1.0 ns, setup uncertainty 30 ps, hold 8 ps, 5% OCV, SS 0.63 V 100 C,
+       hold also at FF
+   * - Fabric clock
+     - 2.5 ns, setup uncertainty 75 ps, hold 8 ps
+   * - Core stage
+     - about 730 ps of logic between distant registers, about 780 ps within
+       a lane
+   * - Stream ports
+     - input delay 400 ps, output delay 450 ps
+   * - AHB ports
+     - input and output delay 1.25 ns
+   * - Crossings and asynchronous inputs
+     - ``set_max_delay`` of 1.0 ns at most
+   * - Cells
+     - about 52,000 placed, about 10,000 of them flops, against a ceiling
+       of 104,000
+   * - SLVT
+     - 35% of cells at most, LVT free
+   * - IR drop
+     - 3% per rail at the workload's power, each memory at 2.5 mW
+   * - Throughput at 8 lanes
+     - softmax 300 cycles a row, layer norm 160, GELU 128, GELU latency 12
+
+The stage budget is what is left of the period for library delay at SS. We
+take the LVT scan flop at SS, which has about 65 ps from clock to ``QN`` and
+about 25 ps of setup. Distant registers share little of the clock tree, so
+we charge the full 80 ps of skew and 5% of about 300 ps of unshared clock
+path on each side. Registers within a lane hang on neighbouring leaves, so
+we charge 40 ps of skew and 5% of about 200 ps on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Distant registers (ps)
+     - Within a lane (ps)
+   * - Period
+     - 1000
+     - 1000
+   * - Setup uncertainty
+     - -30
+     - -30
+   * - Skew
+     - -80
+     - -40
+   * - OCV on the unshared clock path
+     - -30
+     - -20
+   * - Setup time
+     - -25
+     - -25
+   * - Left for clock to ``QN`` and logic
+     - 835
+     - 885
+   * - Divided by 1.05, the late derate on data
+     - 795
+     - 843
+   * - Clock to ``QN``
+     - -65
+     - -65
+   * - Logic
+     - 730
+     - 778
+
+The port budgets count from the mean clock arrival at the port registers. An
+output therefore has 1000 - 450 - 30 = 520 ps for the flop and the wire to
+its pin, and an input has 1000 - 400 - 30 - 25 = 545 ps from its pin to the
+flop.
+
+Verification
+------------
+
+The reference model (``model/nlu_model.py``) defines every result bit. It
+frames beats into rows as the input port does and gives the expected output
+beats. The testbench (``tb/merlin_nlu_tb.sv``) is self-checking and written
+from the specification. It takes the expected values that the model writes
+into ``tests/cases/`` and compares each output beat and AHB response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - workload
+     - All three functions busy with ``out_ready`` high, the figures below,
+       and the activity for power
+   * - softmax
+     - Softmax rows of several lengths and scales, a dominant element,
+       equal elements
+   * - layernorm
+     - Layer-norm rows of several lengths, equal elements at the extremes,
+       gamma and beta patterns
+   * - gelu
+     - Full-rate GELU streams, an output stall followed by full rate, the
+       latency of each beat
+   * - mixed
+     - Softmax, layer-norm and GELU rows alternating, GELU latency behind
+       buffered rows
+   * - stalls
+     - Random ``out_ready`` in each function, all beats checked
+   * - framing
+     - Missing and early ``in_last``, reserved mode, the sticky flags
+   * - ahb
+     - Register accesses, each ERROR case, gamma and beta writes inside and
+       outside the load window during layer-norm traffic
+   * - commit
+     - A commit at each beat position of a row, each row on one
+       configuration
+   * - resets
+     - Each reset alone and both together, at the minimum length, in
+       mid-traffic and from a random start, and an access in the first
+       cycle after each reset
+
+The workload run prints these lines, which the locked goals read as
+``bench_softmax_row_cycles`` and so on.
+
+::
+
+    FIGURE softmax_row_cycles N
+    FIGURE layernorm_row_cycles N
+    FIGURE gelu_row_cycles N
+    FIGURE gelu_latency_cycles N
+
+A row figure is the steady-state cycles per 1,024-element row, averaged over
+at least eight back-to-back rows after the first two, with ``out_ready``
+high. The latency is the largest over all GELU beats of the workload, from
+its acceptance at the input port to its acceptance at the output port, with
+``out_ready`` high.
+
+The sign-off command checks the testbench on the RTL and on the netlists,
+its coverage and its catch of mutants, equivalence, the clock-domain
+crossings, setup and hold in both modes at the slow and fast corners with
+extracted parasitics and 5% OCV, the port budgets, slew, capacitance and
+fanout, placement, routing, antennas, the power grid and static IR drop, and
+DRC and LVS. It also holds the workload's figures to the locked goals. Short scripts of ours cover the rest. These are a scan shift
+simulation through each chain, a short four-state simulation in which no
+control output is unknown after reset, the clock measurement above, the
+check of the Liberty models' port arcs against the routed block (within 10
+ps), the SLVT share, and the floorplan check. The floorplan check runs in CI
+on the placed design and holds it to the utilization, the keep-outs, the pin
+sides and lane bands, the macro orientations, the scan chains and the
+routing layers, the empty M7 in the middle third included.

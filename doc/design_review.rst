@@ -1,0 +1,216 @@
+Merlin-NLU design review
+========================
+
+Before design work started, the plan was reviewed with nothing but the
+requirements beside it. Each finding below comes with the case that fails,
+and the plan or the interface document was changed to fix it. A second
+reading of the plan found six more cases, all fixed in the interface
+document. Tests marked planned are not written yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A GELU row offered just after a softmax row's last beat enters the
+       skid while ``in_ready`` is still high and waits about 290 cycles
+       behind the softmax row, far beyond the 12-cycle latency.
+     - serious
+     - ``in_ready`` falls after each buffered row. The input port then
+       looks at the waiting ``in_mode`` and takes a GELU row only when no
+       buffered row is in flight. Stream inputs hold until accepted.
+     - mixed run and the workload's ``gelu_latency_cycles`` (planned)
+   * - R2
+     - With ``hrst_n`` alone low for 4 cycles, gamma writes and a commit
+       complete with OKAY and nothing is written.
+     - serious
+     - ``ahb_hreadyout`` is low while the slave is in reset. A transfer cut
+       by the reset ends with ERROR after it (see also case 5).
+     - resets run (planned)
+   * - R3
+     - A layer-norm read of a gamma word on ``clk`` a few ps after an AHB
+       write of the same word on ``hclk`` has no defined result.
+     - serious
+     - Gamma and beta are written only inside a load window in which the
+       core reads neither. Other writes get ERROR. The write clock stays
+       ``hclk``, as the requirements fix it.
+     - ahb run (planned)
+   * - R4
+     - From an all-X start the gate enables fall under reset, the lane flops
+       see no edge and ``out_valid`` goes X.
+     - serious
+     - The clock gates are forced open while their domain is in reset, and the
+       minimum reset length counts the gate's latch.
+     - four-state simulation after reset, resets run at the minimum length
+       from a random start (planned)
+   * - R5
+     - A commit that arrives with 60 of 128 beats taken closes the input, so
+       the row never finishes and the commit waits for ever.
+     - serious
+     - A commit closes the input only at the next row boundary and is
+       applied once every accepted row has left.
+     - commit run (planned)
+   * - R6
+     - With ``out_ready`` low for one cycle in pass two, the read of the next
+       word is issued before the stall is seen, a word is dropped and the
+       row leaves one beat short.
+     - serious
+     - The pipelines behind the memories do not stall. A beat enters only
+       against a credit for one of the 16 output FIFO entries.
+     - stalls run (planned)
+   * - R7
+     - About 10,000 flops do not fit 16 chains of 500, and the first outline
+       assumed 6,000 flops.
+     - serious
+     - 24 chains, fixed at first synthesis to 450 flops or fewer each, and
+       the outline redone for about 10,000 flops at 200 by 100 um.
+     - first synthesis's flop and cell counts in ``runs/``, scan shift
+       simulation through each chain (planned)
+   * - R8
+     - The east third would have held the GELU lanes, the probability lanes
+       and the output port beside its macros at about 94% density, with the
+       west third near 25%.
+     - serious
+     - The GELU lanes move beside the input port, and each third gets a
+       cell-area budget from the first synthesis.
+     - placement run with density by region in ``runs/`` (planned)
+   * - R9
+     - A power via stack from M6 to M8 in the middle third puts M7 shapes on
+       the top's tracks, and without stacks that third may exceed 3% drop.
+     - serious
+     - No M7 shape in the middle third. The mesh drops to M6 in the outer
+       thirds, and M6 straps sized for the middle third feed it sideways.
+     - floorplan check in CI, sign-off IR drop (planned)
+   * - R10
+     - A tree with 480 ps of insertion and 140 ps of skew passes sign-off,
+       whose clock figures leave out the memory clock pins.
+     - serious
+     - Our clock script measures insertion, skew and clock slew at each clock
+       pin at each corner, and ``make signoff`` fails on it.
+     - that script in ``make signoff``, seen to fail on a bad input
+       (planned)
+   * - R11
+     - A row of equal values with a rounded length reciprocal gives a mean
+       square below the squared mean, so a negative variance.
+     - moderate
+     - The variance is formed without rounding as n times the sum of
+       squares less the squared sum, and a zero variance has a defined
+       root.
+     - model cases and layernorm run with equal values at the extremes and
+       several lengths (planned)
+   * - R12
+     - The locked throughput goals are 8-lane figures, and at 4 lanes the
+       row figures double.
+     - moderate
+     - ``LANES`` is set at first synthesis. At 4 the goals are restated from
+       the halving that the requirements accept.
+     - ``LANES`` decision with the first synthesis in ``runs/`` (planned)
+   * - R13
+     - A missing ``in_last`` on a row closed only at 1,024 pulls the next
+       row's beats into it.
+     - moderate
+     - A row closes at ``in_last`` or at its programmed length, whichever
+       comes first, and sets the sticky ``LENGTH`` flag when they differ.
+     - framing run (planned)
+   * - R14
+     - The arrival trees serve the next row while pass one sums the
+       exponentials, so the sum had no unit of its own.
+     - moderate
+     - A separate unit, ``nlu_exp_sum``.
+     - mixed run with softmax then layer-norm rows back to back (planned)
+   * - R15
+     - Gating a lane's clocks for a whole row freezes the last beats of the
+       previous row.
+     - moderate
+     - Each stage's gate follows that stage's valid bits.
+     - mixed run on the netlists with their clock gates (planned)
+   * - R16
+     - The stage budget left out skew and OCV on the clock path.
+     - moderate
+     - About 730 ps of logic between distant registers and 780 ps within a
+       lane, derived in the specification.
+     - placed timing at SS in the milestone runs (planned)
+   * - R17
+     - The locked cell ceiling of 104,000 is twice the estimate.
+     - moderate
+     - None. The ceiling only guards against runaway growth, since synthesis
+       settings alone move the count by half. The count is reported against
+       52,000, and the floorplan check requires all eight macros, so a
+       memory built from flops cannot pass.
+     - cell count in ``runs/`` and the README, floorplan check (planned)
+   * - R18
+     - Memory clock pins joined to the tree after it is built each load it
+       like about 50 flops and break slew or skew at a shared leaf.
+     - moderate
+     - Each memory clock pin gets its own leaf driver, balanced with the
+       registers.
+     - clock measurement script (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The load window did not drain accepted rows. A layer-norm row waiting
+       in a buffer when ``LOAD`` is set would use the new gamma with the old
+       scales, and a commit inside the window could deadlock.
+     - serious
+     - After ``LOAD`` is set the input closes at a row boundary and every
+       accepted row leaves before the window opens. The input stays closed
+       until the clear, and commits are applied inside the window.
+     - ahb run (planned)
+   * - 2
+     - Clearing ``LOAD`` and setting it again quickly let a gamma write meet
+       core reads, because ``hclk`` still saw the old open status.
+     - serious
+     - After a clear the window stays closed on ``hclk`` and the request
+       stays low until the open status has been seen low. A gamma or beta
+       write whose address phase overlaps a ``CTRL`` write's data phase gets
+       ERROR.
+     - ahb run (planned)
+   * - 3
+     - An asynchronous reset assertion reached clock-gate enables and
+       synchronous flops untimed, giving runt clock pulses, gamma words
+       half written and a metastable ``in_ready``.
+     - serious
+     - Assertion is synchronized as well as release, through a plain
+       two-flop synchronizer, which the minimum reset length counts.
+     - resets run (planned), sign-off crossing check
+   * - 4
+     - One output stall raised the GELU latency above 12 for the rest of a
+       continuous stream.
+     - moderate
+     - GELU beats taken and not yet output are limited to 12.
+     - gelu run with a stall followed by full rate (planned)
+   * - 5
+     - An AHB write addressed during a fabric reset was lost but answered
+       OKAY.
+     - serious
+     - A flop outside the reset follows the bus whenever ``ahb_hready`` is
+       high, and such a transfer ends with a two-cycle ERROR after the
+       release.
+     - resets run (planned)
+   * - 6
+     - The source of the configuration copied after a core reset was not
+       defined.
+     - moderate
+     - A core reset reloads the last committed (held) set. ``CONFIG_VALID``,
+       cleared by ``hrst_n``, makes a core leaving reset wait for a commit
+       when no set is held.
+     - resets run (planned)

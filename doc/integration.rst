@@ -1,0 +1,257 @@
+Merlin-NLU integration notes
+============================
+
+Merlin-NLU is one hard macro, and the chip places four copies of it in a
+column, one beside each matrix engine. Each copy takes the engine's INT16
+rows on its west edge and returns INT8 results on its east edge, and it is
+programmed over AHB-Lite on the fabric clock. The ports, registers and
+protocols are specified in the interface document (Merlin-NLU interface),
+and the floorplan and clocking in the specification (Merlin-NLU
+specification, sections Floorplan and Clocks, resets and crossings). The
+sizes below are planned figures. The measured ones are in the README once
+the block is laid out.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - about 200 um (planned, to be measured)
+   * - Height
+     - about 100 um (planned, to be measured)
+   * - Orientation in the column
+     - R0 for all four copies
+   * - Signal layers used inside
+     - M1 to M7, except M7 in the middle third of the width
+   * - Supply layers
+     - M8 and M9, pins on M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``in_valid``, ``in_ready``, ``in_data[127:0]``, ``in_last``,
+       ``in_mode[1:0]``
+     - M4
+   * - East
+     - ``out_valid``, ``out_ready``, ``out_data[63:0]``, ``out_last``
+     - M4
+   * - South
+     - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hrst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - M5
+   * - North
+     - none
+     -
+
+The height is divided into eight lane bands of equal height, lane 0 at the
+south. Lane i's data pins sit in band i on both edges at a pitch of 0.384
+um, and bit b of lane i's output lies on the same track as bit b of lane i's
+input. A lane therefore enters and leaves the block at the same height, and
+the top routes each lane's bus straight across. The stream control pins sit
+at the boundary between bands 3 and 4. On the south edge ``clk`` is at the
+middle, the AHB pins, ``hclk`` and ``hrst_n`` lie east of it, and ``rst_n``
+and the test pins lie west of it. The pin placement file gives the position
+of each pin.
+
+Placing four copies
+-------------------
+
+The four copies stand in one column at the same x, each with its west edge
+facing its engine's output and its lane bands level with the engine's lanes.
+All four are in R0, so the four stream buses are identical. The north edge
+has no pins, so it can abut the routing channel under the next copy to the
+north. The south edge needs a channel for its 140 pins, most of
+which are the shared AHB bus. Spread over M4 and M6 at one track a net they
+take about 5 um, so we expect a channel of about 10 um to hold them with the
+clock and repair buffers. The top's router sets the final figure.
+
+The middle third of the block's width (x from 66.7 to 133.3 um at the
+planned width) holds no M7 shape at all. Those tracks, about 1,040 of them
+on each copy, are reserved for the top's north-south buses, which can run
+the length of the column over all four copies. Elsewhere M1 to M7 belong to
+the block, and the top routes no signal on M8 or M9 over it.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are M9 stripes that run the full height of the block,
+and the top connects its grid to them. The block's static drop, from its M9
+pins to the cells, is held within 3% per rail (19 mV at 0.63 V) at the
+workload's power, with each memory counted at 2.5 mW. The drops of the two
+levels add, so the chip's budget must leave room for the top grid's drop to
+these pins on top of the block's 3%. We expect roughly 40 mW a copy at the
+workload, which is about 65 mA a rail. The measured figure is in the README.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Insertion
+   * - ``clk``
+     - 1.0 GHz, 100 MHz in scan shift
+     - middle of the south edge
+     - 350 ps at most at SS, skew 80 ps at most
+   * - ``hclk``
+     - 400 MHz, asynchronous to ``clk``, 100 MHz in scan shift
+     - south edge, east half
+     - small tree near the south edge, measured
+
+The ``clk`` insertion counts all clock pins inside, the memories' included.
+Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
+with a known internal delay and balance the four copies against each other
+and against the engines. The measured insertion at each corner is in the
+README.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hrst_n`` the fabric side. Both are active
+low and may be asserted and released at any time, because each passes
+through a two-flop synchronizer in its domain. Each must be held low for at
+least 8 cycles of its own clock with that clock running, which is 8 ns for
+``rst_n`` and 20 ns for ``hrst_n``. The logic enters reset on the second
+rising edge of its clock after the pin falls and leaves it on the second
+rising edge after the pin rises.
+
+At power-up both clocks are started, both resets are held for their minimum
+length, and they are released in either order. The core then waits with
+``in_ready`` low until software commits a configuration. A later core reset
+alone keeps the committed configuration, gamma and beta, and the core
+reloads the configuration by itself. A fabric reset alone clears the
+shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID``, while the stream runs
+on with the active set.
+An AHB transfer addressed while ``hrst_n`` is low is not lost silently. It
+ends with ERROR after the reset and changes nothing, so software should wait
+for the release. The interface document (Merlin-NLU interface, section
+Resets) gives the full behaviour.
+
+Programming
+-----------
+
+The slave decodes 4 KiB and accepts word transfers only. A copy is brought
+into service in this order.
+
+#. Write the shadow set, ``SM_LEN`` to ``GELU_SHIFT``. For example, an input
+   scale of 2^-10 gives ``SM_SCALE`` = 92, and a layer-norm length of 768
+   gives ``LN_LEN`` = 768 and ``LN_RECIP`` = round(2^24 / 768) = 21,845.
+#. Write ``CTRL`` with ``COMMIT`` set.
+#. Poll ``STATUS`` until ``COMMIT_PENDING`` reads 0. ``CONFIG_VALID`` then
+   reads 1 and the core takes rows.
+#. Write ``CTRL`` with ``LOAD`` set and poll ``STATUS`` until ``WINDOW_OPEN``
+   reads 1. The core has then closed its input and the accepted rows have
+   left.
+#. Write the gamma words at 0x400 + 8w + 4h and the beta words at
+   0x800 + 8w + 4h, two halves for each word w of eight elements. A gamma or
+   beta write issued right behind a ``CTRL`` write gets ERROR, so no
+   ``CTRL`` write goes between them.
+#. Write ``CTRL`` with ``LOAD`` clear. The input reopens once the core has
+   seen the clear. Before the next load, poll until ``WINDOW_OPEN`` reads 0.
+
+A new configuration is committed the same way at any time. It takes effect
+at a row boundary after every accepted row has left, so no row is split
+between two configurations. Software folds the output scale of layer norm
+into gamma, beta and ``LN_SHIFT``, and the reference model's
+``gelu_constants()`` gives the GELU registers for an input and output scale.
+
+Stream and bus timing
+---------------------
+
+The budgets count from the mean clock arrival at the block's port registers.
+Each output comes from a flop, and each input goes into a register
+(``out_ready`` into the output skid register only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Driver and load assumed
+   * - ``in_*`` and ``out_ready``
+     - 400 ps
+     -
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - ``out_*`` and ``in_ready``
+     -
+     - 450 ps
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - ``ahb_*``
+     - 1.25 ns
+     - 1.25 ns
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - other ports
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+
+The minimum delays are 0, so the block itself meets hold for a neighbour
+that launches right on the clock edge. The reset pins are asynchronous to
+both clocks, and their paths inside are bounded to 1.0 ns.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the layout
+   * - LEF abstract
+     - outline, pins, obstructions, with M7 open in the middle third
+   * - Liberty
+     - SS, TT and FF, whose port arcs agree with the routed block's own
+       timing within 10 ps
+   * - Pin placement file
+     - side, layer and position of each pin
+   * - Netlist
+     - the final netlist, scan chains stitched
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - the functional and scan shift modes
+
+The Makefile builds these views from the checkout. The memories have a
+typical Liberty view only, so timing figures through them carry a 10% derate
+and are estimates.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``hclk`` 400 MHz
+   * - Scan shift
+     - 1
+     - 1
+     - both at 10 ns
+
+The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
+450 flops each. Each chain stays within one clock domain, and two of them
+are planned on ``hclk``. The SDC gives each scan pin the clock of its chain,
+with 40% of that clock's period outside the block on both sides.
+``test_mode`` takes the reset pins past their synchronizers, so the top
+controls both resets directly in test. Both inputs are static in each mode,
+and in functional use the top ties them low.
