@@ -1,0 +1,134 @@
+// Layer-norm lane against the reference model's vectors
+module tb_norm_lane;
+
+  localparam int STAGES = nlu_pkg::NORM_LANE_STAGES;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic signed [15:0] in_x = '0;
+  logic signed [7:0] in_gamma = '0;
+  logic signed [7:0] in_beta = '0;
+  logic signed [15:0] mean = '0;
+  logic [15:0] rstd_y = '0;
+  logic [4:0] rstd_e = '0;
+  logic [3:0] ln_shift = '0;
+  logic out_valid;
+  logic signed [7:0] out_y;
+
+  always #5 clk = !clk;
+
+  nlu_norm_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .in_valid(in_valid),
+    .in_x(in_x),
+    .in_gamma(in_gamma),
+    .in_beta(in_beta),
+    .mean(mean),
+    .rstd_y(rstd_y),
+    .rstd_e(rstd_e),
+    .ln_shift(ln_shift),
+    .out_valid(out_valid),
+    .out_y(out_y)
+  );
+
+  // scoreboard and latency check
+  logic [7:0] expected [$];
+  logic [STAGES-1:0] sent = '0;
+  int checked = 0;
+  int errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= '0;
+      expected.delete();
+    end else begin
+      sent <= {sent[STAGES-2:0], in_valid};
+      if (out_valid !== sent[STAGES-1]) begin
+        if (errors < 10) $display("ERROR out_valid %b, expected %b", out_valid, sent[STAGES-1]);
+        errors++;
+      end
+      if (out_valid === 1'b1) begin
+        if (out_y !== expected[0]) begin
+          if (errors < 10) $display("ERROR result %0d: out_y %h, expected %h", checked, out_y, expected[0]);
+          errors++;
+        end
+        void'(expected.pop_front());
+        checked++;
+      end
+    end
+  end
+
+  // stimulus
+  int file;
+  int fields;
+  int sent_count = 0;
+  int group;
+  int current_group = -1;
+  logic [15:0] row_mean;
+  logic [15:0] y;
+  logic [4:0] e;
+  logic [3:0] shift;
+  logic [15:0] x;
+  logic [7:0] gamma;
+  logic [7:0] beta;
+  logic [7:0] result;
+  string path;
+
+  task automatic idle(int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      in_valid = 1'b0;
+      in_x = 16'($urandom);
+      in_gamma = 8'($urandom);
+      in_beta = 8'($urandom);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) path = "norm.vec";
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    idle(4);
+    rst_n = 1'b1;
+    forever begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h\n", group, row_mean, y, e, shift, x, gamma, beta, result);
+      if (fields != 9) break;
+      if (group != current_group) begin
+        idle(STAGES + 1);
+        mean = row_mean;
+        rstd_y = y;
+        rstd_e = e;
+        ln_shift = shift;
+        current_group = group;
+      end
+      if ($urandom_range(3) == 0) idle($urandom_range(2, 1));
+      @(negedge clk);
+      in_valid = 1'b1;
+      in_x = x;
+      in_gamma = gamma;
+      in_beta = beta;
+      expected.push_back(result);
+      sent_count++;
+      if (sent_count == 1000) begin
+        // reset with beats in flight, then go on with the next vector
+        @(negedge clk);
+        in_valid = 1'b0;
+        rst_n = 1'b0;
+        idle(2);
+        rst_n = 1'b1;
+      end
+    end
+    idle(STAGES + 2);
+    $fclose(file);
+    if (errors == 0 && checked > 0 && expected.size() == 0) begin
+      $display("PASS tb_norm_lane: %0d results checked", checked);
+    end else begin
+      $fatal(1, "FAIL tb_norm_lane: %0d errors, %0d checked, %0d missing", errors, checked, expected.size());
+    end
+    $finish;
+  end
+
+endmodule
