@@ -218,7 +218,8 @@ Latency and throughput
 
 Latency is counted in ``clk`` cycles from the edge that takes a beat at the
 input to the edge that takes its result at the output. With ``out_ready``
-high, every GELU beat has a latency of 11 cycles. The steady-state figures at
+high, every GELU beat has a latency of 11 cycles at 8 lanes and 12 at 4
+lanes, where the second half of a beat follows the first by one cycle. The steady-state figures at
 8 lanes, with ``out_ready`` high and rows of 1,024 elements sent back to back,
 are at most 300 cycles a softmax row, 160 a layer-norm row and 128 a GELU row.
 At 4 lanes each beat takes two cycles and the row figures double.
@@ -238,8 +239,11 @@ AHB-Lite slave
 
 The slave decodes 4 KiB. Only word transfers (``ahb_hsize`` 2, address bits
 1:0 zero) are accepted. Every register read and write and every gamma or
-beta write completes with no wait state and an OKAY response, unless this
-section gives an ERROR for it. An ERROR takes two cycles (``ahb_hreadyout``
+beta write completes with an OKAY response, unless this section gives an
+ERROR for it. Writes to ``CTRL``, ``SM_LEN``, ``LN_LEN`` and ``GELU_LEN``
+take one wait state, because their response depends on the write data.
+Every other transfer has no wait state. A read right behind a write to the
+same register returns the new value. An ERROR takes two cycles (``ahb_hreadyout``
 low and ``ahb_hresp`` high, then both high), and a transfer answered with
 ERROR changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
 
@@ -283,8 +287,8 @@ Fields not listed read as zero and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``COMMIT_PENDING``, bit 1 ``WINDOW_OPEN``, bit 2
-       ``CONFIG_VALID``
+     - bit 0 ``COMMIT_PENDING``, bit 1 ``WINDOW_OPEN`` (``LOAD`` set and
+       the window reported open), bit 2 ``CONFIG_VALID``
    * - 0x00C
      - ``ERROR``
      - RW1C
@@ -371,13 +375,17 @@ cleared by ``hrst_n``. The core then closes its input at the next row
 boundary, waits until every row it has taken has left at the output, copies
 the held set into its active set and reopens the input. ``COMMIT_PENDING``
 reads 1 from the commit write until the core's acknowledgement has returned
-to ``hclk``. A commit never splits a row: each row is computed entirely with
+to ``hclk``. It also reads 1 while a reload after a core reset is in
+flight, and a ``COMMIT`` written then gets ERROR, so the held set never
+changes while a request to the core is up. A commit never splits a row: each row is computed entirely with
 one configuration.
 
 After a core reset the core has no active set. It asks the fabric side for
 the held set, which comes back through the same commit path, and keeps
-``in_ready`` low until it has it. ``CONFIG_VALID`` is set by the first commit
-and cleared by ``hrst_n``. While it is clear, a core leaving reset waits for
+``in_ready`` low until it has it. ``CONFIG_VALID`` is set when the first
+commit's acknowledgement returns to ``hclk`` and is cleared by ``hrst_n``.
+A core reset during a commit still leaves the core with the new set, because
+the reload that follows the reset fetches the held set. While it is clear, a core leaving reset waits for
 the next commit. A fabric reset alone leaves the core's active set in place.
 
 Gamma and beta
@@ -402,6 +410,12 @@ which the core reads neither memory.
 #. A new load request starts only once ``hclk`` has seen the window reported
    closed. ``LOAD`` may be set again at once; the request then waits.
 
+The request and the open status form a four-phase handshake: the request
+falls only after the window has been seen open, and rises again only after it
+has been seen closed. Clearing ``LOAD`` before the window opens therefore
+still lets it open and close on ``clk``, and the core pauses for one round
+trip. Setting ``LOAD`` again before the request has fallen keeps one window.
+
 Every other gamma or beta write gets ERROR and changes nothing. Rows taken
 before the load request use the old gamma and beta; rows taken after the
 window closes use the new ones.
@@ -412,7 +426,9 @@ Errors
 ``LENGTH`` and ``MODE`` are set by the core and cross to ``hclk`` through a
 four-phase handshake, a few cycles of each clock after the row that set them
 is taken. They stay set until software writes 1 to them. A clear and a new
-event in the same cycle leave the flag set.
+event in the same cycle leave the flag set. An event still crossing when
+``rst_n`` falls may be lost, and one crossing when ``hrst_n`` falls may set
+its flag again after the release.
 
 Resets
 ------
@@ -453,7 +469,10 @@ A transfer whose data phase the fabric reset cuts, and a transfer whose
 address phase is taken on the bus while the slave is in reset, both end
 after the slave leaves reset with an ERROR response, and change nothing. The
 slave keeps one flop outside the reset for this, which follows the bus
-whenever ``ahb_hready`` is high. The slave leaves reset on the second rising
-``hclk`` edge after ``hrst_n`` rises. The core leaves reset on the second
+whenever ``ahb_hready`` is high. The slave enters reset on the second rising
+``hclk`` edge after ``hrst_n`` falls, and a transfer whose data phase ends on
+that edge still completes with OKAY. It leaves reset on the second rising
+``hclk`` edge after ``hrst_n`` rises: an address phase taken on that edge
+gets ERROR, and transfers from the next edge on are served. The core leaves reset on the second
 rising ``clk`` edge after ``rst_n`` rises, and a beat offered then is taken
 once the core holds its set.
