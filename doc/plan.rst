@@ -117,7 +117,12 @@ Units
 -----
 
 Each unit is one module, in one file under ``rtl/``. Lane units are
-instantiated once per lane, and ``LANES`` is 8 (4 is accepted).
+instantiated once per lane. ``LANES`` is 4, set from the first synthesis:
+79,276 cells at 8 lanes against 47,656 at 4, with the plan's estimate at
+52,000 (run 001 in ``runs/``). At 4 lanes the input port splits each
+128-bit beat into two halves, lanes 0 to 3 and then lanes 4 to 7, which the
+lane units take in consecutive cycles. The memories keep the 8-lane map, so
+each half goes to its own macro of a pair at the beat's address.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +358,9 @@ binds first, because a GELU row enters only when no buffered row has a beat
 left to send.
 
 At 4 lanes a beat takes two cycles, so every row figure doubles (softmax
-572, layer norm about 304 and GELU 256), and the locked goals would be
-restated before release.
+572, layer norm about 304 and GELU 256). With ``LANES`` at 4 these are the
+figures that apply, against 600, 320 and 256. The locked goals state the
+8-lane figures, so they stand open against the restated ones.
 
 Clocks, resets and crossings
 ----------------------------
