@@ -1,0 +1,14 @@
+# Tool commands for the top Makefile: synthesis by gatesyn, place and route by laypnr
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+
+# synthesis: tools/synth.tcl OUTPUT_FOLDER RTL_FILES
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD = $(GATESYN) $(SYNTH_SCRIPT)
+
+# The flow's OpenROAD steps run on laypnr, which takes the same commands and scripts.
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR)
+
+# a stage's database as DEF: ODB_FILE=... DEF_FILE=... $(WRITE_DEF_CMD)
+WRITE_DEF_CMD = $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
