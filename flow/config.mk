@@ -1,0 +1,42 @@
+# Layout settings for merlin_nlu on ASAP7, read by OpenROAD-flow-scripts
+
+export DESIGN_NAME = merlin_nlu
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(NLU_NETLIST)
+export SDC_FILE = constraints/implement.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export FOOTPRINT_TCL = flow/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = flow/pdn.tcl
+export POST_PDN_TCL = flow/pdn_check.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = flow/place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+
+# scan
+export SCAN_MAX_CHAIN = 450
+export SCAN_RESET_PORTS = rst_n hrst_n

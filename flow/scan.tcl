@@ -1,0 +1,80 @@
+# Scan helpers
+
+proc is_buffer_or_inverter {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The source of a net, looking back through buffers and inverters: an input port's name, an instance or ""
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![is_buffer_or_inverter $driver]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# The clock port behind a register, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer_or_inverter $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The scan flop of the same size and threshold voltage, or NULL
+proc scan_twin {master} {
+  if {![regexp {^DFFHQN(x[0-9])_ASAP7_75t_(.+)$} [$master getName] -> size vt]} { return NULL }
+  [ord::get_db] findMaster SDFH${size}_ASAP7_75t_$vt
+}
+
+# Flops that get a scan twin, as a dict of instance to twin master. Reset synchronizers stay out:
+# the flops fed from a reset port, and every stage behind them.
+proc scan_flops {block} {
+  set twins {}
+  set reset_flops {}
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [$inst getMaster]]
+    if {$twin eq "NULL"} continue
+    dict set twins $inst $twin
+    if {[net_source [[$inst findITerm D] getNet]] in $::env(SCAN_RESET_PORTS)} {
+      dict set reset_flops $inst 1
+    }
+  }
+
+  set grown 1
+  while {$grown} {
+    set grown 0
+    dict for {inst twin} $twins {
+      if {[dict exists $reset_flops $inst]} continue
+      if {[dict exists $reset_flops [net_source [[$inst findITerm D] getNet]]]} {
+        dict set reset_flops $inst 1
+        set grown 1
+      }
+    }
+  }
+
+  dict for {inst flag} $reset_flops {
+    dict unset twins $inst
+  }
+  return $twins
+}
