@@ -28,26 +28,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hrst_n", "active": "low", "sync": false}
+    {
+      "port": "hrst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "merlin_nlu_tb",
-    "files": ["tb/merlin_nlu_tb.sv"],
+    "files": [
+      "tb/merlin_nlu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=softmax",
+      "+test=layernorm",
+      "+test=gelu",
+      "+test=mixed",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=framing",
+      "+test=ahb",
+      "+test=commit",
+      "+test=resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/nlu_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
