@@ -4,7 +4,7 @@ Merlin-NLU design review
 Before design work started, the plan was reviewed with nothing but the
 requirements beside it. Each finding below comes with the case that fails,
 and the plan or the interface document was changed to fix it. A second
-reading of the plan found six more cases, all fixed in the interface
+reading of the plan found six more cases, S1 to S6, all fixed in the interface
 document. Tests marked planned are not written yet.
 
 Plan review
@@ -27,14 +27,14 @@ Plan review
      - ``in_ready`` falls after each buffered row. The input port then
        looks at the waiting ``in_mode`` and takes a GELU row only when no
        buffered row is in flight. Stream inputs hold until accepted.
-     - mixed run and the workload's ``gelu_latency_cycles`` (planned)
+     - mixed run and the workload's ``gelu_latency_cycles`` (12 at 4 lanes), both passing
    * - R2
      - With ``hrst_n`` alone low for 4 cycles, gamma writes and a commit
        complete with OKAY and nothing is written.
      - serious
      - ``ahb_hreadyout`` is low while the slave is in reset. A transfer cut
        by the reset ends with ERROR after it (see also case 5).
-     - resets run (planned)
+     - resets run, passing
    * - R3
      - A layer-norm read of a gamma word on ``clk`` a few ps after an AHB
        write of the same word on ``hclk`` has no defined result.
@@ -42,7 +42,7 @@ Plan review
      - Gamma and beta are written only inside a load window in which the
        core reads neither. Other writes get ERROR. The write clock stays
        ``hclk``, as the requirements fix it.
-     - ahb run (planned)
+     - ahb run, passing
    * - R4
      - From an all-X start the gate enables fall under reset, the lane flops
        see no edge and ``out_valid`` goes X.
@@ -57,7 +57,7 @@ Plan review
      - serious
      - A commit closes the input only at the next row boundary and is
        applied once every accepted row has left.
-     - commit run (planned)
+     - commit run, passing
    * - R6
      - With ``out_ready`` low for one cycle in pass two, the read of the next
        word is issued before the stall is seen, a word is dropped and the
@@ -65,7 +65,7 @@ Plan review
      - serious
      - The pipelines behind the memories do not stall. A beat enters only
        against a credit for one of the 16 output FIFO entries.
-     - stalls run (planned)
+     - stalls runs (two seeds), passing
    * - R7
      - About 10,000 flops do not fit 16 chains of 500, and the first outline
        assumed 6,000 flops.
@@ -105,27 +105,27 @@ Plan review
        squares less the squared sum, and a zero variance has a defined
        root.
      - model cases and layernorm run with equal values at the extremes and
-       several lengths (planned)
+       several lengths, passing
    * - R12
      - The locked throughput goals are 8-lane figures, and at 4 lanes the
        row figures double.
      - moderate
      - ``LANES`` is set at first synthesis. At 4 the goals are restated from
        the halving that the requirements accept.
-     - ``LANES`` decision with the first synthesis in ``runs/`` (planned)
+     - ``LANES`` set to 4 from the first synthesis, run 001 in ``runs/``
    * - R13
      - A missing ``in_last`` on a row closed only at 1,024 pulls the next
        row's beats into it.
      - moderate
      - A row closes at ``in_last`` or at its programmed length, whichever
        comes first, and sets the sticky ``LENGTH`` flag when they differ.
-     - framing run (planned)
+     - framing run, passing
    * - R14
      - The arrival trees serve the next row while pass one sums the
        exponentials, so the sum had no unit of its own.
      - moderate
      - A separate unit, ``nlu_exp_sum``.
-     - mixed run with softmax then layer-norm rows back to back (planned)
+     - mixed run with softmax then layer-norm rows back to back, passing
    * - R15
      - Gating a lane's clocks for a whole row freezes the last beats of the
        previous row.
@@ -166,7 +166,7 @@ Second review
      - Severity
      - Fix
      - Covered by
-   * - 1
+   * - S1
      - The load window did not drain accepted rows. A layer-norm row waiting
        in a buffer when ``LOAD`` is set would use the new gamma with the old
        scales, and a commit inside the window could deadlock.
@@ -174,8 +174,8 @@ Second review
      - After ``LOAD`` is set the input closes at a row boundary and every
        accepted row leaves before the window opens. The input stays closed
        until the clear, and commits are applied inside the window.
-     - ahb run (planned)
-   * - 2
+     - ahb run, passing
+   * - S2
      - Clearing ``LOAD`` and setting it again quickly let a gamma write meet
        core reads, because ``hclk`` still saw the old open status.
      - serious
@@ -183,34 +183,34 @@ Second review
        stays low until the open status has been seen low. A gamma or beta
        write whose address phase overlaps a ``CTRL`` write's data phase gets
        ERROR.
-     - ahb run (planned)
-   * - 3
+     - ahb run, passing
+   * - S3
      - An asynchronous reset assertion reached clock-gate enables and
        synchronous flops untimed, giving runt clock pulses, gamma words
        half written and a metastable ``in_ready``.
      - serious
      - Assertion is synchronized as well as release, through a plain
        two-flop synchronizer, which the minimum reset length counts.
-     - resets run (planned), sign-off crossing check
-   * - 4
+     - resets run, passing; sign-off crossing check (planned)
+   * - S4
      - One output stall raised the GELU latency above 12 for the rest of a
        continuous stream.
      - moderate
      - GELU beats taken and not yet output are limited to 12.
-     - gelu run with a stall followed by full rate (planned)
-   * - 5
+     - gelu run with a stall followed by full rate, passing
+   * - S5
      - An AHB write addressed during a fabric reset was lost but answered
        OKAY.
      - serious
      - A flop outside the reset follows the bus whenever ``ahb_hready`` is
        high, and such a transfer ends with a two-cycle ERROR after the
        release.
-     - resets run (planned)
-   * - 6
+     - resets run, passing
+   * - S6
      - The source of the configuration copied after a core reset was not
        defined.
      - moderate
      - A core reset reloads the last committed (held) set. ``CONFIG_VALID``,
        cleared by ``hrst_n``, makes a core leaving reset wait for a commit
        when no set is held.
-     - resets run (planned)
+     - resets run, passing

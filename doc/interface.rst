@@ -252,8 +252,8 @@ The ERROR cases are:
 * ``ahb_hsize`` other than 2, or address bits 1:0 not zero;
 * an address that no register, gamma or beta word occupies;
 * a write to a read-only register;
-* a write of a length register with a value that is not a multiple of 8 in
-  8 to 1,024;
+* a write of a length register whose whole 32-bit value is not a multiple
+  of 8 from 8 to 1,024;
 * a write to ``CTRL`` with ``COMMIT`` set while a commit is pending;
 * a gamma or beta write outside the load window (see Gamma and beta);
 * a gamma or beta read (the memories are read on ``clk`` only);
