@@ -52,6 +52,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder for scan_chains.svh")
     args = parser.parse_args()
 
+    for path in (args.chains, args.netlist):
+        if not os.path.isfile(path):
+            fail(f"{path}: no such file")
+
     chains = read_chains(args.chains)
     width = scan_width(args.netlist)
 
@@ -62,15 +66,19 @@ def main():
     def table(values):
         return "'{" + ", ".join(values) + "}"
 
+    ports = table(str(chain[0]) for chain in chains)
+    lengths = table(str(chain[2]) for chain in chains)
+    domains = table('"' + chain[1] + '"' for chain in chains)
+
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "scan_chains.svh"), "w") as header:
         header.write(f"// {len(chains)} chains from {os.path.abspath(args.chains)}\n")
         for port, domain, length, first, last in chains:
             header.write(f"// scan_in[{port}] {domain} {length}: {first} to {last}\n")
         header.write(f"localparam int CHAINS = {len(chains)};\n")
-        header.write(f"localparam int PORT [CHAINS] = {table(str(chain[0]) for chain in chains)};\n")
-        header.write(f"localparam int LENGTH [CHAINS] = {table(str(chain[2]) for chain in chains)};\n")
-        header.write(f"localparam string DOMAIN [CHAINS] = {table(f'{chr(34)}{chain[1]}{chr(34)}' for chain in chains)};\n")
+        header.write(f"localparam int PORT [CHAINS] = {ports};\n")
+        header.write(f"localparam int LENGTH [CHAINS] = {lengths};\n")
+        header.write(f"localparam string DOMAIN [CHAINS] = {domains};\n")
     print(f"scan_shift: {len(chains)} chains, {sum(chain[2] for chain in chains)} flops")
 
 
