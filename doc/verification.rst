@@ -7,8 +7,11 @@ interface) and the reference model. The model is never run by the bench.
 Instead ``tests/gen_cases.py`` runs it ahead of time and writes every input
 beat, every expected output beat and every register set into
 ``tests/cases/``, which the bench reads with ``$readmemh``. The format is
-described in ``tests/cases/README.rst``. The bench was written from the
-documents, without reading the RTL beyond the top's port list.
+described in the README of that folder (Testbench cases). The bench was
+written from the documents, without reading the RTL beyond the top's port
+list. Later, the survivors of the sign-off mutant check were read at the
+lines that the check names, only to see what each one changes. The tests
+added for them check behaviour that the interface document gives.
 
 Sign-off builds the bench with Verilator and runs it once for each run in
 the table below, with ``+period_ns=1.0`` added. Every run ends with
@@ -80,6 +83,10 @@ Checks in every run
      - Resets
    * - ``ahb_hreadyout`` is low from the fifth cycle of a fabric reset
      - Resets
+   * - a GELU beat that follows a GELU beat is taken as soon as it is
+       offered, once 8/LANES cycles have passed since that beat (not in the
+       ahb, commit and resets runs)
+     - When in_ready is high
    * - every AHB response has the expected kind and shape: OKAY with no wait
        state, ERROR as one cycle with ``ahb_hreadyout`` low and
        ``ahb_hresp`` high followed by one with both high
@@ -90,7 +97,7 @@ Checks in every run
 Runs
 ----
 
-Cycle counts are at 8 lanes. Review cases are named as in the Merlin-NLU
+Cycle counts are at 4 lanes, the RTL's setting. Review cases are named as in the Merlin-NLU
 design review, R1 to R18 from its plan review and S1 to S6 for cases 1 to 6
 of its second review.
 
@@ -107,14 +114,14 @@ of its second review.
        and GELU with ``out_ready`` high. Prints the four figures below and
        fails when a goal is missed. Its activity is the one used for power.
      - R1, R14
-     - 8,200
+     - 14,500
    * - ``+test=softmax``
      - Rows of 8, 64, 200, 512 and 1,024 elements at scales 0, 23, 92, 1,477
        and 65,535, with equal rows at 0, -32,768 and 32,767, rows holding
        both extremes, rows with one dominant element (which saturate at
        255), random and narrow rows.
      -
-     - 5,100
+     - 8,900
    * - ``+test=layernorm``
      - Gamma and beta loaded through the load window, two sets. Rows of 8,
        64, 200, 1,000 and 1,024 elements with ``LN_SHIFT`` 0, 4, 8, 12 and
@@ -122,41 +129,53 @@ of its second review.
        alternating extremes (largest variance), random rows and rows with
        one outlier.
      - R11
-     - 7,100
+     - 10,200
    * - ``+test=gelu``
      - The input range in steps of 97, dense around zero and around the clip
        point, with five register sets (one clipping at 32,767, one
        saturating every output). Then a full-rate stream of four rows with
        output stalls of 10 and 40 cycles; the block must fill with exactly 12
        GELU beats, and the latency returns to 12 or less once ``out_ready``
-       is high again.
+       is high again. Last, 24 rows of 64 elements with random input gaps
+       (half the cycles), so that many GELU rows meet while ``in_valid`` is
+       low.
      - S4
-     - 2,000
+     - 4,100
    * - ``+test=mixed``
      - 25 rows that alternate softmax, layer norm and GELU in an uneven
        order, including softmax then layer norm back to back and GELU rows
        right behind buffered rows.
      - R1, R14, R15
-     - 1,900
+     - 3,000
    * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - 48 short rows of all three functions with random input gaps (up to
        70%) and random ``out_ready`` (low up to 90% of cycles), and with
        ``in_mode`` changing on later beats, which must be ignored.
      - R6
-     - 2,300
+     - 2,900
    * - ``+test=framing``
      - Rows closed by the programmed length without ``in_last``, rows closed
        early by ``in_last``, both in one segment, reserved rows closed by
        ``in_last`` and at 1,024 elements, then a read of ``ERROR`` after
        each case and its clearing by writes of 1 (a write of 0 and a partial
-       write are checked too).
+       write are checked too). Then sixteen trials in which ``ERROR`` is
+       read in every ``hclk`` cycle, cleared by a write of 1 and read again,
+       while a one-beat GELU row closed early by ``in_last`` sets
+       ``LENGTH``. Each trial starts at the same phase of ``clk`` against
+       ``hclk`` and puts the clear one cycle later than the trial before, so
+       one trial lands the event in the clearing cycle, which must leave
+       ``LENGTH`` set.
      - R13
-     - 2,000
+     - 4,200
    * - ``+test=ahb``
      - Reset values, field widths and read-back of every register; every
        ERROR case of the AHB-Lite slave section except reset; IDLE and BUSY;
        back-to-back transfers with errors and another slave's wait states
-       between. A second commit while one is pending. Then layer-norm
+       between. Writes of length registers and ``CTRL`` (the writes with a
+       wait state), each with the next transfer waiting in its address
+       phase: a read of the same register, a refused length, a gamma write,
+       another slave's transfer and an IDLE transfer. A second commit while
+       one is pending. Then layer-norm
        traffic: a gamma write outside the window; ``LOAD`` set while four
        rows wait in the buffers (they must use the old gamma); writes while
        the window is pending; new gamma, beta and a commit inside the
@@ -164,7 +183,7 @@ of its second review.
        and set again at once, with gamma writes refused until the window has
        reopened.
      - R3, S1, S2
-     - 3,500
+     - 3,900
    * - ``+test=commit``
      - For softmax, layer norm and GELU in turn, a row is held at each of its
        eight beat positions while a commit is written, then goes on; each
@@ -172,7 +191,7 @@ of its second review.
        Then commits at random times with random gaps and stalls. Every row
        must match one set entirely, and never the old one after the new.
      - R5
-     - 6,500
+     - 8,800
    * - ``+test=resets``
      - Under mixed traffic: four core resets at different ``hclk`` phases,
        one with a shadow set that differs from the held set; a core reset in
@@ -181,16 +200,24 @@ of its second review.
        after a commit (old or new set, then the stream runs on, and the
        shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID`` read cleared); a
        transfer taken on the bus in the middle of a fabric reset; a fabric
-       reset cutting four gamma and beta writes; both resets together, with
-       the core released first and last; a fabric reset followed by a core
-       reset (no set held, so the core waits for a commit); a core reset with
-       the window open; sticky flags across each reset. Every reset is at its
-       minimum of 8 cycles, and each is followed by a stream beat or an AHB
-       transfer in its first cycle.
+       reset cutting four gamma and beta writes; transfers on the second
+       and third ``hclk`` edge after ``hrst_n`` rises; both resets together,
+       with the core released first and last; a fabric reset followed by a
+       core reset (no set held, so the core waits for a commit); the reload
+       after a core reset, during which ``COMMIT_PENDING`` reads 1 and a
+       ``COMMIT`` gets ERROR, with a shadow set that must never reach the
+       core; a core reset of 40 cycles with the window open, during which
+       ``WINDOW_OPEN`` must read 0 and a gamma write gets ERROR; a core
+       reset while a load request waits behind rows held at the output (the
+       window must open afterwards with no row inside); a core reset during
+       a softmax row's output pass, after one to four of its beats, with no
+       later beat of that row allowed out; sticky flags across each reset.
+       Every reset but the long one is at its minimum of 8 cycles, and each
+       is followed by a stream beat or an AHB transfer in its first cycle.
      - R2, R4, S3, S5, S6
-     - 6,300
+     - 7,300
 
-The runs together take under two seconds on the RTL.
+The runs together take about one second on the RTL.
 
 Figures
 -------
@@ -240,11 +267,25 @@ Where the interface document leaves room, the bench takes the reading below.
   flop. Every other transfer must complete with no wait state.
 * The bench writes length values only with bits 31:11 zero, so it does not
   matter whether the range check looks at the whole word or at bits 10:0.
-* The transfer checked after a fabric reset has its address phase on the
-  first rising ``hclk`` edge after ``hrst_n`` rises, and must end with
-  ERROR. The second edge, on which the slave leaves reset, is not tested.
-* ``COMMIT_PENDING`` is not checked while the core fetches the held set
-  after a core reset. The RTL shows it set then.
+* Transfers whose address phase is on the first or the second rising
+  ``hclk`` edge after ``hrst_n`` rises must end with ERROR, and one on the
+  third edge must be served with no wait state.
+* The reload after a core reset is taken to be in flight from the moment
+  the core leaves reset. A ``STATUS`` read whose address phase comes within
+  two ``hclk`` cycles of that moment must show ``COMMIT_PENDING``, and a
+  ``COMMIT`` written right behind it must get ERROR. ``COMMIT_PENDING`` must
+  then fall within 16 ``hclk`` cycles and stay low.
+* A register read returns the value after the edge that ends its address
+  phase. So it includes a write whose data phase ends on that edge, as the
+  interface document says, and also an error event that lands on that edge.
+  The clearing trials of the framing run rest on this reading.
+* GELU rows back to back need no pause. With the 12-beat limit we read this
+  as follows. A GELU beat that follows a GELU beat, in the same row or in
+  the next one, is taken on the first edge at which it is offered once
+  8/LANES cycles have passed since the earlier beat was taken, however long
+  ``in_valid`` was low in between. The check rests while 12 GELU beats are
+  inside, counted before the output beat of the same edge, and after a
+  reset, a commit or a load request until the next GELU beat is taken.
 * The exact latency of 11 cycles is checked at 8 lanes only. At 4 lanes the
   bench holds every GELU beat to 12.
 * A row whose first beat is taken before a commit write completes uses the
@@ -255,28 +296,86 @@ Where the interface document leaves room, the bench takes the reading below.
 Not checked
 -----------
 
-* A clear of an ``ERROR`` flag in the same cycle as a new event, which the
-  ports cannot place in one cycle.
 * ``ahb_hrdata`` on writes and on ERROR responses, and the scan ports, which
   the scan shift simulation covers.
 * ``LN_RECIP`` values that differ from round(2^24 / n).
-* That the load window closes during a core reset. The bench sees only that
-  it reopens afterwards, while ``LOAD`` is still set.
-* A core reset while a load request is pending and the window not yet open.
+* An address phase offered with ``ahb_hready`` high while the slave holds
+  ``ahb_hreadyout`` low, which AHB-Lite does not allow (see Mutants below).
+
+Mutants
+-------
+
+Sign-off's mutant check (numbers as in its list) left five survivors on the
+bench before the tests above were added. One of them, 102, keeps
+``in_ready`` low after a GELU row until the next beat is offered, so a GELU
+row that starts after an input gap waits one cycle more. The GELU pace check
+now fails it in the gelu, framing and both stalls runs. The other four
+change nothing that the ports can show under the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no test at the ports sees it
+   * - 95
+     - the AHB slave takes a new address phase as if the data phase were
+       free during the wait state of a checked write
+     - During that wait state the slave drives ``ahb_hreadyout`` low, and in
+       AHB-Lite ``ahb_hready`` is the ``ahb_hreadyout`` of the slave that
+       owns the data phase. So no address phase can be taken then. Only a
+       bus that raises ``ahb_hready`` against the slave's own wait state
+       shows the change, and AHB-Lite does not allow that. The ahb run
+       covers the legal case, with the next transfer held in its address
+       phase through every kind of checked write.
+   * - 96
+     - one probability lane's valid bits miss the core reset
+     - The bits form a three-stage shift register fed by the sequencer's
+       pass-two valid, which the core reset clears on its first edge. A
+       reset held for its minimum of 8 cycles shifts zeros through all
+       three stages, so the lane leaves reset empty either way. The resets
+       run still cuts softmax output passes with core resets, and no beat of
+       a cut row comes out.
+   * - 13
+     - the clock gate of the first stage of the sum-of-squares tree is open
+       whenever the core is out of reset, and follows the stage's input
+       valid during reset
+     - The registers behind that gate hold partial sums and have no reset.
+       The next stage takes them only when the stage's valid bit is set,
+       and that bit is on the ungated clock with a reset. An open gate only
+       costs power.
+   * - 107
+     - the sequencer's clock gate for a buffer's mean and inverse root is
+       not forced open during reset
+     - Those registers have no reset, and each is loaded from the scalar
+       unit before the output pass that reads it. Clocking them during
+       reset would only load values that are overwritten before use.
+
+For 13, 96 and 107 the argument is about unknown values as much as about
+reset, so we ran all eleven runs on the check's mutated RTL with each of the
+three switched on, in the team's four-state simulator (see ``tools/``) from
+unknown register contents. Every run passed, with ``in_ready`` and
+``out_valid`` known after reset and every output beat exact. Mutant 95 and
+the unmutated RTL pass the same way.
 
 Results
 -------
 
-With ``LANES`` at 8 all eleven runs pass, in Verilator and in the team's
-four-state simulator (see ``tools/``), with the figures above. With
-``LANES`` at 4 every run passes except the workload, which misses the locked
-8-lane goals, as the design review expects (R12). The eleven runs take
-about 1.6 seconds together in Verilator. With one bit of one expected beat
+With ``LANES`` at 4, the RTL's setting, all eleven runs pass in Verilator
+and in the team's four-state simulator, with the figures above. With a copy
+of the top set to 8 lanes they all pass in the four-state simulator too,
+with the 8-lane figures above. The GELU pace check holds about 1,560 beats
+in the gelu run at either lane count. With the ``ERROR`` clear given
+priority over a new event in a copy of the AHB slave, the framing run fails
+because no trial keeps ``LENGTH`` set. With one bit of one expected beat
 flipped in a copy of ``tests/cases``, the softmax, layer-norm, GELU,
 workload and commit runs each fail at that beat. With the old-gamma
 expectations of the rows that wait at ``LOAD`` replaced by the new ones, the
 ahb run fails at the first of those rows, and with the two register sets of
 the commit run swapped, that run fails at its first row.
 
-Gate-level runs, coverage and mutants are run by sign-off and are not
-recorded here.
+In sign-off the eleven runs cover 99.6% of the RTL's lines and 99.2% of its
+branches. The mutant check catches 29 of its 30 drawn mutants and 17 of the
+20 in control logic, and the four survivors are those in the table above.
+Gate-level runs are left to sign-off and are not recorded here.

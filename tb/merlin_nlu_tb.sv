@@ -162,8 +162,10 @@ module merlin_nlu_tb;
   end
 
   longint clk_cycle = 0;
+  longint hclk_cycle = 0;
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   // results
   int error_count = 0;
@@ -296,6 +298,13 @@ module merlin_nlu_tb;
   int gelu_inflight_max = 0;
   int reset_events = 0;
   int first_cycle_offers = 0;
+
+  // GELU pace: the edge that took the last GELU beat, or -1 after any other
+  // row, a reset, a commit or a load request
+  bit pace_check = 1'b0;
+  longint gelu_take_edge = -1;
+  int gelu_inside = 0;
+  int pace_checks = 0;
 
   function automatic bit is_buffered(int mode);
     return mode == MODE_SOFTMAX || mode == MODE_LAYERNORM;
@@ -437,6 +446,25 @@ module merlin_nlu_tb;
     end
     if (closes && is_buffered(row_mode))
       closed_row_seen = 1'b1;
+    gelu_take_edge = (row_mode == MODE_GELU) ? edge_cycle : -1;
+  endfunction
+
+  // A GELU beat that follows a GELU beat must be taken once 8/LANES cycles
+  // have passed, while fewer than 12 GELU beats are inside (counted before
+  // this edge's output beat) and no request closes the input.
+  function automatic void gelu_pace(int segment, int beat, longint edge_cycle, bit ready);
+    logic [135:0] word = in_mem[seg_field(segment, SEG_IN_FIRST) + beat];
+    if (!pace_check || gelu_take_edge < 0 || int'(word[134:133]) != MODE_GELU)
+      return;
+    if (input_closed || ready_low_expected || gelu_inside >= GELU_INFLIGHT_LIMIT)
+      return;
+    if (edge_cycle < gelu_take_edge + 8 / lanes)
+      return;
+    pace_checks++;
+    check_count++;
+    if (!ready)
+      fail($sformatf("in_ready low for beat %0d of GELU segment %0d, %0d cycles after the last GELU beat",
+                     beat, segment, edge_cycle - gelu_take_edge));
   endfunction
 
 
@@ -456,6 +484,7 @@ module merlin_nlu_tb;
     edge_cycle = clk_cycle + 1;
     ready = (in_ready === 1'b1);
     valid_out = (out_valid === 1'b1);
+    gelu_inside = gelu_accepted.size();
 
     if (rst_n !== 1'b1) begin
       // core reset: withdraw the beat and drop a row half sent
@@ -466,6 +495,7 @@ module merlin_nlu_tb;
       if (seg_current >= 0 && seg_started)
         seg_current = -1;
       seg_started = 1'b0;
+      gelu_take_edge = -1;
       beat_next = 0;
       closed_row_seen = 1'b0;
       out_prev_valid = 1'b0;
@@ -540,6 +570,8 @@ module merlin_nlu_tb;
       in_valid = offered;
       if (released && offered)
         first_cycle_offers++;
+      if (offered)
+        gelu_pace(seg_current, beat_next, edge_cycle, ready);
       if (offered && ready) begin
         input_beat(seg_current, beat_next, edge_cycle);
         offer_taken = 1'b1;
@@ -803,6 +835,7 @@ module merlin_nlu_tb;
 
   task automatic commit_config();
     ready_low_expected = 1'b0;
+    gelu_take_edge = -1;
     ahb_write(ADDR_CTRL, CTRL_COMMIT | (ctrl_load ? CTRL_LOAD : 32'h0));
   endtask
 
@@ -826,6 +859,7 @@ module merlin_nlu_tb;
   endtask
 
   task automatic open_window();
+    gelu_take_edge = -1;
     ahb_write(ADDR_CTRL, CTRL_LOAD);
     ctrl_load = 1'b1;
     wait_status(STATUS_WINDOW, STATUS_WINDOW, "the load window");
@@ -969,9 +1003,10 @@ module merlin_nlu_tb;
   // GELU: register sets, then output stalls in a full-rate stream
   task automatic test_gelu();
     int stream_first = first_with_label(1);
+    int stream_last = last_with_label(1);
     play(0, stream_first - 1);
     fork
-      play(stream_first, segment_count - 1);
+      play(stream_first, stream_last);
       begin
         while (seg_next <= stream_first + 1)
           @(negedge clk);
@@ -987,11 +1022,76 @@ module merlin_nlu_tb;
         out_hold_low = 1'b0;
       end
     join
-    $display("GELU latency at most %0d cycles, at most %0d beats inside", gelu_latency_max,
-             gelu_inflight_max);
+    $display("GELU latency at most %0d cycles, at most %0d beats inside, %0d beats held to the pace",
+             gelu_latency_max, gelu_inflight_max, pace_checks);
     if (gelu_inflight_max != GELU_INFLIGHT_LIMIT)
       fail($sformatf("the stall filled the block with %0d GELU beats, %0d expected",
                      gelu_inflight_max, GELU_INFLIGHT_LIMIT));
+
+    // short GELU rows with random input gaps, so that rows meet with in_valid low
+    play(stream_last + 1, segment_count - 1);
+  endtask
+
+  // framing cases, then ERROR cleared in each hclk cycle around a LENGTH event
+  task automatic test_framing();
+    int first = first_with_label(5);
+    int trials = segment_count - first;
+    int clear_index;
+    int seen_before;
+    int same_cycle = 0;
+    int absorbed = 0;
+    logic [31:0] flag;
+    play(0, first - 1);
+
+    // Trial k reads ERROR for k cycles, clears it, then reads it for 14 more
+    // cycles, while a row closed early by in_last sets LENGTH. Every trial
+    // starts at the same phase of clk against hclk.
+    for (int k = 0; k < trials; k++) begin
+      wait_drained();
+      wait_clk(40);
+      @(negedge hclk);
+      if (hclk_cycle % 2 != 0)
+        @(negedge hclk);
+      ahb_ops.delete();
+      for (int i = 0; i < k; i++)
+        ahb_ops.push_back(ahb_read_op(ADDR_ERROR, 32'h0, 32'h0));
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_ERROR, 32'h1));
+      for (int i = 0; i < 14; i++)
+        ahb_ops.push_back(ahb_read_op(ADDR_ERROR, 32'h0, 32'h2));
+      clear_index = k;
+      seg_limit = first + k + 1;
+      ahb_run();
+
+      // the flag once read set stays set, except across the clear
+      seen_before = -1;
+      for (int i = 0; i < clear_index; i++) begin
+        flag = ahb_rdata[i] & 32'h1;
+        if (seen_before >= 0 && flag == 0)
+          fail($sformatf("trial %0d: LENGTH read set, then cleared before the clearing write", k));
+        if (seen_before < 0 && flag != 0)
+          seen_before = i;
+      end
+      for (int i = clear_index + 1; i < ahb_ops.size(); i++) begin
+        flag = ahb_rdata[i] & 32'h1;
+        if (seen_before >= 0 && flag != 0)
+          fail($sformatf("trial %0d: LENGTH still set after the clear, with no new event", k));
+        if (seen_before < 0 && i > clear_index + 1 && flag == 0 && (ahb_rdata[i - 1] & 32'h1) != 0)
+          fail($sformatf("trial %0d: LENGTH set after the clear, then cleared again", k));
+      end
+      if (seen_before < 0) begin
+        if ((ahb_rdata[clear_index + 1] & 32'h1) != 0)
+          same_cycle++;
+        else if ((ahb_rdata[ahb_ops.size() - 1] & 32'h1) == 0)
+          absorbed++;
+      end
+      wait_drained();
+      ahb_write(ADDR_ERROR, 32'h1);
+      ahb_check(ADDR_ERROR, 32'h0);
+    end
+    $display("ERROR clear trials: %0d with the event in the clearing cycle, %0d with the event before it",
+             same_cycle, absorbed);
+    if (same_cycle == 0)
+      fail("no trial placed the LENGTH event in the cycle of the clear");
   endtask
 
   // AHB: registers, responses, and the load window under layer-norm traffic
@@ -1116,6 +1216,36 @@ module merlin_nlu_tb;
     ahb_ops[9].foreign = 1'b1;
     ahb_ops[9].waits = 1;
     ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h3333));
+    ahb_run();
+
+    // checked writes, each with the next transfer waiting through its wait state
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_LEN, 32'd64));
+    ahb_ops.push_back(ahb_read_op(ADDR_SM_LEN, 32'd64));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd12, RESP_ERROR));
+    ahb_ops.push_back(ahb_read_op(ADDR_LN_LEN, 32'd1024));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_GELU_LEN, 32'd256));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h4444));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd512));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_GAMMA + 12'h20, 32'h0, RESP_ERROR));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, 32'h0));
+    ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_GELU_LEN, 32'd2048, RESP_ERROR));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_LEN, 32'd1024));
+    ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
+    ahb_ops[12].foreign = 1'b1;
+    ahb_ops[12].waits = 2;
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_GELU_LEN, 32'd128));
+    ahb_ops.push_back(ahb_op(1'b0, ADDR_SM_SCALE, '0, RESP_OKAY));
+    ahb_ops[14].trans = HTRANS_IDLE;
+    ahb_ops.push_back(ahb_read_op(ADDR_GELU_LEN, 32'd128));
+    ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h4444));
+    ahb_ops.push_back(ahb_read_op(ADDR_LN_LEN, 32'd512));
+    ahb_ops.push_back(ahb_read_op(ADDR_SM_LEN, 32'd1024));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd1024));
+    ahb_ops.push_back(ahb_op(1'b1, ADDR_GELU_LEN, 32'd1024));
+    ahb_ops.push_back(ahb_read_op(ADDR_LN_LEN, 32'd1024));
+    ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
     ahb_run();
 
     // a second commit while one is pending, which must not set LOAD
@@ -1289,6 +1419,9 @@ module merlin_nlu_tb;
     int generation = 0;
     int okays;
     int resume;
+    int row;
+    bit closed;
+    bit pending_fell;
     logic [31:0] value;
     config_of[0] = seg_config(traffic_first, 0);
     config_of[1] = seg_config(traffic_first, 1);
@@ -1333,6 +1466,34 @@ module merlin_nlu_tb;
       wait_status(STATUS_PENDING, 32'h0, "the commit across a core reset");
       wait_clk(40);
     end
+
+    // The reload after a core reset shows COMMIT_PENDING and refuses a
+    // COMMIT, so the shadow set written here must never reach the core.
+    program_config(config_of[(generation + 1) % 2]);
+    fork
+      core_reset(0.13);
+      begin
+        @(posedge rst_n);
+        repeat (2) @(posedge clk);
+        ahb_ops.delete();
+        ahb_ops.push_back(ahb_read_op(ADDR_STATUS, STATUS_PENDING | STATUS_VALID));
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT, RESP_ERROR));
+        for (int i = 0; i < 16; i++)
+          ahb_ops.push_back(ahb_read_op(ADDR_STATUS, STATUS_VALID, ~STATUS_PENDING));
+        ahb_run();
+      end
+    join
+    pending_fell = 1'b0;
+    for (int i = 2; i < ahb_ops.size(); i++) begin
+      if ((ahb_rdata[i] & STATUS_PENDING) == 0)
+        pending_fell = 1'b1;
+      else if (pending_fell)
+        fail("COMMIT_PENDING set again after the reload");
+    end
+    if (!pending_fell)
+      fail("COMMIT_PENDING still set 16 cycles into the reload");
+    ahb_check(ADDR_CTRL, 32'h0);
+    wait_clk(60);
 
     // fabric reset in each cycle of a commit, leaving the old or the new set
     for (int k = 0; k < 8; k++) begin
@@ -1385,6 +1546,28 @@ module merlin_nlu_tb;
     join
     ahb_check(ADDR_SM_SCALE, 32'h0);
     ahb_check(ADDR_STATUS, 32'h0, STATUS_PENDING | STATUS_VALID);
+
+    // transfers on the second and third hclk edges after hrst_n rises
+    for (int edge_index = 2; edge_index <= 3; edge_index++) begin
+      fork
+        fabric_reset(0.27);
+        begin
+          @(posedge hrst_n);
+          repeat (edge_index - 1) @(negedge hclk);
+          ahb_ops.delete();
+          if (edge_index == 2) begin
+            ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h66, RESP_ERROR));
+            ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h0));
+          end else begin
+            ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h77));
+            ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h77));
+          end
+          ahb_reset_tolerant = (edge_index == 2);
+          ahb_run();
+          ahb_reset_tolerant = 1'b0;
+        end
+      join
+    end
     program_config(config_of[generation % 2]);
     commit_config();
     wait_status(STATUS_PENDING, 32'h0, "the commit after a fabric reset");
@@ -1502,14 +1685,66 @@ module merlin_nlu_tb;
     wait_status(STATUS_PENDING, 32'h0, "the commit after the core reset");
     wait_clk(60);
 
-    // core reset with the window open, which LOAD then reopens
+    // core reset with the window open: it reads closed and refuses gamma
+    // writes during the reset, and LOAD reopens it afterwards
     open_window();
-    core_reset(0.17);
+    fork
+      core_reset(0.17, 40);
+      begin
+        @(negedge rst_n);
+        closed = 1'b0;
+        for (int i = 0; i < 12 && !closed; i++) begin
+          ahb_read(ADDR_STATUS, value);
+          closed = (value & STATUS_WINDOW) == 0;
+        end
+        if (!closed)
+          fail("the load window still reads open during a core reset");
+        else
+          ahb_write(ADDR_GAMMA, gamma_word(gamma_set, 0), RESP_ERROR);
+        if (rst_n !== 1'b0)
+          fail("the core reset ended before the refused gamma write");
+      end
+    join
     wait_clk(10);
     wait_status(STATUS_WINDOW, STATUS_WINDOW, "the window after a core reset");
     ahb_write(ADDR_GAMMA, gamma_word(gamma_set, 0));
     close_window();
     wait_clk(80);
+
+    // core reset while a load request waits behind rows held at the output
+    out_hold_low = 1'b1;
+    wait_clk(120);
+    if (expect_queue.size() == 0)
+      fail("no row inside when LOAD is set before the core reset");
+    ahb_write(ADDR_CTRL, CTRL_LOAD);
+    ctrl_load = 1'b1;
+    wait_clk(30);
+    ahb_check(ADDR_STATUS, STATUS_VALID, STATUS_VALID | STATUS_WINDOW);
+    core_reset(0.29);
+    out_hold_low = 1'b0;
+    wait_status(STATUS_WINDOW, STATUS_WINDOW, "the window after a core reset with LOAD pending");
+    input_closed = 1'b1;
+    if (expect_queue.size() != 0)
+      fail($sformatf("window open with %0d rows still to leave", expect_queue.size()));
+    ahb_write(ADDR_GAMMA, gamma_word(gamma_set, 0));
+    close_window();
+    wait_clk(80);
+
+    // core reset during the output pass of a softmax row, after 1 to 4 beats
+    feed_on = 1'b0;
+    wait_drained();
+    stall_override = 0;
+    for (int i = 0; i < 4; i++) begin
+      row = first_with_label(4) + i;
+      seg_next = row;
+      seg_limit = row + 1;
+      while (!(expect_queue.size() != 0 && expect_queue[0].segment == row &&
+               expect_queue[0].done > i))
+        @(negedge clk);
+      core_reset(0.09 + 0.2 * i);
+      wait_clk(60);
+    end
+    stall_override = 20;
 
     // sticky flags survive a core reset and not a fabric reset
     feed_on = 1'b0;
@@ -1578,13 +1813,18 @@ module merlin_nlu_tb;
         fail($sformatf("ID reads %h", id));
     end
 
+    // The ahb, commit and resets runs move requests and resets across rows,
+    // and these hold the input closed, so they skip the GELU pace check.
+    pace_check = (test_name != "ahb" && test_name != "commit" && test_name != "resets");
+
     case (test_name)
       "workload": test_workload();
       "gelu": test_gelu();
+      "framing": test_framing();
       "ahb": test_ahb();
       "commit": test_commit();
       "resets": test_resets();
-      "softmax", "layernorm", "mixed", "stalls", "framing": play(0, segment_count - 1);
+      "softmax", "layernorm", "mixed", "stalls": play(0, segment_count - 1);
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -330,6 +330,13 @@ def case_gelu():
         if index == 0:
             configure(segment)
         segments.append(segment)
+
+    # label 2: short rows with input gaps, so that GELU rows meet with in_valid low
+    for index in range(24):
+        segment = row(GELU, rows.spread(64, 0, 20000), [("short", "unit")], label=2, in_gap=50)
+        if index == 0:
+            configure(segment)
+        segments.append(segment)
     return segments
 
 
@@ -413,6 +420,10 @@ def case_framing():
     # both flags together
     add(RESERVED, rows.uniform(8))
     add(LAYERNORM, rows.uniform(16), error=LENGTH | MODE)
+
+    # label 5: one-beat rows closed early, each setting LENGTH while ERROR is cleared
+    for _ in range(16):
+        segments.append(Segment(beats_of(GELU, rows.uniform(8)), variant, label=5))
     return segments
 
 
@@ -470,6 +481,10 @@ def case_resets():
 
     # label 3: a row closed early, for the sticky flag across resets
     segments.append(row(SOFTMAX, rows.uniform(16), pair, label=3))
+
+    # label 4: softmax rows cut by a core reset in their output pass
+    for _ in range(4):
+        segments.append(row(SOFTMAX, rows.spread(64, 0, 9000), pair, label=4))
     return segments
 
 
