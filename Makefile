@@ -1,6 +1,10 @@
-# Merlin-NLU build: synthesis, layout stages and the floorplan checks
+# Merlin-NLU build: synthesis, layout stages, floorplan checks and sign-off
 
 include tools/tools.mk
+include tools/checks.mk
+include tools/eqcheck.mk
+include tests/unit/unit.mk
+include tests/unit/fabric/fabric.mk
 
 RTL_PACKAGES := rtl/nlu_pkg.sv rtl/nlu_tables_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -9,15 +13,22 @@ BUILD := $(CURDIR)/build/flow
 NETLIST := $(BUILD)/synth/merlin_nlu.v
 RESULTS := $(BUILD)/results/asap7/merlin_nlu/base
 REPORTS := $(BUILD)/reports/asap7/merlin_nlu/base
+LOGS := $(BUILD)/logs/asap7/merlin_nlu/base
 
-# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so it is given here.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so it is given here. Scan flops
+# stay usable, so that repair can size the ones that the scan swap put in, and no step adds flops.
+# The clock inverters are kept for clocks, so that the scan_en tree is built of plain buffers and inverters.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* CKINVDC* DFFHQx4_*
+
+# Detailed routing gets more threads than the other stages.
+CORES := 4
+ROUTE_CORES := 8
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(BUILD) NLU_NETLIST=$(NETLIST) NUM_CORES=4 DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
+	WORK_HOME=$(BUILD) NLU_NETLIST=$(NETLIST) NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route finish defs check-floorplan early ci-flow clean-flow FORCE
+.PHONY: synth floorplan place cts grt route finish gds picture defs check-floorplan early ci-flow ci signoff clean-flow FORCE
 
 synth: $(NETLIST)
 
@@ -33,31 +44,134 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIP
 	$(SYNTH_CMD) $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; false)
 	grep -h "FLOW-040" $(BUILD)/synth/synth.log
 
-# The flow is told (-o) that these two are up to date, so a new netlist, SDC or flow setting starts the layout afresh.
-$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc &: $(NETLIST) $(wildcard constraints/*.sdc) $(wildcard flow/*)
-	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+# Stage inputs. A stage is redone when the content of its scripts, of its section of flow/config.mk or
+# the list of barred cells changes, and the flow then redoes every later stage because their inputs are
+# newer. A section starts at a lowercase label, and those other than placement, clock tree, routing and
+# finish belong to the floorplan.
+floorplan_files := $(NETLIST) $(sort $(wildcard constraints/*.sdc)) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
+place_files := flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+cts_files := flow/cts.tcl flow/cts_repair.tcl
+route_files :=
+finish_files := flow/final_report.tcl
+
+floorplan_sections := !placement|clock tree|routing|finish
+place_sections := placement
+cts_sections := clock tree
+route_sections := routing
+finish_sections := finish
+
+# each stage's results, its own and those of later stages
+floorplan_results := 1_* 2_* 3_* 4_* 5_* 6_*
+place_results := 3_* 4_* 5_* 6_*
+cts_results := 4_* 5_* 6_*
+route_results := 5_* route.guide 6_*
+finish_results := 6_*
+
+STAMPS := $(BUILD)/stamps
+stage_settings = awk -v sections='$($(1)_sections)' \
+	'BEGIN { negate = sub(/^!/, "", sections) } /^\# [a-z][a-z ]*$$/ { name = substr($$0, 3) } (name ~ "^(" sections ")$$") != negate' flow/config.mk
+
+$(STAMPS)/floorplan.sum: $(NETLIST) FORCE
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum
+$(STAMPS)/finish.sum: $(STAMPS)/route.sum
+
+$(STAMPS)/%.sum: FORCE
+	mkdir -p $(STAMPS) $(RESULTS)
+	{ echo '$(DONT_USE)'; cat /dev/null $($*_files); $(call stage_settings,$*); } | md5sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else \
+		cd $(RESULTS) && rm -f $($*_results); mv $@.new $@; fi
+
+# The flow is told (-o) that these two are up to date, so the floorplan stamp starts the layout afresh.
+$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc &: $(STAMPS)/floorplan.sum
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/implement.sdc $(RESULTS)/1_2_yosys.sdc
 
-floorplan place cts route finish: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
-	$(FLOW) $@
+# Every stage writes its databases as DEF too, for the checks and for other tools.
+floorplan_defs := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan
+place_defs := 3_3_place_gp 3_4_place_resized 3_place
+cts_defs := 4_cts
+grt_defs := 5_1_grt
+route_defs := 5_1_grt 5_2_route 5_route
+finish_defs := 6_final
 
-# each stage's database as DEF, for the checks and for other tools
-STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(WRITE_DEF_CMD) > $(LOGS)/def_$*.log 2>&1
+
+floorplan: $(RESULTS)/1_2_yosys.v
+	$(FLOW) floorplan
+	$(MAKE) $(foreach stage,$(floorplan_defs),$(RESULTS)/$(stage).def)
+
+place: $(STAMPS)/place.sum floorplan
+	$(FLOW) place
+	$(MAKE) $(foreach stage,$(place_defs),$(RESULTS)/$(stage).def)
+
+cts: $(STAMPS)/cts.sum place
+	$(FLOW) cts
+	$(MAKE) $(foreach stage,$(cts_defs),$(RESULTS)/$(stage).def)
+
+# Global routing alone, to judge congestion and timing before detailed routing starts
+grt: $(STAMPS)/route.sum cts
+	$(FLOW) grt
+	$(MAKE) $(foreach stage,$(grt_defs),$(RESULTS)/$(stage).def)
+
+route: $(STAMPS)/route.sum cts
+	$(FLOW) NUM_CORES=$(ROUTE_CORES) route
+	$(MAKE) $(foreach stage,$(route_defs),$(RESULTS)/$(stage).def)
+
+# The final report writes 6_final.def itself, without the routing obstructions.
+finish: $(STAMPS)/finish.sum route
+	$(FLOW) finish
+
+$(RESULTS)/6_final.def: ;
+
+gds: finish
+
+# A small picture of the final layout for the documents, 0.25 um a pixel in 32 colours
+picture: $(REPORTS)/layout.png
+
+$(REPORTS)/layout.png: $(RESULTS)/6_final.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@.full.png openroad -no_splash -threads $(CORES) flow/layout_picture.tcl \
+		> $(LOGS)/layout_picture.log 2>&1
+	convert $@.full.png -colors 32 -strip PNG8:$@
+	rm $@.full.png
+
+# DEF of every stage up to placement
 defs: place
-	for stage in $(STAGES); do \
-		ODB_FILE=$(RESULTS)/$$stage.odb DEF_FILE=$(RESULTS)/$$stage.def $(WRITE_DEF_CMD) > $(BUILD)/logs/def_$$stage.log 2>&1 || exit 1; \
-	done
 
-check-floorplan: defs
+check-floorplan: place
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.def --placed $(RESULTS)/3_place.def \
 		--config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --report $(REPORTS)/floorplan_check.txt
 
-early: defs
+early: place
 	signoff run signoff/merlin_nlu.toml -j 4 --early $(RESULTS)/3_place.def --out build/signoff/merlin_nlu.early
 
 ci-flow: check-floorplan early
+
+# The test command of CI: the model's tables, the unit benches, sign-off of the sources and the bench,
+# the flow through placement with its checks, equivalence of the placed netlist, scan shift and the
+# four-state run
+ci:
+	python3 model/gen_tables.py --check
+	rm -rf build/cases
+	python3 tests/gen_cases.py --out build/cases
+	diff -r -x README.rst build/cases tests/cases
+	mkdir -p build/unit build/unit-fabric
+	$(MAKE) -j 4 unit unit-fabric UNIT_BUILD=$(CURDIR)/build/unit FABRIC_BUILD=$(CURDIR)/build/unit-fabric
+	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck scan-shift xprop
+
+# Sign-off from a clean checkout: every stage afresh to GDS, the sign-off command, then the project's own
+# checks, which run even when the command fails
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	signoff run signoff/merlin_nlu.toml -j 4 --out build/signoff/merlin_nlu; status=$$?; \
+		$(MAKE) checks && exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

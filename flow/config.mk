@@ -14,6 +14,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
+# corners
+# The memory has a typical view only, so both corners read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.5
@@ -32,11 +38,24 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
+# scan
+export SCAN_MAX_CHAIN = 450
+export SCAN_RESET_PORTS = rst_n hrst_n
+
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
-# scan
-export SCAN_MAX_CHAIN = 450
-export SCAN_RESET_PORTS = rst_n hrst_n
+# clock tree
+export PRE_CTS_TCL = flow/cts.tcl
+export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L" \
+	-root_buf BUFx24_ASAP7_75t_L -max_skew 50 -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts_repair.tcl
+export NLU_SDC = constraints/implement.sdc
+export HOLD_SLACK_MARGIN = 10
+
+# finish
+export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

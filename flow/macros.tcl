@@ -23,7 +23,7 @@ set plan {
 set group_centre(west) [expr {0.55 * $width / 3.0}]
 set group_centre(east) [expr {$width - 0.55 * $width / 3.0}]
 
-# Origins snap to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
+# Origins snap to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks), with one offset below.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
     lassign $entry pattern group column half
     if {![string match $pattern $name]} continue
     if {$column eq "west"} {
-      set x [expr {floor(($group_centre($group) - $macro_width) / 0.432) * 0.432}]
+      # Unmirrored, the pins would lie on an M5 track, and the router then lands a via on every pin and
+      # shorts neighbours on that track. Half an M5 pitch (0.024 um) puts them between tracks, as on
+      # the mirrored column, so they are reached on M4.
+      set x [expr {floor(($group_centre($group) - $macro_width) / 0.432) * 0.432 + 0.024}]
       set orientation R0
     } else {
       set x [expr {ceil($group_centre($group) / 0.432) * 0.432}]

@@ -124,6 +124,7 @@ set ports [lsort -real -index 0 [lmap name $ports {
   list [$box xMin] $name
 }]]
 set stitched [lsort -integer -index 0 $stitched]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach chain $stitched port $ports {
   lassign $chain middle root order
@@ -145,8 +146,18 @@ foreach chain $stitched port $ports {
   }
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
   remove_dead_drivers $old
+
+  # The flow buffered the ports before the chains existed, so each scan output gets its own buffer here,
+  # at its pin. Legalization moves it into the core.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_[regsub -all {\D} [$scan_out getName] {}]"]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block "[$buffer getName]_net"]
+  [$buffer findITerm Y] connect $output
+  $scan_out connect $output
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
   puts $report "[$scan_in getName] [$scan_out getName] $root [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report

@@ -37,3 +37,53 @@ One line for each run that decided something. Slack figures are for
      -
      - 9,040
      - 47,656 cells; LANES set to 4
+   * - 002
+     - after a1f9ad7
+     - placement, with setup repair
+     - +20 (before repair -61)
+     - 0 (before repair -1.18)
+     -
+     -
+     -
+     - 7,658
+     - 50,028 cells, floorplan check 32 of 32
+   * - 003
+     - after a1f9ad7
+     - detailed route, first try
+     - +10 (global route)
+     - 0
+     - +10 (global route)
+     - 2 edges, 2 tracks
+     - 1,477
+     -
+     - unrouted nets at the west-facing memory pins
+   * - 003
+     - after a1f9ad7
+     - GDS
+     - +19
+     - 0
+     - +8.5
+     - 1 edge, 1 track
+     - 0
+     - 8,350
+     - 57,317 cells, memories facing west moved 0.024 um east
+   * - 004
+     - after a1f9ad7
+     - sign-off of run 003
+     - +24.7
+     - 0
+     - +8.4
+     -
+     - 0
+     - 8,350
+     - SIGNOFF FAIL: electrical (scan_out buffers), goals (4 lanes), record
+   * - 005
+     - after a1f9ad7
+     - GDS, slack and electrical checked
+     - +18.8
+     - 0
+     - +3.5
+     - 1 edge, 1 track
+     - 0
+     - 8,319
+     - 57,093 cells, scan outputs buffered; other checks not run

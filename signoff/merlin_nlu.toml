@@ -62,3 +62,37 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+# Crossings between clk and hclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request_reg", "u_config_sync.ack_reg", "u_config_sync.active_valid_reg"]
+reason = "The commit request and its acknowledge are single levels of a four-phase handshake, each through two flops. The core's valid-set flag is a level too, set when a set is applied and cleared by the core reset, and the fabric side reads it only to ask for a reload."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held_reg"]
+to = ["u_config_sync.active_reg"]
+reason = "The held set is written only by a commit, which the registers refuse while one is pending, so it is still from the rise of the request until the acknowledge returns. The core copies it into the active set only on the request seen through u_sync_to_core."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.load_request_reg", "u_config_sync.window_reg"]
+reason = "The load request rises only while the window is seen closed and falls only while it is seen open, and the window follows the request once the core is idle, so each level changes only after the other side has answered."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.event_request_reg", "u_config_sync.event_ack_reg"]
+reason = "The length and mode error events cross by a four-phase request and acknowledge each, one bit apiece, and the AHB registers keep them as sticky flags."
+
+# Gamma and beta are written on hclk and read on clk inside their macros, where the crossing search does not
+# look, so they take no entry here. Writes complete only while the load window is open, and the testbench
+# writes the tables inside and outside the window during layer-norm traffic.
+
+# netlist structure
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "The slave decodes only HTRANS[1], because it treats SEQ as NONSEQ and BUSY as IDLE."

@@ -4,7 +4,7 @@
 
 FABRIC_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FABRIC_ROOT := $(abspath $(FABRIC_DIR)/../../..)
-FABRIC_BUILD ?= /var/cache/merlin_nlu/r3
+FABRIC_BUILD ?= $(CURDIR)/build/unit-fabric
 FLOW_HOME ?= /opt/orfs/flow
 FABRIC_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FABRIC_SEEDS ?= 1 2 3

@@ -1,0 +1,28 @@
+# Clock tree plan
+#
+# clk enters at the middle of the south edge on M5 and reaches about 7,900 registers, most of them
+# behind 167 clock gates, and the fourteen memory clock pins on clk. At SS the tree must reach every
+# clock pin within 350 ps, with 80 ps of skew at most. We build it from large LVT buffers (BUFx24 at
+# the root, BUFx12f down to BUFx4f), estimate its wires on M5, which has 19 ohm/um against the 51 that
+# the platform assumes for clocks, and bound the builder's skew at 50 ps to leave room for routing.
+# A memory clock pin loads about as much as 50 flops, and the builder would put all memories on one
+# tree of their own, so their clock pins are taken off here. After the tree is built each pin gets
+# its own leaf driver beside a register leaf driver (flow/cts_repair.tcl), which balances it with the
+# registers. hclk reaches about 630 registers of the AHB slave and the configuration crossing and the
+# gamma and beta write clocks, and gets its own small tree from the south edge.
+
+set_wire_rc -clock -layer M5
+
+# memory clock pins off the tree
+set block [ord::get_db_block]
+set ::memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    lappend ::memory_clock_pins [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $::memory_clock_pins] memory clock pins held off the tree"
