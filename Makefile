@@ -170,7 +170,7 @@ ci:
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
-	signoff run signoff/merlin_nlu.toml -j 4 --out build/signoff/merlin_nlu; status=$$?; \
+	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu; status=$$?; \
 		$(MAKE) checks && exit $$status
 
 clean-flow:

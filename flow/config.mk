@@ -55,7 +55,7 @@ export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export NLU_SDC = constraints/implement.sdc
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # finish
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
