@@ -769,3 +769,18 @@ ps), the SLVT share, and the floorplan check. The floorplan check runs in CI
 on the placed design and holds it to the utilization, the keep-outs, the pin
 sides and lane bands, the macro orientations, the scan chains and the
 routing layers, the empty M7 in the middle third included.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 94094de, the content of ``rtl/`` that every
+run since run 002 has used. It rests on ``LANES`` at 4 and 47,656
+synthesized cells, of which 8,500 are registers (run 001). The outline
+follows from it at 52% utilization: 7,470 um2 of cells with their scan flops
+and 2,247 um2 of memories need a core of 18,686 um2, which gives a die of
+196.56 by 98.28 um (core 194.40 by 96.12 um, a margin of 1.08 um). The width
+is twice the height, as the chip's column of four copies needs.
+
+From now on an RTL change needs a reason from a report, a review or a
+failing test, and the change and its reason are recorded in ``runs/``. The
+outline stays as it is.
