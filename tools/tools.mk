@@ -12,3 +12,8 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYPNR)
 
 # a stage's database as DEF: ODB_FILE=... DEF_FILE=... $(WRITE_DEF_CMD)
 WRITE_DEF_CMD = $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# every tool that the build and CI call, found on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
