@@ -154,7 +154,7 @@ ci-flow: check-floorplan early
 # The test command of CI: the model's tables, the unit benches, sign-off of the sources and the bench,
 # the flow through placement with its checks, equivalence of the placed netlist, scan shift and the
 # four-state run
-ci:
+ci: tools-check
 	python3 model/gen_tables.py --check
 	rm -rf build/cases
 	python3 tests/gen_cases.py --out build/cases
