@@ -5,6 +5,7 @@ include tools/checks.mk
 include tools/eqcheck.mk
 include tests/unit/unit.mk
 include tests/unit/fabric/fabric.mk
+include flow/views.mk
 
 RTL_PACKAGES := rtl/nlu_pkg.sv rtl/nlu_tables_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -171,7 +172,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu; status=$$?; \
-		$(MAKE) checks && exit $$status
+		$(MAKE) checks check-floorplan views check-liberty && exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

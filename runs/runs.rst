@@ -87,3 +87,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,319
      - 57,093 cells, scan outputs buffered; other checks not run
+   * - 006
+     - d690812
+     - GDS and whole sign-off
+     - +19.6
+     - 0
+     - +13.9
+     - 1 edge, 1 track
+     - 0
+     - 8,570
+     - 59,751 cells; all checks pass but the 8-lane goals
