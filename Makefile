@@ -39,7 +39,10 @@ $(RTL_LIST): FORCE
 	mkdir -p $(BUILD)
 	echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
 
-$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIPT)
+# the constraints that synthesis and layout read; the mode files and the views' SDC are for sign-off
+LAYOUT_SDC := constraints/implement.sdc constraints/common.sdc constraints/interfaces.sdc
+
+$(NETLIST): $(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) $(SYNTH_SCRIPT)
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	$(SYNTH_CMD) $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; false)
@@ -49,7 +52,7 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(SYNTH_SCRIP
 # the list of barred cells changes, and the flow then redoes every later stage because their inputs are
 # newer. A section starts at a lowercase label, and those other than placement, clock tree, routing and
 # finish belong to the floorplan.
-floorplan_files := $(NETLIST) $(sort $(wildcard constraints/*.sdc)) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl \
+floorplan_files := $(NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 place_files := flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 cts_files := flow/cts.tcl flow/cts_repair.tcl

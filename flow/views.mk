@@ -16,7 +16,7 @@ VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 
 VIEWS_MODELS := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/merlin_nlu_%.lib)
-VIEWS_BLOCK := $(VIEWS_DIR)/merlin_nlu.lef $(VIEWS_DIR)/merlin_nlu.v $(VIEWS_DIR)/merlin_nlu_func.sdc \
+VIEWS_BLOCK := $(VIEWS_DIR)/merlin_nlu.lef $(VIEWS_DIR)/merlin_nlu.v $(VIEWS_DIR)/merlin_nlu_pins.tcl $(VIEWS_DIR)/merlin_nlu_func.sdc \
 	$(VIEWS_DIR)/merlin_nlu_shift.sdc
 
 .PHONY: views check-liberty $(VIEWS_CORNERS:%=check-liberty-%)

@@ -100,6 +100,9 @@ if {$block_views} {
   }
   write_verilog -remove_cells $physical $out/merlin_nlu.v
 
+  # pin placement, for the top's floorplan
+  write_pin_placement $out/merlin_nlu_pins.tcl
+
   # SDC of each mode, with the port budgets taken from this layout's mean clock arrival
   set ::clock_tree_built 1
   foreach mode {func shift} {
