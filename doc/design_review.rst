@@ -5,7 +5,7 @@ Before design work started, the plan was reviewed with nothing but the
 requirements beside it. Each finding below comes with the case that fails,
 and the plan or the interface document was changed to fix it. A second
 reading of the plan found six more cases, S1 to S6, all fixed in the interface
-document. Tests marked planned are not written yet.
+document. The covering column says what ran, and where.
 
 Plan review
 -----------
@@ -49,8 +49,9 @@ Plan review
      - serious
      - The clock gates are forced open while their domain is in reset, and the
        minimum reset length counts the gate's latch.
-     - four-state simulation after reset, resets run at the minimum length
-       from a random start (planned)
+     - four-state run (``make xprop``) on the RTL and the routed netlist,
+       passing; resets run at the minimum length, passing from random starts
+       in the sign-off gate-level runs
    * - R5
      - A commit that arrives with 60 of 128 beats taken closes the input, so
        the row never finishes and the commit waits for ever.
@@ -72,8 +73,8 @@ Plan review
      - serious
      - 24 chains, fixed at first synthesis to 450 flops or fewer each, and
        the outline redone for about 10,000 flops at 200 by 100 um.
-     - first synthesis's flop and cell counts in ``runs/``, scan shift
-       simulation through each chain (planned)
+     - run 001 (8,500 flops at 4 lanes, 24 chains of at most 360); scan
+       shift through every chain of the routed netlist, passing
    * - R8
      - The east third would have held the GELU lanes, the probability lanes
        and the output port beside its macros at about 94% density, with the
@@ -81,22 +82,24 @@ Plan review
      - serious
      - The GELU lanes move beside the input port, and each third gets a
        cell-area budget from the first synthesis.
-     - placement run with density by region in ``runs/`` (planned)
+     - density by thirds in run 006: 44.9%, 56.9% and 44.3%
    * - R9
      - A power via stack from M6 to M8 in the middle third puts M7 shapes on
        the top's tracks, and without stacks that third may exceed 3% drop.
      - serious
      - No M7 shape in the middle third. The mesh drops to M6 in the outer
        thirds, and M6 straps sized for the middle third feed it sideways.
-     - floorplan check in CI, sign-off IR drop (planned)
+     - floorplan check in CI (no M7 shape in the middle third), sign-off IR
+       drop 2.31% in run 006
    * - R10
      - A tree with 480 ps of insertion and 140 ps of skew passes sign-off,
        whose clock figures leave out the memory clock pins.
      - serious
      - Our clock script measures insertion, skew and clock slew at each clock
        pin at each corner, and ``make signoff`` fails on it.
-     - that script in ``make signoff``, seen to fail on a bad input
-       (planned)
+     - clock report in ``make signoff``, seen to fail on a tree-less
+       database and a tight slew limit; 281.5 ps and 44.4 ps at SS in run
+       006
    * - R11
      - A row of equal values with a rounded length reciprocal gives a mean
        square below the squared mean, so a negative variance.
@@ -131,13 +134,14 @@ Plan review
        previous row.
      - moderate
      - Each stage's gate follows that stage's valid bits.
-     - mixed run on the netlists with their clock gates (planned)
+     - every bench run on the synthesized and the routed netlist, clock
+       gates in, in the sign-off gate-level check, passing in run 006
    * - R16
      - The stage budget left out skew and OCV on the clock path.
      - moderate
      - About 730 ps of logic between distant registers and 780 ps within a
        lane, derived in the specification.
-     - placed timing at SS in the milestone runs (planned)
+     - placed timing at SS, +20 ps in run 002; routed +19.6 ps in run 006
    * - R17
      - The locked cell ceiling of 104,000 is twice the estimate.
      - moderate
@@ -145,14 +149,15 @@ Plan review
        settings alone move the count by half. The count is reported against
        52,000, and the floorplan check requires all eight macros, so a
        memory built from flops cannot pass.
-     - cell count in ``runs/`` and the README, floorplan check (planned)
+     - cell count in ``runs/`` and the README, floorplan check with all
+       eight memories
    * - R18
      - Memory clock pins joined to the tree after it is built each load it
        like about 50 flops and break slew or skew at a shared leaf.
      - moderate
      - Each memory clock pin gets its own leaf driver, balanced with the
        registers.
-     - clock measurement script (planned)
+     - clock report, every memory clock pin on its own leaf driver, run 006
 
 Second review
 -------------
@@ -191,7 +196,7 @@ Second review
      - serious
      - Assertion is synchronized as well as release, through a plain
        two-flop synchronizer, which the minimum reset length counts.
-     - resets run, passing; sign-off crossing check (planned)
+     - resets run, passing; sign-off crossing check, passing in run 006
    * - S4
      - One output stall raised the GELU latency above 12 for the rest of a
        continuous stream.

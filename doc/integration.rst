@@ -8,8 +8,8 @@ programmed over AHB-Lite on the fabric clock. The ports, registers and
 protocols are specified in the interface document (Merlin-NLU interface),
 and the floorplan and clocking in the specification (Merlin-NLU
 specification, sections Floorplan and Clocks, resets and crossings). The
-sizes below are planned figures. The measured ones are in the README once
-the block is laid out.
+sizes below are those of the frozen outline (Merlin-NLU specification,
+section RTL freeze), and the timing figures those of run 006 in ``runs/``.
 
 Outline and pins
 ----------------
@@ -20,9 +20,9 @@ Outline and pins
    * - Item
      - Value
    * - Width
-     - about 200 um (planned, to be measured)
+     - 196.56 um
    * - Height
-     - about 100 um (planned, to be measured)
+     - 98.28 um
    * - Orientation in the column
      - R0 for all four copies
    * - Signal layers used inside
@@ -73,8 +73,8 @@ which are the shared AHB bus. Spread over M4 and M6 at one track a net they
 take about 5 um, so we expect a channel of about 10 um to hold them with the
 clock and repair buffers. The top's router sets the final figure.
 
-The middle third of the block's width (x from 66.7 to 133.3 um at the
-planned width) holds no M7 shape at all. Those tracks, about 1,040 of them
+The middle third of the block's width (x from 65.52 to 131.04 um) holds no
+M7 shape at all. Those tracks, about 1,020 of them at the 0.064 um pitch,
 on each copy, are reserved for the top's north-south buses, which can run
 the length of the column over all four copies. Elsewhere M1 to M7 belong to
 the block, and the top routes no signal on M8 or M9 over it.
@@ -112,8 +112,15 @@ Clocks
 The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
 with a known internal delay and balance the four copies against each other
-and against the engines. The measured insertion at each corner is in the
-README.
+and against the engines. In run 006 the insertion at SS is 281.5 ps with
+44.4 ps of skew, at TT 200.9 ps and at FF 158.2 ps.
+
+The Liberty models hold the block's own OCV in their setup and hold arcs
+(5% on cells and nets, 10% on the memories), but not in their
+clock-to-output arcs, so the top applies its usual 5% cell derate to the
+macro and no further derate to its checks. Clock uncertainty is not in the
+models. Each output pin's capacitance stands for the block's wire to the
+port. The models cover the functional mode.
 
 Resets
 ------
@@ -249,8 +256,8 @@ Scan
      - both at 10 ns
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-450 flops each. Each chain stays within one clock domain, and two of them
-are planned on ``hclk``. The SDC gives each scan pin the clock of its chain,
+450 flops each (360 at most in run 006). Each chain stays within one clock
+domain, and two of them are on ``hclk``. The SDC gives each scan pin the clock of its chain,
 with 40% of that clock's period outside the block on both sides.
 ``test_mode`` takes the reset pins past their synchronizers, so the top
 controls both resets directly in test. Both inputs are static in each mode,
