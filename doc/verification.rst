@@ -265,8 +265,9 @@ Where the interface document leaves room, the bench takes the reading below.
   before its response, because whether it is refused depends on its write
   data, which arrives in the data phase, while the response comes from a
   flop. Every other transfer must complete with no wait state.
-* The bench writes length values only with bits 31:11 zero, so it does not
-  matter whether the range check looks at the whole word or at bits 10:0.
+* The range check of a length write looks at the whole 32-bit value, as
+  the interface says; the bench writes length values only with bits 31:11
+  zero, so it does not tell the two readings apart.
 * Transfers whose address phase is on the first or the second rising
   ``hclk`` edge after ``hrst_n`` rises must end with ERROR, and one on the
   third edge must be served with no wait state.
@@ -378,4 +379,49 @@ the commit run swapped, that run fails at its first row.
 In sign-off the eleven runs cover 99.6% of the RTL's lines and 99.2% of its
 branches. The mutant check catches 29 of its 30 drawn mutants and 17 of the
 20 in control logic, and the four survivors are those in the table above.
-Gate-level runs are left to sign-off and are not recorded here.
+In run 006 the sign-off gate-level check ran all eleven runs on the
+synthesized and on the routed netlist, each from three random starts and
+from all ones, and all passed.
+
+Own checks
+----------
+
+Sign-off does not measure everything that the requirements ask for, so a
+few short scripts of ours stand beside it. ``make signoff`` runs them after
+the sign-off command, and CI runs the first two and the floorplan check on
+the placed design. Each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input that failed it
+   * - scan shift (``make scan-shift``)
+     - a pattern pushed through every chain of the layout netlist, with
+       ``scan_en`` and ``test_mode`` high, comes back, inverted where the
+       chain's flops invert
+     - one scan input moved to another chain: that chain fails
+   * - four-state run (``make xprop``)
+     - from all X, no control output is unknown once the resets have acted
+       at their minimum length, through a commit and a GELU row, on the RTL
+       and the layout netlist
+     - the reset of ``out_valid`` removed
+   * - clock report (``make clock-report``)
+     - insertion at most 350 ps and skew at most 80 ps on ``clk`` at SS over
+       every flop and memory clock pin, at each corner and mode, and the
+       slew of every tree pin against any clock slew limit of the SDC
+     - a database without a tree, and a 40 ps clock slew limit
+   * - SLVT share (``make vt-share``)
+     - at most 35% of cells
+     - every RVT cell renamed SLVT
+   * - floorplan check (``make check-floorplan``)
+     - utilization, outline, memory count, places, orientations and
+       channels, pin sides, layers and lane bands, no M7 in the middle third,
+       routing and supply layers, scan chains and the ``scan_en`` tree
+     - a rotated memory, a pin out of its band, an M7 stripe in the middle
+       third, M8 as top routing layer, a chain over its limit
+   * - Liberty models (``make check-liberty``)
+     - every port arc of the SS, TT and FF models within 10 ps of the routed
+       block's own timing
+     - one arc edited by 20 ps, a port removed, a cut file
