@@ -97,3 +97,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,570
      - 59,751 cells; all checks pass but the 8-lane goals
+   * - 007
+     - f8b0665
+     - GDS, whole sign-off, own checks, views
+     - +19.6
+     - 0
+     - +13.9
+     - 1 edge, 1 track
+     - 0
+     - 8,570
+     - SIGNOFF OPEN: 28 checks pass, the 8-lane goals open; make signoff exits 0
