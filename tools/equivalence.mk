@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL (make eqcheck)
+# Equivalence of the placed netlist with the RTL (make equivalence)
 
 EQCHECK ?= eqcheck
 EQ_DIR ?= $(CURDIR)/build/eqcheck
@@ -12,18 +12,18 @@ EQ_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(
 comma := ,
 EQ_LIB_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQ_LIBS)))
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
 # real path of the job folder with every input one level down.
-eqcheck: place
+equivalence: place
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	cp $(EQ_PLACED) $(EQ_DIR)/in/3_place.odb
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top merlin_nlu $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/reference.findings -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 || (tail -20 $(EQ_DIR)/reference.log; false)
-	cd $(EQ_DIR) && $(LAYPNR) -exit $(CURDIR)/tools/eqcheck/netlist.tcl > netlist.log 2>&1 || (tail -20 netlist.log; false)
-	sed "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/eqcheck/placed.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(LAYPNR) -exit $(CURDIR)/tools/equivalence/netlist.tcl > netlist.log 2>&1 || (tail -20 netlist.log; false)
+	sed "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/equivalence/placed.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
