@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tests/unit/unit.mk
 include tests/unit/fabric/fabric.mk
 include flow/views.mk
@@ -167,7 +167,7 @@ ci: tools-check
 	$(MAKE) -j 4 unit unit-fabric UNIT_BUILD=$(CURDIR)/build/unit FABRIC_BUILD=$(CURDIR)/build/unit-fabric
 	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck scan-shift xprop
+	$(MAKE) equivalence scan-shift xprop
 
 # Sign-off from a clean checkout: every stage afresh to GDS, the sign-off command, then the project's own
 # checks, which run even when the command fails
