@@ -474,12 +474,13 @@ Scan and clock gating
 ---------------------
 
 The block has full scan in 24 chains. Each chain stays within one clock
-domain, so no lockup latch is needed, and the ``hclk`` domain (about 650
-flops) is expected to take two of them. We expect 9,000 to 11,000 flops. The
-first synthesis fixes the number of chains so that none holds more than 450
-flops, which leaves room for flops added by an ECO under the limit of 500.
-The synchronizers are plain flops now that assertion is synchronized too, so
-they are scanned like any other flop.
+domain, so no lockup latch is needed, and the ``hclk`` domain (627 flops)
+takes two of them. The first synthesis gave 8,500 flops at 4 lanes, and
+the chains hold at most 360 each, which leaves room for flops added by an
+ECO under the limit of 500. The four flops of the two reset synchronizers
+stay out of the chains, because ``test_mode`` takes the reset pins past
+them in test. The data synchronizers are plain flops and are scanned like
+any other flop, but no chain ends on a synchronizer's first stage.
 
 The scan flops are ``SDFH*`` cells, whose only output is ``QN``. The
 functional flops are ``DFFHQN*`` cells, which have ``QN`` only as well, so
