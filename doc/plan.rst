@@ -315,6 +315,16 @@ The scalar unit serves requests in order. A softmax reciprocal and a
 layer-norm root requested together delay one another, which the limits allow
 because they are set for each function in steady state.
 
+Output passes run one at a time, in the order the rows arrived. The norm
+lanes are three stages deeper than the probability lanes, so a softmax pass
+two that follows a layer-norm output pass starts three cycles after that
+pass's last read. Otherwise its first beats would reach the output FIFO
+before the last beats of the layer-norm row.
+
+At 4 lanes, the setting of the frozen RTL, the sequencer measures 537 cycles
+a softmax row and 273 a layer-norm row in the testbench's workload, and 281
+and 145 at 8 lanes.
+
 GELU latency
 ~~~~~~~~~~~~
 
