@@ -321,9 +321,10 @@ two that follows a layer-norm output pass starts three cycles after that
 pass's last read. Otherwise its first beats would reach the output FIFO
 before the last beats of the layer-norm row.
 
-At 4 lanes, the setting of the frozen RTL, the sequencer measures 537 cycles
-a softmax row and 273 a layer-norm row in the testbench's workload, and 281
-and 145 at 8 lanes.
+At 4 lanes, the setting of the frozen RTL, the testbench's workload run
+measures 537 cycles a softmax row and 273 a layer-norm row (run 006). A copy
+of the top set to 8 lanes gave 281 and 145 in the same run of the bench, as
+the verification plan records under Results.
 
 GELU latency
 ~~~~~~~~~~~~
