@@ -145,6 +145,14 @@ ends with ERROR after the reset and changes nothing, so software should wait
 for the release. The interface document (Merlin-NLU interface, section
 Resets) gives the full behaviour.
 
+The flop that follows the bus across a fabric reset samples while
+``ahb_hready`` is high, so ``ahb_hready`` must come from the interconnect
+and be high in some cycle of the reset, as it is while no data phase is
+pending. Tied straight to the block's own ``ahb_hreadyout``, as for a slave
+alone on its bus, the flop is never loaded during reset, and the AHB
+outputs can then show one spurious ERROR after power-up (the four-state run
+of the layout netlist shows them unknown in that case).
+
 Programming
 -----------
 
