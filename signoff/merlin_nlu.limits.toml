@@ -77,18 +77,24 @@ modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# throughput at 8 lanes and GELU latency, from the workload run
+# outline fixed at RTL freeze: 196.56 by 98.28 um, from 52% utilization at 4 lanes
+[[goal]]
+figure = "die_area_um2"
+min = 19317
+max = 19318
+
+# throughput at 4 lanes, half the 8-lane figures, and GELU latency, from the workload run
 [[goal]]
 figure = "bench_softmax_row_cycles"
-max = 300
+max = 600
 
 [[goal]]
 figure = "bench_layernorm_row_cycles"
-max = 160
+max = 320
 
 [[goal]]
 figure = "bench_gelu_row_cycles"
-max = 128
+max = 256
 
 [[goal]]
 figure = "bench_gelu_latency_cycles"
