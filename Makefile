@@ -29,7 +29,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) NLU_NETLIST=$(NETLIST) NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route finish gds picture defs check-floorplan early ci-flow ci signoff clean-flow FORCE
+.PHONY: synth floorplan place cts grt route finish gds picture defs check-floorplan early ci-flow ci signoff hold-report clean-flow FORCE
 
 synth: $(NETLIST)
 
@@ -54,8 +54,8 @@ $(NETLIST): $(RTL_LIST) $(RTL_FILES) $(LAYOUT_SDC) $(SYNTH_SCRIPT)
 # finish belong to the floorplan.
 floorplan_files := $(NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
-place_files := flow/place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
-cts_files := flow/cts.tcl flow/cts_repair.tcl
+place_files := flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+cts_files := flow/cts.tcl flow/cts_repair.tcl flow/memory_clock.tcl flow/scan_order.tcl
 route_files :=
 finish_files := flow/final_report.tcl
 
@@ -175,7 +175,18 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu; status=$$?; \
-		$(MAKE) checks check-floorplan views check-liberty && exit $$status
+		$(MAKE) checks check-floorplan views check-liberty check-views hold-report && exit $$status
+
+# Hold buffers by class at each corner, and the endpoints of each timing exception, on the routed layout
+hold-report:
+	for corner in FF SS; do \
+		HOLD_CORNER=$$corner HOLD_DB=$(RESULTS)/6_final.odb HOLD_REPORT=$(REPORTS)/hold_classes_$$corner.txt \
+			PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_SCRIPT) scripts/hold_classes.tcl > $(LOGS)/hold_classes_$$corner.log 2>&1 || \
+			{ tail -5 $(LOGS)/hold_classes_$$corner.log; exit 1; }; \
+	done
+	EXCEPTION_DB=$(RESULTS)/6_final.odb EXCEPTION_REPORT=$(REPORTS)/exceptions.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_SCRIPT) scripts/exception_report.tcl > $(LOGS)/exceptions.log 2>&1 || (tail -5 $(LOGS)/exceptions.log; false)
+	grep -c "" $(REPORTS)/exceptions.txt
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -45,7 +45,7 @@ export SCAN_RESET_PORTS = rst_n hrst_n
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_TCL = flow/place.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
 # clock tree

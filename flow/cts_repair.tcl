@@ -31,9 +31,10 @@ proc leaf_drivers {net} {
   return $leaves
 }
 
-# Each memory clock pin gets a copy of the nearest leaf driver of its clock, fed from the same net, so
-# it sees the register leaves' arrival. The copies are kept out of later repair.
+# Each memory clock pin gets a copy of the nearest leaf driver of its clock, fed from the same net, and
+# is moved to its final tap below. The copies are kept out of later repair.
 set count 0
+set memory_drivers {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin net_name
   set inst [$block findInst $inst_name]
@@ -68,6 +69,7 @@ foreach entry $::memory_clock_pins {
   $driver setLocation $x [expr {$pin_y - [[$driver getMaster] getHeight] / 2}]
   $driver setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
+  lappend memory_drivers [list $name $inst_name $pin]
   puts [format "Clock tree: %s/%s on %s beside %s, %.1f um from it" $inst_name $pin $name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
@@ -78,6 +80,18 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(NLU_SDC)
 set_propagated_clock [all_clocks]
+
+source flow/memory_clock.tcl
+retap_memory_clocks $memory_drivers
+detailed_placement
+
+source flow/scan_order.tcl
+order_chains_by_leaf
+
+# The spare flops are on the tree now, so repair may leave them alone.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 estimate_parasitics -placement
 report_clock_skew

@@ -20,6 +20,22 @@ proc net_source {net} {
   return ""
 }
 
+# The single flop that a flop's output feeds on its D pin, through at most one buffer or inverter, or ""
+proc follower {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set hop 0} {$hop < 2} {incr hop} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} { return "" }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D" && [$inst findITerm SI] ne "NULL"} { return $inst }
+    if {![is_buffer_or_inverter $inst]} { return "" }
+    set net [[$inst getFirstOutput] getNet]
+  }
+  return ""
+}
+
 # The clock port behind a register, through buffers, inverters and clock gates
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]

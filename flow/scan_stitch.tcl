@@ -8,22 +8,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The single flop that a flop's output feeds on its D pin, through at most one buffer or inverter, or ""
-proc follower {flop} {
-  set net [[$flop findITerm QN] getNet]
-  for {set hop 0} {$hop < 2} {incr hop} {
-    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} { return "" }
-    set load [lindex $loads 0]
-    set inst [$load getInst]
-    if {[[$load getMTerm] getName] eq "D" && [$inst findITerm SI] ne "NULL"} { return $inst }
-    if {![is_buffer_or_inverter $inst]} { return "" }
-    set net [[$inst getFirstOutput] getNet]
-  }
-  return ""
-}
-
 # Remove the buffers and tie cell left driving nothing once a scan output is taken off them
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {

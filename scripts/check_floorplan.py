@@ -477,7 +477,9 @@ def scan_checks(design, report):
                     stack.append(net_of.get((inst, "Y")))
         return False
 
-    scan_flops = {name for name, cell in master.items() if is_scan(cell)}
+    # Spare flops for metal-only changes are tied off and stay out of the chains.
+    spare_flops = {name for name, cell in master.items() if is_scan(cell) and name.startswith("spare_")}
+    scan_flops = {name for name, cell in master.items() if is_scan(cell)} - spare_flops
     plain_flops = sorted(name for name, cell in master.items() if is_flop(cell) and not is_scan(cell))
     seen = set()
     problems = []
@@ -522,7 +524,7 @@ def scan_checks(design, report):
                  + ", ".join(f"{domain}: {len(counts)} chains" for domain, counts in sorted(domains.items(), key=lambda item: str(item[0]))))
     for problem in problems[:10]:
         report.note(problem)
-    report.note(f"flops left out of the chains: {len(plain_flops)} {plain_flops[:6]}")
+    report.note(f"flops left out of the chains: {len(plain_flops)} {plain_flops[:6]}, and {len(spare_flops)} spare scan flops")
 
     # scan_en buffer tree, level by level
     level = [pin_nets.get("scan_en")]
