@@ -51,3 +51,36 @@ $(VIEWS_CORNERS:%=check-liberty-%): check-liberty-%: $(CHECK_LIBERTY_DIR)/merlin
 		> $(VIEWS_LOGS)/check_liberty_$*.log 2>&1 || \
 		(grep -s "^FAIL" $(VIEWS_LOGS)/check_liberty_$*.txt | head -20; tail -5 $(VIEWS_LOGS)/check_liberty_$*.log; false)
 	grep "^LIBERTY CHECK PASS" $(VIEWS_LOGS)/check_liberty_$*.txt
+
+# Checks of the views: the pin plan on the abstract and the pin file, the views read back and linked in a
+# fresh session, alone and as a macro in a top, and the spare cell report
+.PHONY: check-views check-pins read-views read-views-block read-views-top spare-report
+
+check-views: check-pins read-views spare-report
+
+check-pins: $(VIEWS_DIR)/merlin_nlu.lef $(VIEWS_DIR)/merlin_nlu_pins.tcl
+	mkdir -p $(VIEWS_LOGS)
+	python3 scripts/check_pins.py --lef $(VIEWS_DIR)/merlin_nlu.lef --pins $(VIEWS_DIR)/merlin_nlu_pins.tcl \
+		--report $(VIEWS_LOGS)/check_pins.txt > $(VIEWS_LOGS)/check_pins.log 2>&1 || \
+		(grep -s "^FAIL" $(VIEWS_LOGS)/check_pins.txt; tail -5 $(VIEWS_LOGS)/check_pins.log; false)
+
+read-views: read-views-block read-views-top
+
+# The memory's Liberty is read once for each corner, which is the only warning that may stand.
+read-views-block read-views-top: read-views-%: $(VIEWS_BLOCK) $(VIEWS_MODELS)
+	mkdir -p $(VIEWS_LOGS)
+	READ_VIEWS_MODE=$* READ_VIEWS_REPORT=$(VIEWS_LOGS)/read_views_$*.txt READ_VIEWS_TOP=$(VIEWS_LOGS)/merlin_nlu_top.v \
+		$(VIEWS_RUN) scripts/read_views.tcl > $(VIEWS_LOGS)/read_views_$*.log 2>&1 || \
+		(grep -s "^FAIL" $(VIEWS_LOGS)/read_views_$*.txt; tail -5 $(VIEWS_LOGS)/read_views_$*.log; false)
+	! grep -v "STA-1140.*/fakeregfile_128x64.lib:" $(VIEWS_LOGS)/read_views_$*.log | grep -E "^\[(ERROR|WARNING)|^Error"
+	grep "^READ VIEWS PASS" $(VIEWS_LOGS)/read_views_$*.txt
+
+# spare cells of the routed database, or of the one named by SPARE_DB
+SPARE_DB ?= $(VIEWS_DB)
+
+spare-report:
+	mkdir -p $(VIEWS_LOGS)
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(VIEWS_DIR)/merlin_nlu_spares.txt $(LAYOUT_SCRIPT) scripts/spare_report.tcl \
+		> $(VIEWS_LOGS)/spare_report.log 2>&1 || \
+		(grep -s "^SPARE REPORT" $(VIEWS_DIR)/merlin_nlu_spares.txt; tail -5 $(VIEWS_LOGS)/spare_report.log; false)
+	grep "^SPARE REPORT PASS" $(VIEWS_DIR)/merlin_nlu_spares.txt

@@ -49,34 +49,93 @@ if {$block_views} {
     estimate_parasitics -placement
   }
 
+  # pin placement, for the top's floorplan
+  # It is written before the M8 supply pins below join the session's database, since those are for
+  # the abstract alone.
+  write_pin_placement $out/merlin_nlu_pins.tcl
+
   # LEF abstract
-  # Every layer that the block uses is blocked over the whole die except M7 over the middle third,
-  # which holds no shape of the block and belongs to the top. The block's own M7 routing blockage
-  # marks that span, and it is left out of the abstract.
-  set m7 [[ord::get_db_tech] findLayer M7]
+  # Every layer that the block uses is blocked over the whole die, with two exceptions. M7 over the
+  # middle third holds no shape of the block and belongs to the top. The block's own M7 routing
+  # blockage marks that span, and it is left out of the abstract. On M8 and M9 the supply straps are
+  # pins, and only the space between them is blocked, so that the top's grid can land on either layer.
+  set tech [ord::get_db_tech]
+  set m7 [$tech findLayer M7]
   set middle {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box getTechLayer] eq $m7} {
-      lappend middle [$box xMin] [$box xMax]
+      lappend middle [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbObstruction_destroy $obstruction
     }
   }
-  if {[llength $middle] != 2} {
-    error "expected one M7 blockage over the middle third, found [expr {[llength $middle] / 2}]"
+  if {[llength $middle] != 1} {
+    error "expected one M7 blockage over the middle third, found [llength $middle]"
   }
+
+  # M8 straps join the M9 pins of each supply
+  set m8 [$tech findLayer M8]
+  set supply_shapes {M8 {} M9 {}}
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set bpin [lindex [$bterm getBPins] 0]
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m8} {
+          odb::dbBox_create $bpin $m8 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        }
+      }
+    }
+    foreach box [$bpin getBoxes] {
+      dict lappend supply_shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict for {layer shapes} $supply_shapes {
+    if {![llength $shapes]} {
+      error "the supplies have no pin shape on $layer"
+    }
+  }
+
   write_abstract_lef -bloat_occupied_layers $out/merlin_nlu.lef.tmp
   set handle [open $out/merlin_nlu.lef.tmp]
   set lef [read $handle]
   close $handle
-  set die [$block getDieArea]
-  set top [expr {double([$die yMax]) / $dbu}]
-  lassign $middle west east
-  set m7_rects [format "     RECT  %g 0 %g %g ;\n     RECT  %g 0 %g %g ;" \
-    [expr {double([$die xMin]) / $dbu}] [expr {double($west) / $dbu}] $top \
-    [expr {double($east) / $dbu}] [expr {double([$die xMax]) / $dbu}] $top]
-  if {[regsub {(\n    LAYER M7 ;\n)     RECT [^\n]*;} $lef "\\1$m7_rects" lef] != 1} {
-    error "the abstract has no single M7 obstruction to open"
+
+  # rectangles of the die that none of the holes covers
+  proc open_die {holes} {
+    set die [[ord::get_db_block] getDieArea]
+    set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach hole $holes {
+      lassign $hole left bottom right top
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        if {$left >= $x2 || $right <= $x1 || $bottom >= $y2 || $top <= $y1} {
+          lappend kept $piece
+          continue
+        }
+        if {$left > $x1} { lappend kept [list $x1 $y1 $left $y2] }
+        if {$right < $x2} { lappend kept [list $right $y1 $x2 $y2] }
+        set x1 [expr {max($x1, $left)}]
+        set x2 [expr {min($x2, $right)}]
+        if {$bottom > $y1} { lappend kept [list $x1 $y1 $x2 $bottom] }
+        if {$top < $y2} { lappend kept [list $x1 $top $x2 $y2] }
+      }
+      set pieces $kept
+    }
+    return $pieces
+  }
+
+  # Each layer's single obstruction over the die is replaced by the open die's pieces.
+  foreach {layer holes} [list M7 $middle M8 [dict get $supply_shapes M8] M9 [dict get $supply_shapes M9]] {
+    set rects {}
+    foreach piece [open_die $holes] {
+      lappend rects [format "     RECT  %g %g %g %g ;" {*}[lmap value $piece { expr {double($value) / $dbu} }]]
+    }
+    set pattern "(\n    LAYER $layer ;\n)     RECT \[^\n\]*;"
+    if {[regsub $pattern $lef "\\1[join $rects \n]" lef] != 1} {
+      error "the abstract has no single $layer obstruction to open"
+    }
   }
   set handle [open $out/merlin_nlu.lef w]
   puts -nonewline $handle $lef
@@ -99,9 +158,6 @@ if {$block_views} {
     }
   }
   write_verilog -remove_cells $physical $out/merlin_nlu.v
-
-  # pin placement, for the top's floorplan
-  write_pin_placement $out/merlin_nlu_pins.tcl
 
   # SDC of each mode, with the port budgets taken from this layout's mean clock arrival
   set ::clock_tree_built 1
