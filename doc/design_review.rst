@@ -207,9 +207,9 @@ Second review
      - An AHB write addressed during a fabric reset was lost but answered
        OKAY.
      - serious
-     - A flop outside the reset follows the bus whenever ``ahb_hready`` is
-       high, and such a transfer ends with a two-cycle ERROR after the
-       release.
+     - Such a transfer ends with a two-cycle ERROR and changes nothing. It
+       first did so after the release, through a flop outside the reset,
+       and now does so during the reset (S7).
      - resets run, passing
    * - S6
      - The source of the configuration copied after a core reset was not
@@ -219,3 +219,21 @@ Second review
        cleared by ``hrst_n``, makes a core leaving reset wait for a commit
        when no set is held.
      - resets run, passing
+   * - S7
+     - With ``ahb_hready`` tied to ``ahb_hreadyout`` (a slave alone on its
+       bus), the flop outside the reset that S5 added was never loaded,
+       since the slave held ``ahb_hreadyout`` low through the reset. It
+       powered up at random and could answer an IDLE bus with ERROR after
+       release, and the four-state run of the layout netlist showed the AHB
+       outputs unknown.
+     - serious
+     - In reset the slave answers as a default slave: OKAY with no wait
+       while the bus is idle, and ERROR during the reset for every transfer
+       addressed to it or whose wait state the reset cuts. No state is kept
+       across the reset. Keeping the ERROR until after the release cannot be
+       done for a lone slave, because the only state that could carry it is
+       set from before the reset and is unknown after power-up. No transfer
+       is still accepted while the slave is in reset (R2).
+     - resets run and ahb run, passing; four-state runs with ``ahb_hready``
+       from the bench and tied to ``ahb_hreadyout``, on the RTL and the
+       layout netlist

@@ -437,8 +437,8 @@ Each reset is taken into its own domain through a two-flop synchronizer,
 for assertion and release alike, so the logic enters and leaves reset on
 its own clock edges. In scan test ``test_mode`` bypasses the synchronizers.
 Each reset must be held low for at least 8 cycles of its own clock, with
-that clock running. This covers the synchronizer, the clock gates' latches,
-which the reset forces open, and the deepest reset path.
+that clock running. This covers the synchronizer, the pipeline clock
+gates' latches, which the reset forces open, and the deepest reset path.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +455,7 @@ which the reset forces open, and the deepest reset path.
        sets, gamma and beta are kept. A load request still set reopens the
        window.
    * - ``hrst_n`` alone
-     - ``ahb_hreadyout`` is low. The shadow set, ``CTRL``, ``ERROR`` and
+     - The slave answers every transfer with ERROR (see below). The shadow set, ``CTRL``, ``ERROR`` and
        ``CONFIG_VALID`` are cleared. A commit in progress either completes
        or is dropped, so the core has the old or the new set. The load
        window closes.
@@ -465,14 +465,19 @@ which the reset forces open, and the deepest reset path.
      - both of the above
      - The core waits for a commit before it raises ``in_ready``.
 
-A transfer whose data phase the fabric reset cuts, and a transfer whose
-address phase is taken on the bus while the slave is in reset, both end
-after the slave leaves reset with an ERROR response, and change nothing. The
-slave keeps one flop outside the reset for this, which follows the bus
-whenever ``ahb_hready`` is high. The slave enters reset on the second rising
-``hclk`` edge after ``hrst_n`` falls, and a transfer whose data phase ends on
-that edge still completes with OKAY. It leaves reset on the second rising
-``hclk`` edge after ``hrst_n`` rises: an address phase taken on that edge
-gets ERROR, and transfers from the next edge on are served. The core leaves reset on the second
+While the slave is in reset it behaves as a default slave. With no data
+phase of its own, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as for an
+IDLE transfer. A transfer whose address phase is taken while the slave is in
+reset, and a transfer whose wait state the reset cuts, end with the two-cycle
+ERROR response during the reset and change nothing. No state is kept across
+the reset for the bus, so the slave's outputs are defined a few cycles into
+any reset, including the first one after power-up, whether ``ahb_hready``
+comes from an interconnect or is tied to ``ahb_hreadyout``.
+
+The slave enters reset on the second rising ``hclk`` edge after ``hrst_n``
+falls, and a transfer whose data phase ends on that edge still completes
+with OKAY. It leaves reset on the second rising ``hclk`` edge after
+``hrst_n`` rises: an address phase taken on that edge gets ERROR, and
+transfers from the next edge on are served. The core leaves reset on the second
 rising ``clk`` edge after ``rst_n`` rises, and a beat offered then is taken
 once the core holds its set.

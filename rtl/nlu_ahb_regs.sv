@@ -2,9 +2,9 @@
 // flags, and the write port of the gamma and beta memories. Transfers complete
 // with no wait state, except writes to CTRL and to the length registers, which
 // take one wait state so that their data can be checked before the response.
-// Every response comes from flops and an ERROR takes two cycles. One flop
-// outside the reset remembers a transfer that a reset cut or took, and that
-// transfer ends with ERROR once the slave leaves reset.
+// Every response comes from flops and an ERROR takes two cycles. In reset the
+// slave answers as a default slave: no wait state while the bus is idle, and
+// ERROR for every transfer addressed to it or cut by the reset.
 module nlu_ahb_regs
   import nlu_pkg::*;
 #(
@@ -81,7 +81,6 @@ module nlu_ahb_regs
   logic control_write_reg;
   logic [9:2] address_reg;
   logic beta_reg;
-  logic transfer_seen_reg;
   logic load_reg;
   logic [1:0] error_reg;
   logic [31:0] hrdata_reg;
@@ -119,9 +118,7 @@ module nlu_ahb_regs
   assign checked_write = ahb_hwrite & register_mapped & (length_address | (address_index == REG_CTRL));
 
   // data phase state
-  logic reset_exit;
   logic error_first;
-  logic cut_transfer;
   logic data_phase_free;
   logic [3:0] data_index;
   logic length_ok;
@@ -129,10 +126,8 @@ module nlu_ahb_regs
   logic register_write;
   logic read_accept;
 
-  assign reset_exit = ~hreadyout_reg & ~hresp_reg & ~check_reg;
   assign error_first = ~hreadyout_reg & hresp_reg;
-  assign cut_transfer = reset_exit & transfer_seen_reg & ~ahb_hready;
-  assign data_phase_free = ~check_reg & ~error_first & ~cut_transfer;
+  assign data_phase_free = ~check_reg & ~error_first;
   assign data_index = address_reg[5:2];
 
   assign length_ok = (ahb_hwdata[2:0] == 3'd0) & (ahb_hwdata >= 32'd8) & (ahb_hwdata <= 32'd1024);
@@ -145,8 +140,8 @@ module nlu_ahb_regs
   // response
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      hreadyout_reg <= 1'b0;
-      hresp_reg <= 1'b0;
+      hreadyout_reg <= error_first | ~(check_reg | address_taken);
+      hresp_reg <= error_first | check_reg | address_taken;
       check_reg <= 1'b0;
       write_reg <= 1'b0;
       table_write_reg <= 1'b0;
@@ -157,9 +152,6 @@ module nlu_ahb_regs
       check_reg <= 1'b0;
     end else if (error_first) begin
       hreadyout_reg <= 1'b1;
-      hresp_reg <= 1'b1;
-    end else if (cut_transfer) begin
-      hreadyout_reg <= 1'b0;
       hresp_reg <= 1'b1;
     end else if (address_taken) begin
       hreadyout_reg <= ~address_error & ~checked_write;
@@ -181,14 +173,6 @@ module nlu_ahb_regs
     if (data_phase_free && address_taken) begin
       address_reg <= ahb_haddr[9:2];
       beta_reg <= ahb_haddr[11];
-    end
-  end
-
-  // Kept out of the reset on purpose: it follows the bus while the slave is
-  // in reset, so a transfer pending at release can be answered with ERROR.
-  always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
-      transfer_seen_reg <= ahb_hsel & ahb_htrans[1];
     end
   end
 

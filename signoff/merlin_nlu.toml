@@ -96,3 +96,11 @@ reason = "The length and mode error events cross by a four-phase request and ack
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "The slave decodes only HTRANS[1], because it treats SEQ as NONSEQ and BUSY as IDLE."
+
+# The reset rules that the specification states for internal state (every pipeline clock gate open and
+# every valid bit clear while a domain is in reset) are checked by assertions bound into the design,
+# which the main bench may not do, so they run as a second bench of the same top.
+[[extra_bench]]
+top = "merlin_nlu_tb"
+files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
+plusargs = ["+test=resets"]

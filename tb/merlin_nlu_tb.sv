@@ -598,6 +598,7 @@ module merlin_nlu_tb;
   // AHB interconnect. HREADY comes from the slave that owns the data phase,
   // which is this slave, a foreign slave with wait states, or none.
   logic data_phase_ours = 1'b0;
+  logic data_phase_transfer = 1'b0;
   logic data_phase_foreign = 1'b0;
   logic foreign_sel = 1'b0;
   int foreign_waits = 0;
@@ -606,6 +607,7 @@ module merlin_nlu_tb;
   always @(posedge hclk) begin
     if (ahb_hready === 1'b1) begin
       data_phase_ours <= ahb_hsel;
+      data_phase_transfer <= ahb_hsel && ahb_htrans[1];
       data_phase_foreign <= foreign_sel;
       foreign_count <= foreign_sel ? foreign_waits : 0;
     end else if (data_phase_foreign && foreign_count > 0) begin
@@ -616,14 +618,22 @@ module merlin_nlu_tb;
   assign ahb_hready = data_phase_ours ? ahb_hreadyout :
                       data_phase_foreign ? (foreign_count == 0) : 1'b1;
 
-  // fabric reset monitor
+  // In reset the slave is a default slave: ready with OKAY unless a transfer
+  // addressed to it owns the data phase, and that transfer gets ERROR.
   int hrst_low_cycles = 0;
 
   always @(negedge hclk) begin
     if (hrst_n !== 1'b1) begin
       hrst_low_cycles++;
-      if (hrst_low_cycles > 4 && ahb_hreadyout !== 1'b0)
-        fail($sformatf("ahb_hreadyout %b while hrst_n is low", ahb_hreadyout));
+      if (hrst_low_cycles > 4) begin
+        check_count++;
+        if (!data_phase_transfer && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own while hrst_n is low",
+                         ahb_hreadyout, ahb_hresp));
+        if (data_phase_transfer && ahb_hresp !== 1'b1)
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b in a transfer of its own while hrst_n is low",
+                         ahb_hreadyout, ahb_hresp));
+      end
     end else begin
       hrst_low_cycles = 0;
     end
@@ -646,7 +656,7 @@ module merlin_nlu_tb;
   ahb_op_t ahb_ops[$];
   int ahb_resp[$];
   logic [31:0] ahb_rdata[$];
-  bit ahb_reset_tolerant = 1'b0;
+  bit ahb_in_reset[$];
 
   function automatic ahb_op_t ahb_op(bit write, logic [11:0] addr, logic [31:0] wdata,
                                      int expect_resp = RESP_OKAY);
@@ -704,6 +714,7 @@ module merlin_nlu_tb;
       resp = RESP_OKAY;
     ahb_resp[index] = resp;
     ahb_rdata[index] = ahb_hrdata;
+    ahb_in_reset[index] = (hrst_n !== 1'b1);
     if (op.foreign)
       return;
     check_count++;
@@ -714,12 +725,10 @@ module merlin_nlu_tb;
                      op.expect_resp == RESP_ERROR ? "ERROR" : "OKAY"));
     if (resp == RESP_ERROR && !error_shown)
       fail({name, ": ERROR without its first cycle"});
-    if (!ahb_reset_tolerant) begin
-      if (resp == RESP_OKAY && (waits < 0 || waits > extra))
-        fail($sformatf("%s: OKAY after %0d wait states", name, waits));
-      if (resp == RESP_ERROR && (waits < 1 || waits > 1 + extra))
-        fail($sformatf("%s: ERROR after %0d wait states", name, waits));
-    end
+    if (resp == RESP_OKAY && (waits < 0 || waits > extra))
+      fail($sformatf("%s: OKAY after %0d wait states", name, waits));
+    if (resp == RESP_ERROR && (waits < 1 || waits > 1 + extra))
+      fail($sformatf("%s: ERROR after %0d wait states", name, waits));
     if (!op.write && resp == RESP_OKAY && (ahb_hrdata & op.expect_mask) !== (op.expect_data & op.expect_mask))
       fail($sformatf("%s: read %h, %h expected under mask %h", name, ahb_hrdata, op.expect_data,
                      op.expect_mask));
@@ -733,9 +742,11 @@ module merlin_nlu_tb;
     bit error_shown = 1'b0;
     ahb_resp.delete();
     ahb_rdata.delete();
+    ahb_in_reset.delete();
     for (int i = 0; i < count; i++) begin
       ahb_resp.push_back(-1);
       ahb_rdata.push_back('0);
+      ahb_in_reset.push_back(1'b0);
     end
     while (address_index < count || data_index >= 0) begin
       @(negedge hclk);
@@ -1507,12 +1518,10 @@ module merlin_nlu_tb;
         fabric_reset(0.21 + 0.1 * k);
         begin
           @(posedge hrst_n);
-          ahb_reset_tolerant = 1'b1;
           if (k % 2 == 1)
             ahb_write(ADDR_SM_SCALE, 32'h1234, RESP_ERROR);
           else
             ahb_read(ADDR_STATUS, value, RESP_ERROR);
-          ahb_reset_tolerant = 1'b0;
         end
       join
       ctrl_load = 1'b0;
@@ -1539,13 +1548,77 @@ module merlin_nlu_tb;
       begin
         @(negedge hrst_n);
         repeat (3) @(negedge hclk);
-        ahb_reset_tolerant = 1'b1;
         ahb_write(ADDR_SM_SCALE, 32'h55, RESP_ERROR);
-        ahb_reset_tolerant = 1'b0;
+        if (!ahb_in_reset[0])
+          fail("ERROR for a transfer taken in reset ends after the reset");
       end
     join
+    repeat (2) @(posedge hclk);
     ahb_check(ADDR_SM_SCALE, 32'h0);
     ahb_check(ADDR_STATUS, 32'h0, STATUS_PENDING | STATUS_VALID);
+
+    // Transfers around the edge at which the slave enters reset, the second
+    // rising edge after hrst_n falls. Trials 0 and 1 take a CTRL write and a
+    // length write on that edge, so the reset cuts their wait state. Trials 2
+    // and 3 take a read and a register write on the edge before it, and
+    // trial 4 a length write two edges before, so all three end on the entry
+    // edge with OKAY. Trial 5 takes a length write one edge before, and its
+    // data phase ends one edge after the entry edge, which the interface
+    // leaves open. The transfers behind are taken in reset, and only the
+    // foreign one may end after the reset. The shadow set differs from the
+    // core's, so a COMMIT taken by mistake would show in the stream.
+    program_config(config_of[(generation + 1) % 2]);
+    for (int trial = 0; trial < 6; trial++) begin
+      int offset;
+      ahb_ops.delete();
+      case (trial)
+        0: ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT | CTRL_LOAD, RESP_ERROR));
+        1: ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd64, RESP_ERROR));
+        2: ahb_ops.push_back(ahb_read_op(ADDR_ID, 32'h4E4C_5500, 32'hFFFF_FF00));
+        3: ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h99));
+        4: ahb_ops.push_back(ahb_op(1'b1, ADDR_GELU_LEN, 32'd512));
+        default: ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd256, RESP_ANY));
+      endcase
+      offset = (trial < 2) ? 1 : (trial == 4) ? -1 : 0;
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h5A, RESP_OKAY));
+      ahb_ops[1].trans = HTRANS_IDLE;
+      ahb_ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0, RESP_ERROR));
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT, RESP_ERROR));
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_GAMMA, 32'h0, RESP_ERROR));
+      ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
+      ahb_ops[5].foreign = 1'b1;
+      ahb_ops[5].waits = 1;
+      hclk_shift = 0.17 * trial;
+      fork
+        begin
+          if (offset >= 0) begin
+            repeat (offset + 1) @(negedge hclk);
+            #(0.1);
+          end
+          ahb_run();
+        end
+        begin
+          repeat (2) @(negedge hclk);
+          #(0.3);
+          hrst_n = 1'b0;
+          repeat (12) @(posedge hclk);
+          #(hclk_period * 0.2);
+          hrst_n = 1'b1;
+        end
+      join
+      for (int i = 1; i < 5; i++)
+        if (ahb_resp[i] == RESP_ERROR && !ahb_in_reset[i])
+          fail($sformatf("trial %0d: ERROR for transfer %0d ends after the reset", trial, i));
+      repeat (2) @(posedge hclk);
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_STATUS, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_LN_LEN, 32'd1024));
+      ahb_ops.push_back(ahb_read_op(ADDR_GELU_LEN, 32'd1024));
+      ahb_run();
+      wait_clk(40);
+    end
 
     // transfers on the second and third hclk edges after hrst_n rises
     for (int edge_index = 2; edge_index <= 3; edge_index++) begin
@@ -1562,9 +1635,7 @@ module merlin_nlu_tb;
             ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h77));
             ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h77));
           end
-          ahb_reset_tolerant = (edge_index == 2);
           ahb_run();
-          ahb_reset_tolerant = 1'b0;
         end
       join
     end
@@ -1590,7 +1661,6 @@ module merlin_nlu_tb;
     ahb_ops.push_back(ahb_op(1'b1, ADDR_GAMMA + 12'h4, gamma_word(cut_set, 1), RESP_ANY));
     ahb_ops.push_back(ahb_op(1'b1, ADDR_BETA, gamma_word(cut_set, 256), RESP_ANY));
     ahb_ops.push_back(ahb_op(1'b1, ADDR_BETA + 12'h4, gamma_word(cut_set, 257), RESP_ANY));
-    ahb_reset_tolerant = 1'b1;
     fork
       ahb_run();
       begin
@@ -1599,7 +1669,6 @@ module merlin_nlu_tb;
         fabric_reset(0.3);
       end
     join
-    ahb_reset_tolerant = 1'b0;
     okays = 0;
     while (okays < 4 && ahb_resp[okays] == RESP_OKAY)
       okays++;
@@ -1649,9 +1718,7 @@ module merlin_nlu_tb;
         begin
           @(negedge hrst_n);
           @(posedge hrst_n);
-          ahb_reset_tolerant = 1'b1;
           ahb_write(ADDR_CTRL, CTRL_COMMIT, RESP_ERROR);
-          ahb_reset_tolerant = 1'b0;
         end
       join
       ctrl_load = 1'b0;

@@ -1,7 +1,10 @@
 // Four-state run from all X: the control outputs must be known once the resets have acted
 `timescale 1ns / 1ps
 
-module merlin_nlu_xprop_tb;
+module merlin_nlu_xprop_tb #(
+  // 1: ahb_hready is tied to ahb_hreadyout, as for a slave alone on its bus
+  parameter bit LONE_SLAVE = 1'b0
+);
 
   localparam realtime CLK_PERIOD = 1.0ns;
   localparam realtime HCLK_PERIOD = 2.5ns;
@@ -123,8 +126,14 @@ module merlin_nlu_xprop_tb;
       fail($sformatf("in_ready %b, out_valid %b, out_last %b at %t", in_ready, out_valid, out_last, $realtime));
   end
 
+  // The slave's outputs must be known a few cycles into the reset. Five
+  // cycles cover the synchronizer and the response flops.
+  int fabric_reset_cycles = 0;
+
   always @(negedge hclk) begin
-    if (fabric_out_of_reset && $isunknown({ahb_hreadyout, ahb_hresp}))
+    if (!fabric_out_of_reset)
+      fabric_reset_cycles++;
+    if ((fabric_out_of_reset || fabric_reset_cycles > 5) && $isunknown({ahb_hreadyout, ahb_hresp}))
       fail($sformatf("ahb_hreadyout %b, ahb_hresp %b at %t", ahb_hreadyout, ahb_hresp, $realtime));
   end
 
@@ -142,9 +151,9 @@ module merlin_nlu_xprop_tb;
     end
   end
 
-  // The bus is idle, or busy with another slave, except in a data phase of ours.
+  // On a shared bus, ahb_hready is high except in a data phase of ours.
   bit data_phase = 1'b0;
-  assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
+  assign ahb_hready = (LONE_SLAVE || data_phase) ? ahb_hreadyout : 1'b1;
 
   // One AHB-Lite transfer, driven at falling edges. A value seen at a falling
   // edge is what the next rising edge samples, because the outputs come from flops.
@@ -256,8 +265,8 @@ module merlin_nlu_xprop_tb;
     if (errors != 0)
       $error("XPROP FAIL: %0d errors", errors);
     else
-      $display("XPROP PASS: control outputs known from the end of reset to %0t, over a commit and %0d output beats",
-               $realtime, out_beats);
+      $display("XPROP PASS: control outputs known from the end of reset to %0t, over a commit and %0d output beats%s",
+               $realtime, out_beats, LONE_SLAVE ? ", ahb_hready tied to ahb_hreadyout" : "");
     $finish;
   end
 
