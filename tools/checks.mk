@@ -55,26 +55,34 @@ scan-shift: $(SCAN_NETLIST) $(CELL_LIST)
 		+incdir+$(SCAN_DIR) --top scan_shift_tb > $(SCAN_DIR)/scan_shift.log 2>&1 || (grep -v "^pass" $(SCAN_DIR)/scan_shift.log | tail -30; false)
 	grep "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
 
-# Four-state run of the RTL, or of a netlist named by XPROP_NETLIST
+# Four-state runs of the RTL, or of a netlist named by XPROP_NETLIST: one with
+# ahb_hready from an interconnect and one with it tied to ahb_hreadyout
 XPROP_NETLIST ?=
 XPROP_RTL ?= $(RTL_FILES)
 XPROP_DIR := $(CHECKS_BUILD)/xprop
+XPROP_PARAMETERS_lone := -G LONE_SLAVE=1
 
 ifeq ($(XPROP_NETLIST),)
-xprop:
+XPROP_NAME := rtl
+XPROP_SOURCES = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_128x64.v $(XPROP_RTL)
+XPROP_NEEDS :=
+else
+XPROP_NAME := netlist
+XPROP_SOURCES = -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(XPROP_NETLIST)
+XPROP_NEEDS = $(CELL_LIST)
+endif
+
+.PHONY: xprop-bus xprop-lone
+
+xprop: xprop-bus xprop-lone
+
+xprop-bus xprop-lone: xprop-%: $(XPROP_NEEDS)
 	mkdir -p $(XPROP_DIR)
 	test -n "$(strip $(XPROP_RTL))"
-	$(POPPY_SIM) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_128x64.v $(XPROP_RTL) \
-		tests/xprop/merlin_nlu_xprop_tb.sv --top merlin_nlu_xprop_tb > $(XPROP_DIR)/rtl.log 2>&1 || (head -40 $(XPROP_DIR)/rtl.log; false)
-	grep "^XPROP PASS" $(XPROP_DIR)/rtl.log
-else
-xprop: $(CELL_LIST)
-	mkdir -p $(XPROP_DIR)
-	test -f $(XPROP_NETLIST)
-	$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(XPROP_NETLIST) \
-		tests/xprop/merlin_nlu_xprop_tb.sv --top merlin_nlu_xprop_tb > $(XPROP_DIR)/netlist.log 2>&1 || (head -40 $(XPROP_DIR)/netlist.log; false)
-	grep "^XPROP PASS" $(XPROP_DIR)/netlist.log
-endif
+	test -z "$(XPROP_NETLIST)" || test -f $(XPROP_NETLIST)
+	$(POPPY_SIM) $(XPROP_SOURCES) tests/xprop/merlin_nlu_xprop_tb.sv --top merlin_nlu_xprop_tb $(XPROP_PARAMETERS_$*) \
+		> $(XPROP_DIR)/$(XPROP_NAME)_$*.log 2>&1 || (head -40 $(XPROP_DIR)/$(XPROP_NAME)_$*.log; false)
+	grep "^XPROP PASS" $(XPROP_DIR)/$(XPROP_NAME)_$*.log
 
 # clock tree at every corner and mode, with the routed parasitics once they exist
 CLOCK_DB ?= $(LAYOUT_DB)
