@@ -28,7 +28,7 @@ Outline and pins
    * - Signal layers used inside
      - M1 to M7, except M7 in the middle third of the width
    * - Supply layers
-     - M8 and M9, pins on M9
+     - M8 and M9, pins on the M8 and M9 straps in the LEF abstract
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +52,14 @@ Outline and pins
      -
 
 The height is divided into eight lane bands of equal height, lane 0 at the
-south. Lane i's data pins sit in band i on both edges at a pitch of 0.384
+south. Lane i's data pins sit in band i on both edges at a pitch of 0.576
 um, and bit b of lane i's output lies on the same track as bit b of lane i's
 input. A lane therefore enters and leaves the block at the same height, and
 the top routes each lane's bus straight across. The stream control pins sit
 at the boundary between bands 3 and 4. On the south edge ``clk`` is at the
-middle, the AHB pins, ``hclk`` and ``hrst_n`` lie east of it, and ``rst_n``
-and the test pins lie west of it. The pin placement file gives the position
-of each pin.
+middle, ``hclk``, ``hrst_n`` and the AHB inputs lie west of it, and
+``rst_n``, the test pins and the AHB outputs lie east of it. The pin
+placement file gives the position of each pin.
 
 Placing four copies
 -------------------
@@ -82,8 +82,9 @@ the block, and the top routes no signal on M8 or M9 over it.
 Power
 -----
 
-``VDD`` and ``VSS`` are M9 stripes that run the full height of the block,
-and the top connects its grid to them. The block's static drop, from its M9
+``VDD`` and ``VSS`` are M8 and M9 straps that run across the block, and
+the top connects its grid to them (the LEF abstract gives both layers as
+pins). The block's static drop, from its M9
 pins to the cells, is held within 3% per rail (19 mV at 0.63 V) at the
 workload's power, with each memory counted at 2.5 mW. The drops of the two
 levels add, so the chip's budget must leave room for the top grid's drop to
@@ -141,17 +142,15 @@ reloads the configuration by itself. A fabric reset alone clears the
 shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID``, while the stream runs
 on with the active set.
 An AHB transfer addressed while ``hrst_n`` is low is not lost silently. It
-ends with ERROR after the reset and changes nothing, so software should wait
-for the release. The interface document (Merlin-NLU interface, section
+ends with ERROR during the reset and changes nothing, so software should
+wait for the release. The interface document (Merlin-NLU interface, section
 Resets) gives the full behaviour.
 
-The flop that follows the bus across a fabric reset samples while
-``ahb_hready`` is high, so ``ahb_hready`` must come from the interconnect
-and be high in some cycle of the reset, as it is while no data phase is
-pending. Tied straight to the block's own ``ahb_hreadyout``, as for a slave
-alone on its bus, the flop is never loaded during reset, and the AHB
-outputs can then show one spurious ERROR after power-up (the four-state run
-of the layout netlist shows them unknown in that case).
+``ahb_hready`` may come from an interconnect or be tied to the block's own
+``ahb_hreadyout`` when the block is the only slave on its bus. The slave keeps
+no state for the bus across a fabric reset, so its outputs are defined after
+every reset in both cases, and the four-state run of the layout netlist is
+made in both.
 
 Programming
 -----------
@@ -219,30 +218,90 @@ both clocks, and their paths inside are bounded to 1.0 ns.
 Hand-off views
 --------------
 
+``make views`` writes the views from the routed database into
+``build/views``, one corner a session, and ``make check-views`` checks them.
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - the layout
+     - ``merlin_nlu.gds``
+     - the full layout, with the memories as references only (see below)
    * - LEF abstract
-     - outline, pins, obstructions, with M7 open in the middle third
+     - ``merlin_nlu.lef``
+     - outline, signal pins on M4 and M5 at their edges, ``VDD`` and
+       ``VSS`` pins on the M8 and M9 straps, obstructions on M1 to M9
+       elsewhere, with M7 open over the middle third
    * - Liberty
-     - SS, TT and FF, whose port arcs agree with the routed block's own
-       timing within 10 ps
+     - ``merlin_nlu_SS.lib``, ``_TT``, ``_FF``
+     - functional mode at each corner, whose port arcs agree with the
+       routed block's own timing within 10 ps
    * - Pin placement file
-     - side, layer and position of each pin
+     - ``merlin_nlu_pins.tcl``
+     - layer and centre of each pin, as ``place_pin`` commands
    * - Netlist
-     - the final netlist, scan chains stitched
+     - ``merlin_nlu.v``
+     - the final netlist with the scan chains stitched, without fill, tap
+       and decap cells
    * - SPEF
+     - ``merlin_nlu_SS.spef``, ``_TT``, ``_FF``
      - parasitics extracted from the final layout
    * - SDC
-     - the functional and scan shift modes
+     - ``merlin_nlu_func.sdc``, ``merlin_nlu_shift.sdc``
+     - the functional and scan shift modes, with the port budgets counted
+       from this layout's mean clock arrival at the port registers
+   * - Spare cells
+     - ``merlin_nlu_spares.txt``
+     - every instance named ``spare_*``, counted by master and by third of
+       the core, with its place and the net on each of its inputs
 
-The Makefile builds these views from the checkout. The memories have a
+The kit's ``fakeregfile_128x64`` has a LEF and a Liberty view but no layout.
+The GDS therefore holds an empty cell of that name, placed eight times, and
+the chip's GDS merge must put the memory's layout in its place.
+
+The abstract leaves the M8 and M9 straps open, so the top's grid can land
+on either layer. The top may route on M7 over the middle third of the width,
+where the abstract holds nothing, and nowhere else over the block.
+
+Each Liberty model has setup and hold arcs on every input against the clock
+that captures it, a clock-to-output arc on every output, and the
+capacitance, insertion and pulse width limits of ``clk`` and ``hclk``. Three
+inputs have no arc. ``scan_en`` and ``test_mode`` are held at 0 in the
+functional mode, and ``ahb_htrans[0]`` drives nothing inside, since the
+slave reads only bit 1. The clock-to-output arcs count from the clock pin
+and include the insertion, which the model also gives as a clock tree path.
+A timer with an ideal clock at the top takes that insertion off again, so
+the top should time the block with propagated clocks. The memories have a
 typical Liberty view only, so timing figures through them carry a 10% derate
-and are estimates.
+and are estimates. The platform has one set of extraction rules, so the
+three SPEF files hold the same parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+   * - ``make check-pins``
+     - The abstract and the pin file name the same pins at the same layer
+       and centre, and both keep the pin plan of the specification (edges,
+       layers, lane bands and tracks). The supply pins are on M8 and M9
+       only, nothing is on M7 over the middle third, and the rest of M1 to
+       M9 is obstructed.
+   * - ``make read-views``
+     - A fresh session reads the kit's LEF and Liberty, the memory's, the
+       abstract and the three models, and links the netlist with no error
+       and no cell left without a model. The models have the abstract's
+       pins and the arcs above. A second session links a top that holds the
+       block from its abstract and models alone, and times through it at
+       each corner, where the clock to output must fall from SS to FF.
+   * - ``make spare-report``
+     - At least one spare cell is found, and no spare input is open.
+   * - ``make check-liberty``
+     - Every port arc of each model is within 10 ps of the routed block's
+       own timing at that corner.
 
 Scan
 ----

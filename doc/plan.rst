@@ -404,14 +404,17 @@ well as release because an asynchronous assertion would reach clock-gate
 enables and synchronous flops at any point of the cycle. That can give a
 runt pulse on a gated clock, a gamma word written half old and half new, or
 a metastable ``in_ready``. In scan test ``test_mode`` takes the reset pins
-past the synchronizers. While ``hrst_n`` is low the slave holds
-``ahb_hreadyout`` low, and one flop outside the reset follows the bus
-whenever ``ahb_hready`` is high, so that a transfer addressed during the
-reset ends with ERROR after it.
+past the synchronizers. While ``hrst_n`` is low the AHB slave answers as a
+default slave and keeps no flop outside the reset (Merlin-NLU interface,
+section Resets).
 
-A synchronous reset needs clock edges, so the clock gates are forced open
-while their domain is in reset. The minimum length of a reset follows from
-the cycles between the pin falling and the last flop taking the reset.
+A synchronous reset needs clock edges, so the pipeline clock gates are
+forced open while their domain is in reset. The gates inside the memory
+wrappers are not forced and follow the wrappers' requests. Every valid bit
+of a pipeline takes the reset itself, so a pipeline holds no beat after the
+first edge at which its logic is in reset. The minimum length of a reset
+follows from the cycles between the pin falling and the last flop taking
+the reset.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +433,10 @@ the cycles between the pin falling and the last flop taking the reset.
    * - Minimum length, with the clock running
      - 8
 
-So ``rst_n`` must stay low for 8 ns and ``hrst_n`` for 20 ns. What each
+A memory wrapper's read-capture gate enable sits three flops behind its
+read request and is not forced open. It settles within the margin, and no
+beat leaves a memory wrapper during a reset in any case. So ``rst_n`` must
+stay low for 8 ns and ``hrst_n`` for 20 ns. What each
 reset clears alone and together is given in the interface document
 (Merlin-NLU interface, section Resets).
 
@@ -505,7 +511,7 @@ Clock gates are ``ICG*`` cells behind ``nlu_clock_gate``, with the test
 enable on ``scan_en``, so all gated clocks run during shift. Each pipeline
 stage has a gate of its own, enabled by that stage's valid bits, so a unit
 idles whenever it holds no beat, whatever row is at the input. The reset
-forces all enables on, as described under Resets.
+forces these enables on, as described under Resets.
 
 Floorplan
 ---------
@@ -549,14 +555,18 @@ Pins
      -
 
 The height is split into eight lane bands of equal height, lane 0 at the
-south. Lane i's data pins are centred in band i at a pitch of 0.384 um
-(eight M4 tracks), and bit b of ``out_data`` for lane i sits on the same
-track as bit b of ``in_data`` for lane i. The top can then route each lane
-straight across. At 100 um each band is 12.5 um high and a lane's 16 input
-pins take 5.8 um of it. The control pins of each stream sit in the gap at
-the boundary between bands 3 and 4. On the south edge ``clk`` sits at the
-middle. The AHB pins, ``hclk`` and ``hrst_n`` lie east of it, towards the
-gamma and beta macros, and ``rst_n`` and the test pins lie west of it.
+south. Lane i's data pins are centred in band i at a pitch of 0.576 um
+(twelve M4 tracks), and bit b of ``out_data`` for lane i sits on the same
+track as bit b of ``in_data`` for lane i (b from 0 to 7). Input bits 8 to 15
+of a lane have no output partner. The top can then route each lane
+straight across. At 98.28 um each band is 12.3 um high and a lane's 16
+input pins take 8.6 um of it. The control pins of each stream sit in the gap
+at the boundary between bands 3 and 4. On the south edge ``clk`` sits at the
+middle, with ``hclk`` and ``hrst_n`` west of it and the AHB inputs further
+west, and ``rst_n``, ``scan_en`` and ``test_mode`` east of it with the AHB
+outputs further east. The clock and reset pins stand 2.304 um apart, the bus
+pins 0.384 um apart. Each chain's ``scan_in`` and ``scan_out`` sit side by
+side, half the pairs in each outer third of the edge.
 
 Placement
 ~~~~~~~~~
@@ -595,7 +605,7 @@ Power grid
 ~~~~~~~~~~
 
 The cells take power from M1 and M2 rails, which M5 and M6 straps feed.
-Above them an M8 and M9 mesh carries the block's power pins on M9. In the
+Above them an M8 and M9 mesh carries the block's power pins (the LEF abstract gives both layers). In the
 outer thirds the mesh drops to M6 through via stacks. In the middle third no
 stack can pass M7, so that third is fed sideways on the M6 straps from both
 ends. Each macro's M4 supply pins are strapped on M5.
@@ -619,11 +629,33 @@ Clock tree
 ``clk`` enters at the middle of the south edge on M5. The target is 350 ps
 or less of insertion at SS with 80 ps or less of skew, counted over all
 clock pins, the memories' included. A memory clock pin loads about as much
-as 50 flops, so each has its own leaf driver, balanced with the registers.
-The tree is built with clock wires estimated on M5 and with large buffers.
+as 50 flops, so each has its own driver. The memory model asks 50 ps of
+hold on every input at every corner, while its launch registers sit on
+shallow gated branches, so a driver beside the nearest leaf clocked the
+memory 30 to 40 ps after the registers that launch into it (run 008 record).
+Each driver is therefore fed from the tree net, and sized, that brings the
+memory clock closest to 25 ps before the mean arrival of its launch
+registers, but no more than 15 ps before the earliest register of its
+clock, so that the skew over all clock pins stays well under 80 ps. The
+tree is built with clock wires estimated on M5 and with large buffers.
 The port budgets count from the mean clock arrival at the port registers, so
 these registers are kept within 30 ps of their mean. ``hclk`` has a small
 separate tree near the south edge.
+
+The scan chains are stitched by location before the tree exists. Once it is
+built, each chain keeps its flops and ports and is put in order leaf by
+leaf, so that most links join two flops of one leaf and need no hold
+buffer in shift.
+
+Hold is repaired after the tree and again after global routing, at both
+corners, to a margin of 20 ps on the estimated parasitics. Two parts make it
+up. Sign-off's extraction read the repaired hold paths up to 6 ps worse than
+the router's estimate (run 007 and run 008 ended at +13.9 and +14.2 ps
+against the 20 ps target), and the top's flat timing can read a block's
+internal hold a few ps worse than the block alone. The margin holds at
+both corners, because the input port paths need it at SS as well: there the
+capture registers behind gated branches arrive up to 45 ps after the mean
+arrival that the input budgets count from (run 009 record).
 
 The sign-off command measures latency and skew over registers only, so our
 clock script measures insertion, skew and clock slew at each clock pin,
@@ -659,8 +691,9 @@ Budgets
      - 35% of cells at most, LVT free
    * - IR drop
      - 3% per rail at the workload's power, each memory at 2.5 mW
-   * - Throughput at 8 lanes
-     - softmax 300 cycles a row, layer norm 160, GELU 128, GELU latency 12
+   * - Throughput at 4 lanes
+     - softmax 600 cycles a row, layer norm 320, GELU 256, GELU latency 12
+       (half the 8-lane figures of 300, 160 and 128)
 
 The stage budget is what is left of the period for library delay at SS. We
 take the LVT scan flop at SS, which has about 65 ps from clock to ``QN`` and
@@ -707,6 +740,62 @@ The port budgets count from the mean clock arrival at the port registers. An
 output therefore has 1000 - 450 - 30 = 520 ps for the flop and the wire to
 its pin, and an input has 1000 - 400 - 30 - 25 = 545 ps from its pin to the
 flop.
+
+Constraints
+-----------
+
+The constraints are arranged by clock and interface in
+``constraints/common.sdc`` and ``constraints/interfaces.sdc``, which both
+modes read. ``func.sdc`` and ``shift.sdc`` set the periods and hold
+``scan_en`` and ``test_mode`` by case analysis. Layout reads
+``implement.sdc``, which leaves both pins free so that repair sees the shift
+paths too. The block has no multicycle path, and no exception acts on a
+path between two registers of one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Endpoints, func
+     - Endpoints, shift
+     - Reason
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and
+       ``set_false_path -hold``, ``clk`` to ``hclk``
+     - 29
+     - 0
+     - The clocks are asynchronous. Every path ends at a two-flop
+       synchronizer or at a bus that its request qualifies, as the sign-off
+       crossing check confirms against the listed schemes. The bound keeps
+       the delay under one ``clk`` period.
+   * - The same, ``hclk`` to ``clk``
+     - 168
+     - 0
+     - As above. The held set (146 bits) is the qualified bus, still from
+       its request until the acknowledge returns (commit run of the
+       testbench).
+   * - The same, from ``rst_n`` and ``hrst_n``
+     - 4
+     - 932
+     - The reset pins are asynchronous and reach only their synchronizers in
+       functional mode. In shift mode ``test_mode`` may take them past the
+       synchronizers to the registers, and the tester holds them steady then.
+   * - The same, from ``test_mode`` (shift mode only)
+     - 0
+     - 930
+     - ``test_mode`` is static through a test and steers only the reset
+       bypass.
+   * - The same, from ``scan_en`` and ``test_mode`` (layout only)
+     - not timed in sign-off
+     - not timed in sign-off
+     - Layout leaves them free so that repair buffers ``scan_en`` and fixes
+       hold on the shift paths. Sign-off holds them by case analysis.
+
+In shift mode ``scan_en`` is 1, so the scan flops' data inputs are not timed
+and no path crosses between the clocks. The counts are from our exception
+report (``scripts/exception_report.tcl``) on the run 009 layout, distinct
+endpoints per mode, against 18,226 timed endpoints in func and 19,014 in
+shift. Sign-off counts 11 exceptions and 4,520 excepted endpoints over its
+modes and corners and finds no blanket exception.
 
 Verification
 ------------

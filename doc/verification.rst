@@ -11,7 +11,16 @@ described in the README of that folder (Testbench cases). The bench was
 written from the documents, without reading the RTL beyond the top's port
 list. Later, the survivors of the sign-off mutant check were read at the
 lines that the check names, only to see what each one changes. The tests
-added for them check behaviour that the interface document gives.
+added for them check behaviour that the interface document or the
+specification gives.
+
+Three survivors change only what the ports cannot show under a legal reset,
+so a second file, ``tb/merlin_nlu_assertions.sv``, binds assertions into the
+design. It names the kit's clock-gate cell and the lane and tree modules,
+and reads their ports and valid bits. Sign-off does not let the bench itself
+reach inside the design, so this file is not part of the bench that
+``design.json`` names. It builds with the bench as a second bench of the
+same top (see Mutants).
 
 Sign-off builds the bench with Verilator and runs it once for each run in
 the table below, with ``+period_ns=1.0`` added. Every run ends with
@@ -81,7 +90,10 @@ Checks in every run
      - Resets, When in_ready is high
    * - ``in_ready`` and ``out_valid`` are never unknown after reset
      - Resets
-   * - ``ahb_hreadyout`` is low from the fifth cycle of a fabric reset
+   * - from the fifth cycle of a fabric reset the slave is a default slave:
+       ``ahb_hreadyout`` high and ``ahb_hresp`` low unless a transfer
+       addressed to it owns the data phase, and ``ahb_hresp`` high in such a
+       transfer
      - Resets
    * - a GELU beat that follows a GELU beat is taken as soon as it is
        offered, once 8/LANES cycles have passed since that beat (not in the
@@ -199,7 +211,16 @@ of its second review.
        new, held set); a fabric reset in each of the eight ``hclk`` cycles
        after a commit (old or new set, then the stream runs on, and the
        shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID`` read cleared); a
-       transfer taken on the bus in the middle of a fabric reset; a fabric
+       transfer taken on the bus in the middle of a fabric reset, which must
+       end with ERROR before the reset does; six fabric resets of 12 cycles
+       around the edge at which the slave enters reset (a ``CTRL`` write with
+       ``COMMIT`` and ``LOAD`` and a length write whose wait state the reset
+       cuts, which end with ERROR and change nothing, the core keeping its
+       set; an ``ID`` read, a register write and a length write whose data
+       phase ends on that edge, which complete with OKAY), each followed by
+       an IDLE transfer (OKAY without wait state), a read, a ``COMMIT`` and a
+       gamma write taken in reset (ERROR, ended before the reset) and another
+       slave's transfer, through which Merlin-NLU must stay ready; a fabric
        reset cutting four gamma and beta writes; transfers on the second
        and third ``hclk`` edge after ``hrst_n`` rises; both resets together,
        with the core released first and last; a fabric reset followed by a
@@ -212,10 +233,10 @@ of its second review.
        window must open afterwards with no row inside); a core reset during
        a softmax row's output pass, after one to four of its beats, with no
        later beat of that row allowed out; sticky flags across each reset.
-       Every reset but the long one is at its minimum of 8 cycles, and each
-       is followed by a stream beat or an AHB transfer in its first cycle.
+       Every other reset is at its minimum of 8 cycles, and each is followed
+       by a stream beat or an AHB transfer in its first cycle.
      - R2, R4, S3, S5, S6
-     - 7,300
+     - 7,800
 
 The runs together take about one second on the RTL.
 
@@ -268,9 +289,16 @@ Where the interface document leaves room, the bench takes the reading below.
 * The range check of a length write looks at the whole 32-bit value, as
   the interface says; the bench writes length values only with bits 31:11
   zero, so it does not tell the two readings apart.
-* Transfers whose address phase is on the first or the second rising
-  ``hclk`` edge after ``hrst_n`` rises must end with ERROR, and one on the
-  third edge must be served with no wait state.
+* The slave is in reset from the second rising ``hclk`` edge after
+  ``hrst_n`` falls to the second after it rises. Transfers whose address
+  phase is on the first or the second edge after the rise must end with
+  ERROR, and one on the third edge must be served with no wait state.
+* An address phase on the edge at which the slave enters reset is taken as
+  usual, so a ``CTRL`` or length write taken there starts its wait state,
+  and the reset cuts it. Such a write taken one edge earlier has its wait
+  state before the reset but its data phase ends one edge after the entry
+  edge. The interface does not settle that case, so the bench accepts
+  either response and checks only its shape.
 * The reload after a core reset is taken to be in flight from the moment
   the core leaves reset. A ``STATUS`` read whose address phase comes within
   two ``hclk`` cycles of that moment must show ``COMMIT_PENDING``, and a
@@ -311,7 +339,44 @@ bench before the tests above were added. One of them, 102, keeps
 ``in_ready`` low after a GELU row until the next beat is offered, so a GELU
 row that starts after an input gap waits one cycle more. The GELU pace check
 now fails it in the gelu, framing and both stalls runs. The other four
-change nothing that the ports can show under the interface document.
+change nothing that the ports can show under the interface document, and
+the draw on the RTL with the default-slave reset gives the same four, the
+AHB slave's renumbered from 95 to 93.
+
+Three of them leave a clock gate or the valid bits of a pipeline wrong only
+while the core is in reset. The specification (section Resets) states both
+rules, and the assertions of ``tb/merlin_nlu_assertions.sv`` hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Assertion
+     - Rule
+     - Bound to
+   * - gate open in reset
+     - from the third edge of its clock at which the domain's reset pin is
+       low, a pipeline clock gate's enable is high (the two-flop
+       synchronizer takes two edges)
+     - every ``ICGx1_ASAP7_75t_R`` cell, except the three gates of each
+       memory wrapper, which follow the wrapper's requests
+   * - valid bits clear in reset
+     - after every edge at which the lane's or the tree's reset input is
+       low, its valid bits are clear
+     - every ``nlu_exp_lane``, ``nlu_prob_lane``, ``nlu_norm_lane``,
+       ``nlu_gelu_lane``, ``nlu_add_tree`` and ``nlu_max_tree``
+
+The bench file itself may not reach inside the design under sign-off's
+rules, so the assertions build with the bench as a second bench of the same
+top. The sign-off configuration does not list it yet. We tried it in a copy
+of that configuration with this entry, which runs the resets run only:
+
+::
+
+    [[extra_bench]]
+    top = "merlin_nlu_tb"
+    files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
+    plusargs = ["+test=resets"]
 
 .. list-table::
    :header-rows: 1
@@ -319,55 +384,50 @@ change nothing that the ports can show under the interface document.
 
    * - Mutant
      - Change
-     - Why no test at the ports sees it
-   * - 95
-     - the AHB slave takes a new address phase as if the data phase were
-       free during the wait state of a checked write
-     - During that wait state the slave drives ``ahb_hreadyout`` low, and in
-       AHB-Lite ``ahb_hready`` is the ``ahb_hreadyout`` of the slave that
-       owns the data phase. So no address phase can be taken then. Only a
-       bus that raises ``ahb_hready`` against the slave's own wait state
-       shows the change, and AHB-Lite does not allow that. The ahb run
-       covers the legal case, with the next transfer held in its address
-       phase through every kind of checked write.
-   * - 96
-     - one probability lane's valid bits miss the core reset
-     - The bits form a three-stage shift register fed by the sequencer's
-       pass-two valid, which the core reset clears on its first edge. A
-       reset held for its minimum of 8 cycles shifts zeros through all
-       three stages, so the lane leaves reset empty either way. The resets
-       run still cuts softmax output passes with core resets, and no beat of
-       a cut row comes out.
+     - What shows it
    * - 13
      - the clock gate of the first stage of the sum-of-squares tree is open
        whenever the core is out of reset, and follows the stage's input
        valid during reset
-     - The registers behind that gate hold partial sums and have no reset.
-       The next stage takes them only when the stage's valid bit is set,
-       and that bit is on the ungated clock with a reset. An open gate only
-       costs power.
+     - Gate open in reset, from the first reset of the resets run (``clock
+       gate enable 0 in reset`` at the third ``clk`` edge). At the ports
+       nothing changes, because the registers behind that gate are read
+       only when the stage's valid bit, which has a reset, is set.
    * - 107
      - the sequencer's clock gate for a buffer's mean and inverse root is
        not forced open during reset
-     - Those registers have no reset, and each is loaded from the scalar
-       unit before the output pass that reads it. Clocking them during
-       reset would only load values that are overwritten before use.
-
-For 13, 96 and 107 the argument is about unknown values as much as about
-reset, so we ran all eleven runs on the check's mutated RTL with each of the
-three switched on, in the team's four-state simulator (see ``tools/``) from
-unknown register contents. Every run passed, with ``in_ready`` and
-``out_valid`` known after reset and every output beat exact. Mutant 95 and
-the unmutated RTL pass the same way.
+     - Gate open in reset, in the same way. The registers behind the gate
+       are loaded before every output pass that reads them, so the ports
+       do not show it.
+   * - 96
+     - one probability lane's valid bits miss the core reset
+     - Valid bits clear in reset, on the RTL with the change made by hand in
+       a copy of ``rtl/``. The mutant check still counts it as a survivor,
+       because it simulates the design flattened, with its nets renamed and
+       only the kit cells left as instances, so no bound assertion can find
+       the lane. At the ports a reset of the minimum 8 cycles shifts zeros
+       through the three stages, so the lane leaves reset empty either way.
+   * - 93 (95 before)
+     - the AHB slave takes a new address phase as if the data phase were
+       free during the wait state of a checked write
+     - Nothing. During that wait state the slave drives ``ahb_hreadyout``
+       low, and in AHB-Lite ``ahb_hready`` is the ``ahb_hreadyout`` of the
+       slave that owns the data phase, so no address phase can be taken
+       then, also not in reset. Only a bus that raises ``ahb_hready``
+       against the slave's own wait state shows the change, and AHB-Lite
+       does not allow that. The ahb run covers the legal case, with the next
+       transfer held in its address phase through every kind of checked
+       write.
 
 Results
 -------
 
 With ``LANES`` at 4, the RTL's setting, all eleven runs pass in Verilator
-and in the team's four-state simulator, with the figures above. With a copy
-of the top set to 8 lanes they all pass in the four-state simulator too,
-with the 8-lane figures above. The GELU pace check holds about 1,560 beats
-in the gelu run at either lane count. With the ``ERROR`` clear given
+and in the team's four-state simulator, with the figures above, also with
+the assertions bound in. With a copy of the top set to 8 lanes they all pass
+in the four-state simulator too, with the assertions and the 8-lane figures
+above. The GELU pace check holds about 1,560 beats in the gelu run at either
+lane count. With the ``ERROR`` clear given
 priority over a new event in a copy of the AHB slave, the framing run fails
 because no trial keeps ``LENGTH`` set. With one bit of one expected beat
 flipped in a copy of ``tests/cases``, the softmax, layer-norm, GELU,
@@ -376,12 +436,58 @@ expectations of the rows that wait at ``LOAD`` replaced by the new ones, the
 ahb run fails at the first of those rows, and with the two register sets of
 the commit run swapped, that run fails at its first row.
 
-In sign-off the eleven runs cover 99.6% of the RTL's lines and 99.2% of its
-branches. The mutant check catches 29 of its 30 drawn mutants and 17 of the
-20 in control logic, and the four survivors are those in the table above.
-In run 006 the sign-off gate-level check ran all eleven runs on the
-synthesized and on the routed netlist, each from three random starts and
-from all ones, and all passed.
+The reset checks of the AHB slave were seen to fail on the slave as it was
+before the default-slave reset, which held ``ahb_hreadyout`` low through
+the reset and kept one flop outside it. Every run then fails from its first
+reset with ``ahb_hreadyout 0 ahb_hresp 0 with no transfer of its own while
+hrst_n is low``, and the resets run also with ``read 008 size 2 trans 2:
+ERROR after 3 wait states`` for a read held until the release. The gate and
+valid assertions were seen to fail with each of mutants 13, 96 and 107 made
+by hand in a copy of ``rtl/`` (13 on both add trees), in the four-state
+simulator. In Verilator, 96 fails the resets run at its first core reset in
+mid-traffic.
+
+The figures below come from ``signoff run signoff/merlin_nlu.toml -j 8
+--only bench,coverage,mutants``, run on the uncommitted work tree on top of
+commit 44eb2a1 with the default-slave reset in the AHB slave. The column
+with the assertions is the same run on a copy of the configuration with the
+``[[extra_bench]]`` entry above. An extra bench does not count at a
+release, where the first column binds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the reset change
+     - Bench alone
+     - With the assertions
+   * - lines covered
+     - 99.6% (938 of 942)
+     - 99.6% (932 of 936)
+     - 99.6% (932 of 936)
+   * - branches covered
+     - 99.2% (394 of 397)
+     - 99.2% (391 of 394)
+     - 99.2% (391 of 394)
+   * - mutants caught
+     - 29 of 30
+     - 29 of 30
+     - 30 of 30
+   * - control mutants caught
+     - 17 of 20
+     - 17 of 20
+     - 18 of 20
+   * - survivors
+     - 13, 95, 96, 107
+     - 13, 93, 96, 107
+     - 93, 96
+
+The lines and branches left out are the same in all three: two lines of
+the input port and two of the scalar unit, and the scan bypass of the reset
+synchronizer. In run 006 the sign-off gate-level check ran all eleven runs
+on the synthesized and on the routed netlist, each from three random starts
+and from all ones, and all passed. That check was not run again on the
+default-slave reset.
 
 Own checks
 ----------
@@ -404,9 +510,19 @@ the placed design. Each was seen to fail once on a bad input.
      - one scan input moved to another chain: that chain fails
    * - four-state run (``make xprop``)
      - from all X, no control output is unknown once the resets have acted
-       at their minimum length, through a commit and a GELU row, on the RTL
-       and the layout netlist
-     - the reset of ``out_valid`` removed
+       at their minimum length, through a commit and a GELU row, and the
+       AHB outputs are known from the sixth cycle of the fabric reset. It
+       runs twice, with ``ahb_hready`` from an interconnect and with it tied
+       to ``ahb_hreadyout`` as for a slave alone on its bus, on the RTL and
+       on a netlist (``XPROP_NETLIST``), and fails if either run fails
+     - the reset of ``out_valid`` removed, and the AHB slave as it was
+       before the default-slave reset (one flop outside the reset): the
+       tied run of the layout netlist of run 007 reads ``ahb_hreadyout x,
+       ahb_hresp x at 27.8 ns``, three cycles after the release, then
+       ``in_ready x`` from 36 ns, and ends at the watchdog because the
+       commit never completes. The interconnect run passes there, and so do
+       both runs of that RTL, because a simulator's ``if`` takes the
+       ``else`` arm of an unknown condition and so hides the unknown flop
    * - clock report (``make clock-report``)
      - insertion at most 350 ps and skew at most 80 ps on ``clk`` at SS over
        every flop and memory clock pin, at each corner and mode, and the
