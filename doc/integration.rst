@@ -303,6 +303,62 @@ three SPEF files hold the same parasitics.
      - Every port arc of each model is within 10 ps of the routed block's
        own timing at that corner.
 
+Throughput and latency
+----------------------
+
+The block is built with ``LANES`` = 4, so each stream beat of eight elements
+takes two cycles inside and throughput is half the 8-lane figure. The
+workload run of the testbench measures the steady-state row times below
+(``RUN010`` sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Limit at 4 lanes
+     - Measured
+   * - Softmax, 1,024-element rows
+     - 600 cycles a row
+     - 537
+   * - Layer norm, 1,024-element rows
+     - 320 cycles a row
+     - 273
+   * - GELU
+     - 256 cycles a 1,024-element row (4 elements a cycle)
+     - 256
+   * - GELU latency, ``in_data`` to ``out_data``
+     - 12 cycles
+     - 12
+
+The GELU latency is fixed at 12 cycles from the cycle a beat is accepted to
+the cycle its result is offered, so the chip can align the residual stream
+with a fixed delay. A GELU row is taken only when no buffered row is still
+in flight (Merlin-NLU interface, section Input stream).
+
+Spare cells
+-----------
+
+The layout carries 583 spare cells in 52 clusters for metal-only changes,
+1% of the placed cells. Each cluster holds two NAND2, two NOR2, an INVx1,
+an INVx2, a BUFx2, an AO21 and an OA21 (RVT), a scan flop (``SDFHx1``) on
+``clk``, and a ``TIELOx1`` that ties every spare input low. Clusters in the
+tiles that hold ``hclk`` registers have a second flop on ``hclk`` (11 in
+all). One cluster stands in each tile of a 10 by 4 grid over the core, and a
+second one in each of the twelve tiles with the most lane cells. The spare
+outputs are open, the spare flops hang on their clock trees and are not in
+the scan chains, and all of them are kept out of repair. The spare cell
+report of the views lists every spare with its place and input ties (149
+in the west third, 232 in the middle third and 202 in the east third).
+
+Estimates
+---------
+
+The kit's memory has a typical Liberty view only, which every corner reads
+with a 10% derate. Every timing figure through a memory (its read data, its
+input setup and hold, and the clock-to-output arcs of the models that pass
+through one) is therefore an estimate, and so are the power and IR figures,
+which count each memory at 2.5 mW.
+
 Scan
 ----
 

@@ -3,7 +3,8 @@
 # A memory input must hold for 50 ps after the memory's clock at every corner, and the registers that
 # launch into it sit on shallow gated branches that reach them well before a leaf beside the memory.
 # So each memory clock driver is fed from the tree net, and sized, so that its clock comes closest to
-# 25 ps before the mean arrival of its own launch registers, rather than from the nearest leaf. The
+# 25 ps before the mean arrival of its own launch registers, rather than from the nearest leaf. Only
+# nets behind the same clock gates as the memory's own clock are taken, so the memory keeps its clock. The
 # registers' own spread is about 43 ps at the slow corner against the 80 ps skew limit, so a memory
 # pin may come up to 15 ps before the earliest register of its clock and no earlier. Each candidate is
 # tried in turn, and the arrival is read on the rising edge at the slow corner with placement
@@ -68,6 +69,23 @@ proc clock_nets_above {register} {
   return $nets
 }
 
+# The clock gates between a net and the clock root, nearest first
+proc gates_above {net} {
+  set gates {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      lappend gates [$source getName]
+      set net [[$source findITerm CLK] getNet]
+    } else {
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $gates
+}
+
 proc retap_memory_clocks {drivers} {
   estimate_parasitics -placement
   set block [ord::get_db_block]
@@ -102,7 +120,10 @@ proc retap_memory_clocks {drivers} {
     set best 1e9
     set held [$driver isDoNotTouch]
     $driver setDoNotTouch 0
+    # Only a net behind the same clock gates as the memory's own clock carries the same clock.
+    set gates [gates_above $original]
     foreach net [concat [list $original] [clock_nets_above $reference]] {
+      if {[gates_above $net] ne $gates} continue
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $net
       foreach master $::memory_clock_masters {

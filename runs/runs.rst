@@ -107,3 +107,24 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,570
      - SIGNOFF OPEN: 28 checks pass, the 8-lane goals open; make signoff exits 0
+   * - 008
+     - after 44eb2a1
+     - GDS, timing and layout checks
+     - +16.9
+     - 0
+     - +14.2
+     - 6 tracks (M6)
+     - 0
+     - 8,325
+     - 56,681 cells, 5,358 hold buffers; chains in leaf order, memory clocks tapped, spare cells
+   * - 009
+     - after 44eb2a1
+     - GDS, timing and layout checks
+     - see 010
+     - 0
+     - see 010
+     - 6 tracks (M6)
+     - 0
+     - see 010
+     - 5,077 hold buffers; memory clocks 25 ps ahead of their launch registers, clk skew 63.6 ps
+
