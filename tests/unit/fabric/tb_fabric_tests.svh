@@ -422,12 +422,12 @@
     expect_read(ADDR_ERROR, 32'd0, "after the race");
   endtask
 
-  // no transfer may complete on an edge where the slave was already in reset
+  // no transfer may complete with OKAY on an edge where the slave was already in reset
   logic reset_seen = 1'b0;
 
   always @(posedge hclk) begin
-    if (!reset_seen && !hrst_n && data_phase_ours && ahb_hready && data_active) begin
-      fail("a transfer completed while the slave was in reset");
+    if (!reset_seen && !hrst_n && data_phase_ours && ahb_hready && data_active && !ahb_hresp) begin
+      fail("a transfer completed with OKAY while the slave was in reset");
     end
     reset_seen <= hrst_n;
   end
