@@ -9,7 +9,8 @@ protocols are specified in the interface document (Merlin-NLU interface),
 and the floorplan and clocking in the specification (Merlin-NLU
 specification, sections Floorplan and Clocks, resets and crossings). The
 sizes below are those of the frozen outline (Merlin-NLU specification,
-section RTL freeze), and the timing figures those of run 006 in ``runs/``.
+section RTL freeze), and the figures those of release 1.0, made by run 010
+in ``runs/``.
 
 Outline and pins
 ----------------
@@ -86,10 +87,12 @@ Power
 the top connects its grid to them (the LEF abstract gives both layers as
 pins). The block's static drop, from its M9
 pins to the cells, is held within 3% per rail (19 mV at 0.63 V) at the
-workload's power, with each memory counted at 2.5 mW. The drops of the two
-levels add, so the chip's budget must leave room for the top grid's drop to
-these pins on top of the block's 3%. We expect roughly 40 mW a copy at the
-workload, which is about 65 mA a rail. The measured figure is in the README.
+workload's power, with each memory counted at 2.5 mW. Run 010 measured
+70.9 mW at TT on the workload, 60.9 mW of it in the memories' typical
+model (an estimate), and a drop of 2.30% on ``VDD`` (16.1 mV) and 2.12% on
+``VSS``. The drops of the two levels add, so the chip's budget must leave
+room for the top grid's drop to these pins on top of the block's 2.3%, which
+leaves the top 0.7% of the 3% if it is shared out that way.
 
 Clocks
 ------
@@ -107,14 +110,44 @@ Clocks
      - 350 ps at most at SS, skew 80 ps at most
    * - ``hclk``
      - 400 MHz, asynchronous to ``clk``, 100 MHz in scan shift
-     - south edge, east half
+     - south edge, just west of ``clk``
      - small tree near the south edge, measured
 
 The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
 with a known internal delay and balance the four copies against each other
-and against the engines. In run 006 the insertion at SS is 281.5 ps with
-44.4 ps of skew, at TT 200.9 ps and at FF 158.2 ps.
+and against the engines. The table gives the insertion (latest clock pin)
+and skew over every flop and memory clock pin in run 010.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` skew
+     - ``hclk`` insertion
+     - ``hclk`` skew
+   * - SS
+     - 270.7 ps
+     - 62.7 ps
+     - 175.6 ps
+     - 10.4 ps
+   * - TT
+     - 194.6 ps
+     - 43.2 ps
+     - 127.4 ps
+     - 7.8 ps
+   * - FF
+     - 152.9 ps
+     - 32.5 ps
+     - 101.0 ps
+     - 7.1 ps
+
+The earliest ``clk`` pins are the memories' (208.0 ps at SS), which are
+clocked ahead of the registers that launch into them (Merlin-NLU
+specification, section Clock tree). Over the flops alone the skew at SS is
+47.2 ps, and the mean arrival at the port registers, which the port budgets
+count from, is 221.5 ps.
 
 The Liberty models hold the block's own OCV in their setup and hold arcs
 (5% on cells and nets, 10% on the memories), but not in their
@@ -309,7 +342,7 @@ Throughput and latency
 The block is built with ``LANES`` = 4, so each stream beat of eight elements
 takes two cycles inside and throughput is half the 8-lane figure. The
 workload run of the testbench measures the steady-state row times below
-(``RUN010`` sign-off).
+(run 010).
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +412,7 @@ Scan
      - both at 10 ns
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-450 flops each (360 at most in run 006). Each chain stays within one clock
+450 flops each (359 at most in run 010). Each chain stays within one clock
 domain, and two of them are on ``hclk``. The SDC gives each scan pin the clock of its chain,
 with 40% of that clock's period outside the block on both sides.
 ``test_mode`` takes the reset pins past their synchronizers, so the top

@@ -792,7 +792,7 @@ path between two registers of one clock.
 
 In shift mode ``scan_en`` is 1, so the scan flops' data inputs are not timed
 and no path crosses between the clocks. The counts are from our exception
-report (``scripts/exception_report.tcl``) on the run 009 layout, distinct
+report (``make hold-report``) on the run 010 layout, distinct
 endpoints per mode, against 18,226 timed endpoints in func and 19,014 in
 shift. Sign-off counts 11 exceptions and 4,520 excepted endpoints over its
 modes and corners and finds no blanket exception.
@@ -885,3 +885,9 @@ is twice the height, as the chip's column of four copies needs.
 From now on an RTL change needs a reason from a report, a review or a
 failing test, and the change and its reason are recorded in ``runs/``. The
 outline stays as it is.
+
+One change has been made since. The AHB slave answers as a default slave in
+reset (review case S7), because the four-state run of the layout netlist
+with ``ahb_hready`` tied to ``ahb_hreadyout`` showed the AHB outputs
+unknown after reset (run 010 record). It removed one flop, and synthesis
+now gives 47,623 cells and 8,499 registers.

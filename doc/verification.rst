@@ -541,3 +541,26 @@ the placed design. Each was seen to fail once on a bad input.
      - every port arc of the SS, TT and FF models within 10 ps of the routed
        block's own timing
      - one arc edited by 20 ps, a port removed, a cut file
+   * - pin bands of the views (``make check-pins``)
+     - the hand-off LEF and pin placement file name the same pins at the
+       same layer and centre, each lane's data pins in its band, bit j of
+       ``out_data`` on the track of bit j of ``in_data``, controls, AHB,
+       clocks and scan on their edges and layers, supply pins on M8 and M9,
+       nothing on M7 over the middle third
+     - an ``out_data`` bit off its track in the pin file only, an
+       ``in_data`` bit in the wrong band, ``ahb_hsel`` on the west edge on
+       M4, M7 blocked over the middle third, a pin missing from the
+       abstract, a hole in the M8 obstruction, the abstract of run 007
+   * - fresh read of the views (``make read-views``)
+     - a new session reads the kit, the memory, the abstract, the three
+       models and the netlist and links them with no error or cell without
+       a model, and a top that holds the block from its views alone times
+       through it at each corner
+     - an unknown cell in the netlist, a tap cell added, arcs and the
+       ``clk`` capacitance removed from the SS model, a pin missing from the
+       LEF, the SS model relabelled as FF
+   * - spare cell report (``make spare-report``)
+     - spare cells are found, counted by master and region, and none has
+       an open input
+     - the database of run 007, which has no spare cells, and one spare
+       input disconnected

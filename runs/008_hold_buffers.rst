@@ -77,7 +77,8 @@ Figures
 
 Runs 008 and 009 were judged by ``signoff run --only`` with the timing and
 layout checks and by the clock report. Power is measured by the whole
-sign-off run only, so run 010 gives it for this layout.
+sign-off run only, which run 010 made on a clean rebuild of the same flow
+(``runs/010_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -105,19 +106,19 @@ sign-off run only, so run 010 gives it for this layout.
    * - Placed cells
      - 59,751
      - 56,681
-     - see run 010
+     - 56,465
    * - Cell area (um2)
      - 8,570
      - 8,325
-     - see run 010
+     - 8,315
    * - Setup WNS at SS, func
      - +19.6 ps
      - +16.9 ps
-     - see run 010
+     - +23.9 ps
    * - Hold WNS at FF, func and shift
      - +16.0 and +13.9 ps
      - +14.2 and +14.2 ps
-     - see run 010
+     - +13.3 and +13.3 ps
    * - clk skew at SS over all clock pins
      - 44.4 ps
      - 42.7 ps

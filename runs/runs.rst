@@ -120,11 +120,20 @@ One line for each run that decided something. Slack figures are for
    * - 009
      - after 44eb2a1
      - GDS, timing and layout checks
-     - see 010
+     - +23.9
      - 0
-     - see 010
+     - +13.3
      - 6 tracks (M6)
      - 0
-     - see 010
-     - 5,077 hold buffers; memory clocks 25 ps ahead of their launch registers, clk skew 63.6 ps
-
+     - 8,315
+     - 56,465 cells, 5,077 hold buffers; memory clocks 25 ps ahead of their launch registers, clk skew 63.6 ps
+   * - 010
+     - 03a3ba3
+     - GDS, whole sign-off, own checks, views (make signoff, clean clone)
+     - +18.3
+     - 0
+     - +13.3
+     - 5 tracks (M6)
+     - 0
+     - 8,318
+     - SIGNOFF PASS, release 1.0; 56,552 cells, 5,180 hold buffers, 583 spare cells

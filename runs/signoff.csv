@@ -5,16 +5,16 @@ merlin_nlu,bench_layernorm_row_cycles,273
 merlin_nlu,bench_softmax_row_cycles,537
 merlin_nlu,bench_traffic_end_ns,14467
 merlin_nlu,bench_traffic_start_ns,1417
-merlin_nlu,cell_area_um2,8570.27
+merlin_nlu,cell_area_um2,8317.76
 merlin_nlu,core_area_um2,18685.7
 merlin_nlu,die_area_um2,19317.9
 merlin_nlu,excepted_endpoints,4520
 merlin_nlu,exceptions,11
-merlin_nlu,hold_slack_ns,0.013924
+merlin_nlu,hold_slack_ns,0.013305
 merlin_nlu,max_delays_ns,1
 merlin_nlu,period_ns,1
-merlin_nlu,power_mw,71.0675
-merlin_nlu,setup_slack_ns,0.019634
-merlin_nlu,synth_cells,47648
-merlin_nlu,timed_endpoints,36078
-merlin_nlu,wire_length_um,297258
+merlin_nlu,power_mw,70.9255
+merlin_nlu,setup_slack_ns,0.018256
+merlin_nlu,synth_cells,47623
+merlin_nlu,timed_endpoints,36074
+merlin_nlu,wire_length_um,297663
