@@ -25,6 +25,27 @@ The four-state runs passed on the RTL and on the layout netlist, each with
 check, the pin band check of the views and both fresh reads of the views
 passed.
 
+Release bars
+------------
+
+``signoff run signoff/merlin_nlu.toml --release`` then ran on the same
+build and clone (commit 03a3ba3 with the recorded ``runs/signoff.csv``).
+It ended SIGNOFF PASS and found nothing to fix::
+
+    PASS  record       21 of 21 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 798 s
+            note: survivor 13 (all): rtl/nlu_add_tree.sv:60: '!rst_n' inverted, in the logic of u_row_stats.u_square_tree.u_gate.enable
+            note: survivor 107 (control): rtl/nlu_sequencer.sv:285: '!rst_n' stuck at 0, in the logic of u_sequencer.g_store[0].u_root_gate.enable
+    SIGNOFF PASS merlin_nlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the second bench does not count, so mutants 13 and 107
+survive there (29 of 30 and 17 of 20, within the bars of 85% and 70%). The
+command's notes say what it left out: the RTL comparison rests on 20,000
+random cycles for 1,573 of 26,766 compare points (the lanes' polynomial
+registers), the DRC deck ran on 40 of the die's 200 windows, the 21,297
+markers of the 13 rules that stock blocks break too are not judged, and
+power and IR drop take the memories' typical view.
+
 RTL change since the freeze
 ---------------------------
 
