@@ -605,8 +605,8 @@ Power grid
 ~~~~~~~~~~
 
 The cells take power from M1 and M2 rails, which M5 and M6 straps feed.
-Above them an M8 and M9 mesh carries the block's power pins (the LEF abstract gives both layers). In the
-outer thirds the mesh drops to M6 through via stacks. In the middle third no
+Above them an M8 and M9 mesh carries the block's power pins, and the LEF
+abstract gives both layers as pins. In the outer thirds the mesh drops to M6 through via stacks. In the middle third no
 stack can pass M7, so that third is fed sideways on the M6 straps from both
 ends. Each macro's M4 supply pins are strapped on M5.
 

@@ -368,8 +368,8 @@ rules, and the assertions of ``tb/merlin_nlu_assertions.sv`` hold them.
 
 The bench file itself may not reach inside the design under sign-off's
 rules, so the assertions build with the bench as a second bench of the same
-top. The sign-off configuration does not list it yet. We tried it in a copy
-of that configuration with this entry, which runs the resets run only:
+top. The sign-off configuration lists it with this entry, which runs the
+resets run only:
 
 ::
 
@@ -449,10 +449,11 @@ mid-traffic.
 
 The figures below come from ``signoff run signoff/merlin_nlu.toml -j 8
 --only bench,coverage,mutants``, run on the uncommitted work tree on top of
-commit 44eb2a1 with the default-slave reset in the AHB slave. The column
-with the assertions is the same run on a copy of the configuration with the
-``[[extra_bench]]`` entry above. An extra bench does not count at a
-release, where the first column binds.
+commit 44eb2a1 with the default-slave reset in the AHB slave, first without
+and then with the ``[[extra_bench]]`` entry above. Run 010 (commit 03a3ba3)
+gave the same figures with the entry, and its release bars read the bench
+alone, 29 of 30 and 17 of 20, since an extra bench does not count at a
+release.
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +485,9 @@ release, where the first column binds.
 
 The lines and branches left out are the same in all three: two lines of
 the input port and two of the scalar unit, and the scan bypass of the reset
-synchronizer. In run 006 the sign-off gate-level check ran all eleven runs
-on the synthesized and on the routed netlist, each from three random starts
-and from all ones, and all passed. That check was not run again on the
-default-slave reset.
+synchronizer. In run 010 the sign-off gate-level check ran the bench on the
+synthesized and on the routed netlist of the default-slave reset, each from
+three random starts and from all ones, and all 22 of its items passed.
 
 Own checks
 ----------
