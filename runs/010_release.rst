@@ -16,7 +16,7 @@ recorded.
     SCAN SHIFT PASS: 24 chains
     XPROP PASS: control outputs known from the end of reset to 149.0 ns, over a commit and 8 output beats, ahb_hready tied to ahb_hreadyout
     CLOCK TREE PASS: 0 over a limit, 0 not measured
-    SLVT SHARE PASS: 9.5% of cells, limit 35%
+    SLVT SHARE PASS: 9.4% of cells, limit 35%
     LIBERTY CHECK PASS SS
     SPARE REPORT PASS: 583 spare cells, every input connected
 
@@ -68,8 +68,14 @@ a gated clock that the netlist does not have::
             fail macros: 1 of 1168 macro inputs differ from the synthesised netlist: u_row_buffer_a.u_sram_lo.u_macro/wclk
 
 Commit 03a3ba3 takes a tap only from nets behind the same clock gates as
-the memory's own clock. The tree differs a little between clean rebuilds,
-so this run's taps are not those of run 009.
+the memory's own clock, so this run's taps are not all those of run 009.
+
+Run 011 repeated ``make signoff`` (without ``--record``) on a fresh clone
+of commit f9a0832, which differs from 03a3ba3 only in documents and the
+unit bench of the fabric side. It ended SIGNOFF PASS with the record check
+passing, every own check passing, and the same figures to the last digit
+(setup +18.256 ps, hold +13.305 ps, 5,180 hold buffers, clk insertion
+270.7 ps at SS).
 
 Worst paths
 -----------

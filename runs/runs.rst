@@ -137,3 +137,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,318
      - SIGNOFF PASS, release 1.0; 56,552 cells, 5,180 hold buffers, 583 spare cells
+   * - 011
+     - f9a0832
+     - GDS, whole sign-off, own checks, views (make signoff, clean clone)
+     - +18.3
+     - 0
+     - +13.3
+     - 5 tracks (M6)
+     - 0
+     - 8,318
+     - SIGNOFF PASS with the record check; the same layout and figures as run 010
