@@ -9,8 +9,9 @@ protocols are specified in the interface document (Merlin-NLU interface),
 and the floorplan and clocking in the specification (Merlin-NLU
 specification, sections Floorplan and Clocks, resets and crossings). The
 sizes below are those of the frozen outline (Merlin-NLU specification,
-section RTL freeze), and the figures those of release 1.0, made by run 010
-in ``runs/``.
+section RTL freeze), and the figures those of release 1.0 (commit
+f9a0832), made by runs 010 and 011 in ``runs/``, which agree to the last
+digit.
 
 Outline and pins
 ----------------

@@ -1,5 +1,5 @@
-Run 010: make signoff from a clean checkout, release 1.0
-=======================================================
+Runs 010 and 011: make signoff from a clean checkout, release 1.0
+================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 03a3ba3 with an empty build folder. It rebuilt every stage from synthesis
@@ -75,7 +75,13 @@ of commit f9a0832, which differs from 03a3ba3 only in documents and the
 unit bench of the fabric side. It ended SIGNOFF PASS with the record check
 passing, every own check passing, and the same figures to the last digit
 (setup +18.256 ps, hold +13.305 ps, 5,180 hold buffers, clk insertion
-270.7 ps at SS).
+270.7 ps at SS). ``signoff run --release`` on its build passed as well::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS merlin_nlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` on a fresh clone with an empty home) passed on f9a0832,
+which is release 1.0.
 
 Worst paths
 -----------

@@ -146,4 +146,4 @@ One line for each run that decided something. Slack figures are for
      - 5 tracks (M6)
      - 0
      - 8,318
-     - SIGNOFF PASS with the record check; the same layout and figures as run 010
+     - SIGNOFF PASS and release bars pass, release 1.0; the same layout and figures as run 010
