@@ -207,9 +207,9 @@ Second review
      - An AHB write addressed during a fabric reset was lost but answered
        OKAY.
      - serious
-     - Such a transfer ends with a two-cycle ERROR and changes nothing. It
-       first did so after the release, through a flop outside the reset,
-       and now does so during the reset (S7).
+     - Such a transfer ends with a two-cycle ERROR after the release and
+       changes nothing, through a flop outside the reset. S7 and S8 give
+       how that flop gets a known value.
      - resets run, passing
    * - S6
      - The source of the configuration copied after a core reset was not
@@ -227,13 +227,24 @@ Second review
        release, and the four-state run of the layout netlist showed the AHB
        outputs unknown.
      - serious
-     - In reset the slave answers as a default slave: OKAY with no wait
-       while the bus is idle, and ERROR during the reset for every transfer
-       addressed to it or whose wait state the reset cuts. No state is kept
-       across the reset. Keeping the ERROR until after the release cannot be
-       done for a lone slave, because the only state that could carry it is
-       set from before the reset and is unknown after power-up. No transfer
-       is still accepted while the slave is in reset (R2).
+     - First fix (release 1.0): in reset the slave answered as a default
+       slave, with ERROR during the reset for a transfer addressed to it or
+       cut by it. That kept R2 but moved S5's ERROR into the reset, see S8.
      - resets run and ahb run, passing; four-state runs with ``ahb_hready``
        from the bench and tied to ``ahb_hreadyout``, on the RTL and the
        layout netlist
+   * - S8
+     - The first fix of S7 gave up S5 for every fabric reset, and raised
+       ``ahb_hreadyout`` in reset although the plan holds it low there.
+     - moderate
+     - The flop that S7 found unknown can only be given a value by a reset
+       that is not the fabric reset. At power-up both resets are asserted,
+       so the slave reads the core reset through a synchronizer on
+       ``hclk``. A fabric reset alone holds the bus and ends a cut or taken
+       transfer with ERROR after the release (S5). While the core reset is
+       seen as well, the slave is a default slave, ends a held transfer
+       with ERROR at once and clears the flop. A lone slave cannot keep the
+       ERROR until after the release when the core reset overlaps, because
+       that case and power-up look the same to it.
+     - resets run, four-state runs with ``ahb_hready`` from the bench and
+       tied to ``ahb_hreadyout``, on the RTL and the layout netlist

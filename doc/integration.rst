@@ -176,15 +176,17 @@ reloads the configuration by itself. A fabric reset alone clears the
 shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID``, while the stream runs
 on with the active set.
 An AHB transfer addressed while ``hrst_n`` is low is not lost silently. It
-ends with ERROR during the reset and changes nothing, so software should
-wait for the release. The interface document (Merlin-NLU interface, section
+ends with ERROR and changes nothing, after the release for a fabric reset
+alone and during the reset while the core is in reset too, so software
+should wait for the release. Both resets must be asserted together at
+power-up. The interface document (Merlin-NLU interface, section
 Resets) gives the full behaviour.
 
 ``ahb_hready`` may come from an interconnect or be tied to the block's own
-``ahb_hreadyout`` when the block is the only slave on its bus. The slave keeps
-no state for the bus across a fabric reset, so its outputs are defined after
-every reset in both cases, and the four-state run of the layout netlist is
-made in both.
+``ahb_hreadyout`` when the block is the only slave on its bus. The one bus
+flop that a fabric reset does not clear is cleared while the core is in
+reset as well, so the outputs are defined after the power-up reset in both
+cases, and the four-state run of the layout netlist is made in both.
 
 Programming
 -----------

@@ -435,10 +435,23 @@ Resets
 
 Each reset is taken into its own domain through a two-flop synchronizer,
 for assertion and release alike, so the logic enters and leaves reset on
-its own clock edges. In scan test ``test_mode`` bypasses the synchronizers.
-Each reset must be held low for at least 8 cycles of its own clock, with
-that clock running. This covers the synchronizer, the pipeline clock
-gates' latches, which the reset forces open, and the deepest reset path.
+its own clock edges. Each reset must be held low for at least 8 cycles of
+its own clock, with that clock running. This covers the synchronizer, the
+pipeline clock gates' latches, which the reset forces open, and the deepest
+reset path. At power-up both resets must be asserted together, each for at
+least its minimum length.
+
+In scan test (``test_mode`` high) the reset pins bypass the synchronizers
+and act on the first rising edge at which they are low. A reset must then
+be held low for at least 2 rising edges of its clock, which covers the
+deepest reset path. The pipeline clock gates open in the low phase before
+the first of those edges, so gated registers take the reset on the same
+edge as the others.
+
+Every valid bit of a pipeline takes the reset, so no pipeline holds a beat
+after the first edge at which its domain is in reset. From the end of a
+reset, every pipeline stage's clock gate stays closed until a beat enters
+that stage, in functional mode and in scan test alike.
 
 .. list-table::
    :header-rows: 1
@@ -455,29 +468,58 @@ gates' latches, which the reset forces open, and the deepest reset path.
        sets, gamma and beta are kept. A load request still set reopens the
        window.
    * - ``hrst_n`` alone
-     - The slave answers every transfer with ERROR (see below). The shadow set, ``CTRL``, ``ERROR`` and
+     - ``ahb_hreadyout`` is low, and a transfer addressed to the slave is
+       held (see below). The shadow set, ``CTRL``, ``ERROR`` and
        ``CONFIG_VALID`` are cleared. A commit in progress either completes
        or is dropped, so the core has the old or the new set. The load
        window closes.
-     - Transfers follow the rules below. The core's active set is kept and
+     - A held transfer ends with ERROR. The core's active set is kept and
        the stream runs on.
    * - both
-     - both of the above
+     - both of the above, except that the slave answers as a default slave
+       once it sees the core reset (see below)
      - The core waits for a commit before it raises ``in_ready``.
 
-While the slave is in reset it behaves as a default slave. With no data
-phase of its own, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, as for an
-IDLE transfer. A transfer whose address phase is taken while the slave is in
-reset, and a transfer whose wait state the reset cuts, end with the two-cycle
-ERROR response during the reset and change nothing. No state is kept across
-the reset for the bus, so the slave's outputs are defined a few cycles into
-any reset, including the first one after power-up, whether ``ahb_hready``
-comes from an interconnect or is tied to ``ahb_hreadyout``.
+A fabric reset alone holds the bus. An ERROR response already under way is
+completed, and from then on ``ahb_hreadyout`` stays low through the reset,
+so no other transfer completes. A transfer whose address phase is taken while the slave
+is in reset (which needs ``ahb_hready`` from an interconnect), and a
+transfer whose wait state the reset cuts, stay in their data phase. Each
+ends with the two-cycle ERROR response on the first edges after the slave
+leaves reset, and changes nothing. A transfer to another slave whose data
+phase the reset meets is left to that slave.
+
+The slave also sees the core reset, through a two-flop synchronizer on
+``hclk``, two to four ``hclk`` cycles after the core enters or leaves
+reset. While the slave is in reset and sees the core in reset as well, it
+answers as a default slave. With no data phase of its own,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, as for an IDLE transfer.
+A transfer addressed to it, and a transfer that it holds, end with the
+two-cycle ERROR response during the reset and change nothing. This keeps no
+state from before the reset, so the slave's outputs are known a few cycles
+into the first reset after power-up, whether ``ahb_hready`` comes from an
+interconnect or is tied to ``ahb_hreadyout``. With ``ahb_hready`` tied to
+``ahb_hreadyout`` (a slave alone on its bus), a flop that held a transfer
+through a fabric reset would otherwise power up at random and could answer
+an IDLE bus with ERROR.
+
+Either way a transfer that a fabric reset cuts or takes ends with ERROR
+and changes nothing. The ERROR comes during the reset if the slave sees the
+core in reset while it holds the transfer, and after the release otherwise.
 
 The slave enters reset on the second rising ``hclk`` edge after ``hrst_n``
-falls, and a transfer whose data phase ends on that edge still completes
-with OKAY. It leaves reset on the second rising ``hclk`` edge after
-``hrst_n`` rises: an address phase taken on that edge gets ERROR, and
-transfers from the next edge on are served. The core leaves reset on the second
+falls. Every transfer whose address phase is taken up to and including
+that edge gets its usual response, except a ``CTRL`` or length write taken
+on that edge, whose wait state the reset cuts, so it is held. The reset
+then clears any register that such a transfer wrote, while a gamma or beta
+write still reaches the memory.
+
+The slave leaves reset on the second rising ``hclk`` edge after ``hrst_n``
+rises, and an address phase taken on that edge gets ERROR. A held transfer
+shows the first ERROR cycle after the third edge and ends on the fifth. A
+held data phase of an IDLE or BUSY transfer ends with OKAY on the fourth
+edge. Transfers from the third edge on are served. In scan test, where the
+pin acts directly, a held transfer ends on the third edge after ``hrst_n``
+rises. The core leaves reset on the second
 rising ``clk`` edge after ``rst_n`` rises, and a beat offered then is taken
 once the core holds its set.

@@ -404,9 +404,16 @@ well as release because an asynchronous assertion would reach clock-gate
 enables and synchronous flops at any point of the cycle. That can give a
 runt pulse on a gated clock, a gamma word written half old and half new, or
 a metastable ``in_ready``. In scan test ``test_mode`` takes the reset pins
-past the synchronizers. While ``hrst_n`` is low the AHB slave answers as a
-default slave and keeps no flop outside the reset (Merlin-NLU interface,
-section Resets).
+past the synchronizers.
+
+A fabric reset alone holds the AHB bus, and one flop outside the reset
+(``held_reg``) keeps a transfer that the reset cut or took, so that it ends
+with ERROR after the release. The slave also reads the core reset through a
+synchronizer of its own on ``hclk``. While both resets are seen it answers
+as a default slave, which ends a held transfer with ERROR at once and
+clears ``held_reg``. At power-up both resets are asserted together, so
+every bus flop has a known value even when ``ahb_hready`` is tied to
+``ahb_hreadyout`` (Merlin-NLU interface, section Resets).
 
 A synchronous reset needs clock edges, so the pipeline clock gates are
 forced open while their domain is in reset. The gates inside the memory
@@ -436,7 +443,9 @@ the reset.
 A memory wrapper's read-capture gate enable sits three flops behind its
 read request and is not forced open. It settles within the margin, and no
 beat leaves a memory wrapper during a reset in any case. So ``rst_n`` must
-stay low for 8 ns and ``hrst_n`` for 20 ns. What each
+stay low for 8 ns and ``hrst_n`` for 20 ns. In scan test the pins bypass the
+synchronizers, and the gate latches open in the low phase before the first
+reset edge, so only the deepest reset path is left: 2 edges. What each
 reset clears alone and together is given in the interface document
 (Merlin-NLU interface, section Resets).
 
@@ -886,8 +895,11 @@ From now on an RTL change needs a reason from a report, a review or a
 failing test, and the change and its reason are recorded in ``runs/``. The
 outline stays as it is.
 
-One change has been made since. The AHB slave answers as a default slave in
-reset (review case S7), because the four-state run of the layout netlist
-with ``ahb_hready`` tied to ``ahb_hreadyout`` showed the AHB outputs
-unknown after reset (run 010 record). It removed one flop, and synthesis
-now gives 47,623 cells and 8,499 registers.
+One change has been made since, in two steps, to the AHB slave's reset
+(review cases S7 and S8). The four-state run of the layout netlist with
+``ahb_hready`` tied to ``ahb_hreadyout`` showed the AHB outputs unknown
+after reset (run 010 record). Release 1.0 made the slave a default slave
+throughout its reset, which moved the ERROR for a cut transfer into the
+reset. Run 012 brings back the hold and the ERROR after the release for a
+fabric reset alone, and keeps the default slave for the time that the core
+is in reset too. It adds four flops (run 012 record).

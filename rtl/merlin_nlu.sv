@@ -61,6 +61,29 @@ module merlin_nlu
     .rst_n_out(fabric_rst_n)
   );
 
+  // The AHB slave answers as a default slave while both domains are in
+  // reset, so it sees the core reset through a synchronizer of its own. The
+  // level crosses from a core register, which keeps the synchronized reset
+  // itself inside its own domain.
+  logic core_running_reg;
+  logic core_running_fabric;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_running_reg <= 1'b0;
+    end else begin
+      core_running_reg <= 1'b1;
+    end
+  end
+
+  nlu_sync #(
+    .WIDTH(1)
+  ) u_core_reset_to_fabric (
+    .clk(hclk),
+    .d(core_running_reg),
+    .q(core_running_fabric)
+  );
+
   // registers and configuration
   nlu_config_t shadow;
   nlu_config_t cfg;
@@ -95,6 +118,7 @@ module merlin_nlu
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready),
+    .core_in_reset(!core_running_fabric),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp),

@@ -2,9 +2,11 @@
 // flags, and the write port of the gamma and beta memories. Transfers complete
 // with no wait state, except writes to CTRL and to the length registers, which
 // take one wait state so that their data can be checked before the response.
-// Every response comes from flops and an ERROR takes two cycles. In reset the
-// slave answers as a default slave: no wait state while the bus is idle, and
-// ERROR for every transfer addressed to it or cut by the reset.
+// Every response comes from flops and an ERROR takes two cycles. A fabric reset
+// alone holds the bus, and a transfer that it cut or took ends with ERROR after
+// the release. While the core is in reset too, the slave answers as a default
+// slave instead, which gives every flop of the bus side a known value after
+// power-up.
 module nlu_ahb_regs
   import nlu_pkg::*;
 #(
@@ -20,6 +22,7 @@ module nlu_ahb_regs
   input logic [2:0] ahb_hsize,
   input logic [31:0] ahb_hwdata,
   input logic ahb_hready,
+  input logic core_in_reset,
   output logic ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
   output logic ahb_hresp,
@@ -76,6 +79,7 @@ module nlu_ahb_regs
   logic hreadyout_reg;
   logic hresp_reg;
   logic check_reg;
+  logic held_reg;
   logic write_reg;
   logic table_write_reg;
   logic control_write_reg;
@@ -127,7 +131,7 @@ module nlu_ahb_regs
   logic read_accept;
 
   assign error_first = ~hreadyout_reg & hresp_reg;
-  assign data_phase_free = ~check_reg & ~error_first;
+  assign data_phase_free = ~check_reg & ~error_first & ~held_reg;
   assign data_index = address_reg[5:2];
 
   assign length_ok = (ahb_hwdata[2:0] == 3'd0) & (ahb_hwdata >= 32'd8) & (ahb_hwdata <= 32'd1024);
@@ -139,13 +143,23 @@ module nlu_ahb_regs
 
   // response
   always_ff @(posedge hclk) begin
-    if (!hrst_n) begin
-      hreadyout_reg <= error_first | ~(check_reg | address_taken);
-      hresp_reg <= error_first | check_reg | address_taken;
+    if (!hrst_n && core_in_reset) begin
+      hreadyout_reg <= ~held_reg & (error_first | ~(check_reg | address_taken));
+      hresp_reg <= held_reg | error_first | check_reg | address_taken;
       check_reg <= 1'b0;
       write_reg <= 1'b0;
       table_write_reg <= 1'b0;
       control_write_reg <= 1'b0;
+    end else if (!hrst_n) begin
+      hreadyout_reg <= error_first;
+      hresp_reg <= error_first;
+      check_reg <= 1'b0;
+      write_reg <= 1'b0;
+      table_write_reg <= 1'b0;
+      control_write_reg <= 1'b0;
+    end else if (held_reg) begin
+      hreadyout_reg <= 1'b0;
+      hresp_reg <= 1'b1;
     end else if (check_reg) begin
       hreadyout_reg <= check_ok;
       hresp_reg <= ~check_ok;
@@ -166,6 +180,20 @@ module nlu_ahb_regs
       write_reg <= 1'b0;
       table_write_reg <= 1'b0;
       control_write_reg <= 1'b0;
+    end
+  end
+
+  // Data phase of this slave held by a fabric reset alone: set on a transfer
+  // taken in reset, or on one whose wait state the reset cut, and answered
+  // with ERROR after the release. It is not reset by hrst_n, because it must
+  // outlast that reset. A core reset seen during the fabric reset ends the
+  // hold with ERROR at once and clears the flag, which is also how the flag
+  // gets a known value after power-up on a lone bus.
+  always_ff @(posedge hclk) begin
+    if (!hrst_n && !core_in_reset && !error_first) begin
+      held_reg <= ahb_hready ? (ahb_hsel & ahb_htrans[1]) : (check_reg | held_reg);
+    end else begin
+      held_reg <= 1'b0;
     end
   end
 

@@ -147,3 +147,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,318
      - SIGNOFF PASS and release bars pass, release 1.0; the same layout and figures as run 010
+   * - 012
+     - after 94fae2e
+     - GDS, timing, logic and layout checks
+     - +21.4
+     - 0
+     - +14.6
+     - 7 tracks
+     - 0
+     - 8,339
+     - fabric reset alone holds the AHB bus again; 56,622 cells

@@ -83,6 +83,11 @@ reason = "The load request rises only while the window is seen closed and falls 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["core_running_reg"]
+reason = "The core's running flag is a level, cleared by the core reset and set when it ends. The AHB slave reads it through two flops on hclk only to choose how it answers while the fabric side is in reset as well."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_config_sync.event_request_reg", "u_config_sync.event_ack_reg"]
 reason = "The length and mode error events cross by a four-phase request and acknowledge each, one bit apiece, and the AHB registers keep them as sticky flags."
 
