@@ -14,7 +14,7 @@ lines that the check names, only to see what each one changes. The tests
 added for them check behaviour that the interface document or the
 specification gives.
 
-Three survivors change only what the ports cannot show under a legal reset,
+Some survivors change only what the ports cannot show under a legal reset,
 so a second file, ``tb/merlin_nlu_assertions.sv``, binds assertions into the
 design. It names the kit's clock-gate cell and the lane and tree modules,
 and reads their ports and valid bits. Sign-off does not let the bench itself
@@ -37,6 +37,14 @@ valid on netlists. Both resets are low from time zero and are released after
 twelve and ten cycles of their clocks. No output is judged before its reset
 has been low for four cycles.
 
+The bench keeps its own copy of each domain's reset state, as the interface
+document gives it: the pin through a two-flop synchronizer on the domain's
+clock, or the pin itself while ``test_mode`` is high. From it the bench knows
+on which edges the slave is in reset, and it samples the core's state on
+each ``hclk`` edge to know when the slave sees the core reset. In scan test
+``test_mode`` and the reset pins change a tenth of a period after a falling
+edge, so they are still around every rising edge, as on a tester.
+
 The stream side sends segments. A segment is a group of input beats that
 ends where a row ends, usually one row. When its first beat is taken, its
 expected output beats join a queue, and every output beat is compared with
@@ -53,7 +61,9 @@ The AHB side is a pipelined master with a small interconnect. ``ahb_hready``
 comes from the slave that owns the data phase: Merlin-NLU, a second slave
 with a programmable number of wait states, or none. So a transfer can be
 presented while another slave stalls the bus, and a transfer can be taken on
-the bus while Merlin-NLU is in reset.
+the bus while Merlin-NLU is in reset and holds ``ahb_hreadyout`` low. The
+bench has no run with ``ahb_hready`` tied to ``ahb_hreadyout``. The four-state
+run below covers that bus.
 
 A run fails when any check fails, when it runs longer than 60,000 ``clk``
 cycles, or when no output beat appears for 5,000 cycles while rows are
@@ -85,23 +95,32 @@ Checks in every run
    * - no more than 12 GELU beats are inside at once
      - When in_ready is high
    * - ``in_ready`` and ``out_valid`` are low from the fifth cycle of a core
-       reset, ``in_ready`` stays low for three cycles after it, and stays low
-       while the core holds no configuration
+       reset, and from the first edge of a scan-test reset, ``in_ready``
+       stays low for three cycles after it, and stays low while the core
+       holds no configuration
      - Resets, When in_ready is high
    * - ``in_ready`` and ``out_valid`` are never unknown after reset
      - Resets
-   * - from the fifth cycle of a fabric reset the slave is a default slave:
-       ``ahb_hreadyout`` high and ``ahb_hresp`` low unless a transfer
+   * - while the slave is in reset and does not see the core reset,
+       ``ahb_hreadyout`` is low, except in the second cycle of an ERROR that
+       was under way, and no ERROR starts
+     - Resets
+   * - while the slave is in reset and sees the core reset, it is a default
+       slave: ``ahb_hreadyout`` high and ``ahb_hresp`` low unless a transfer
        addressed to it owns the data phase, and ``ahb_hresp`` high in such a
        transfer
      - Resets
+   * - a cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high is followed
+       by one with both high
+     - AHB-Lite slave
    * - a GELU beat that follows a GELU beat is taken as soon as it is
        offered, once 8/LANES cycles have passed since that beat (not in the
        ahb, commit and resets runs)
      - When in_ready is high
    * - every AHB response has the expected kind and shape: OKAY with no wait
        state, ERROR as one cycle with ``ahb_hreadyout`` low and
-       ``ahb_hresp`` high followed by one with both high
+       ``ahb_hresp`` high followed by one with both high. A transfer that
+       meets a fabric reset may have any number of wait states.
      - AHB-Lite slave
    * - no beat is taken while the load window is open
      - Gamma and beta
@@ -210,33 +229,66 @@ of its second review.
        each of the twelve cycles after a commit (the core must then use the
        new, held set); a fabric reset in each of the eight ``hclk`` cycles
        after a commit (old or new set, then the stream runs on, and the
-       shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID`` read cleared); a
-       transfer taken on the bus in the middle of a fabric reset, which must
-       end with ERROR before the reset does; six fabric resets of 12 cycles
-       around the edge at which the slave enters reset (a ``CTRL`` write with
-       ``COMMIT`` and ``LOAD`` and a length write whose wait state the reset
-       cuts, which end with ERROR and change nothing, the core keeping its
-       set; an ``ID`` read, a register write and a length write whose data
-       phase ends on that edge, which complete with OKAY), each followed by
-       an IDLE transfer (OKAY without wait state), a read, a ``COMMIT`` and a
-       gamma write taken in reset (ERROR, ended before the reset) and another
-       slave's transfer, through which Merlin-NLU must stay ready; a fabric
-       reset cutting four gamma and beta writes; transfers on the second
-       and third ``hclk`` edge after ``hrst_n`` rises; both resets together,
-       with the core released first and last; a fabric reset followed by a
-       core reset (no set held, so the core waits for a commit); the reload
-       after a core reset, during which ``COMMIT_PENDING`` reads 1 and a
-       ``COMMIT`` gets ERROR, with a shadow set that must never reach the
-       core; a core reset of 40 cycles with the window open, during which
-       ``WINDOW_OPEN`` must read 0 and a gamma write gets ERROR; a core
-       reset while a load request waits behind rows held at the output (the
-       window must open afterwards with no row inside); a core reset during
-       a softmax row's output pass, after one to four of its beats, with no
-       later beat of that row allowed out; sticky flags across each reset.
-       Every other reset is at its minimum of 8 cycles, and each is followed
-       by a stream beat or an AHB transfer in its first cycle.
-     - R2, R4, S3, S5, S6
-     - 7,800
+       shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID`` read cleared),
+       each followed by a transfer on the first edge after ``hrst_n`` rises,
+       which the reset holds and ends with ERROR after the release.
+
+       A fabric reset alone holds the bus, which three groups of cases
+       check. First, transfers taken in the middle of a fabric reset with
+       ``ahb_hready`` high from the interconnect: another slave's transfer,
+       which ends during the reset, then a write of ``SM_SCALE`` or a
+       ``COMMIT``, which waits for the release and changes nothing. Second,
+       six fabric resets of 12 cycles around the edge at which the slave
+       enters reset: a ``CTRL`` write with ``COMMIT`` and ``LOAD`` and a
+       length write whose wait state the reset cuts, which end with ERROR
+       after the release and change nothing, the core keeping its set; an
+       ``ID`` read, a register write and a length write whose data phase
+       ends on that edge, which complete with OKAY. Each is followed by a
+       write, another slave's transfer and a read, and the write lands only
+       if it ends with OKAY after the release. Third, a fabric reset that
+       the slave enters one edge before, on, one and two edges after the
+       edge that takes a read of an empty address. The read taken in reset
+       waits for the release. An ERROR under way completes, and the write
+       behind it waits and ends with ERROR.
+
+       Then ``rst_n`` falls while the fabric reset holds a write. Once the
+       slave sees the core reset, the write ends with ERROR during the reset,
+       and a read, a ``COMMIT`` and a gamma write get ERROR, an IDLE
+       transfer an OKAY with no wait state and another slave's transfer its
+       own answer, all during both resets. The core reset then ends first,
+       and a length write taken in the fabric reset waits for the release.
+       After it the core waits for a commit.
+
+       Further: a fabric reset cutting four gamma and beta writes;
+       transfers on the second and third ``hclk`` edge after ``hrst_n``
+       rises; both resets together, with the core released first and last;
+       a fabric reset followed by a core reset (no set held, so the core
+       waits for a commit); the reload after a core reset, during which
+       ``COMMIT_PENDING`` reads 1 and a ``COMMIT`` gets ERROR, with a shadow
+       set that must never reach the core; a core reset of 40 cycles with
+       the window open, during which ``WINDOW_OPEN`` must read 0 and a
+       gamma write gets ERROR; a core reset while a load request waits
+       behind rows held at the output (the window must open afterwards with
+       no row inside); a core reset during a softmax row's output pass,
+       after one to four of its beats, with no later beat of that row
+       allowed out; sticky flags across each reset.
+
+       In scan test (``test_mode`` high, ``scan_en`` low), ``rst_n`` is low
+       for exactly two rising ``clk`` edges, four times during a softmax
+       row's output pass while the probability lanes stream, after one to
+       four of its beats, and four times in mixed traffic with output
+       stalls. ``in_ready`` and ``out_valid`` must be low from the first of
+       those edges, the rows inside are dropped, and the rows after are
+       checked, also once ``test_mode`` is low again. ``hrst_n`` is low for
+       exactly two rising ``hclk`` edges twice, once taking a length write
+       in reset and once cutting its wait state. The write ends with ERROR
+       on the third edge after ``hrst_n`` rises, and the fabric side reads
+       cleared.
+
+       Every other reset is at its minimum of 8 cycles, and each is
+       followed by a stream beat or an AHB transfer in its first cycle.
+     - R2, R4, S3, S5, S6, S7, S8
+     - 10,300
 
 The runs together take about one second on the RTL.
 
@@ -292,13 +344,34 @@ Where the interface document leaves room, the bench takes the reading below.
 * The slave is in reset from the second rising ``hclk`` edge after
   ``hrst_n`` falls to the second after it rises. Transfers whose address
   phase is on the first or the second edge after the rise must end with
-  ERROR, and one on the third edge must be served with no wait state.
+  ERROR, and one on the third edge must be served with no wait state. In
+  scan test the slave is in reset on exactly the edges at which ``hrst_n``
+  is low.
+* A held transfer ends with ERROR "on the first edges after the slave
+  leaves reset". We read this as the first cycle of the ERROR on the third
+  ``hclk`` edge after ``hrst_n`` rises and the second on the fourth, so the
+  transfer ends on the fifth edge, or on the third in scan test. The bench
+  holds every held transfer to that edge exactly.
 * An address phase on the edge at which the slave enters reset is taken as
   usual, so a ``CTRL`` or length write taken there starts its wait state,
-  and the reset cuts it. Such a write taken one edge earlier has its wait
-  state before the reset but its data phase ends one edge after the entry
-  edge. The interface does not settle that case, so the bench accepts
-  either response and checks only its shape.
+  and the reset cuts it. A transfer with no wait state taken there has its
+  response set up on that edge, before the reset. The bench lets it end with
+  OKAY on the next edge, where a write must not land, or wait for the
+  release and end with ERROR. A length write taken one edge before the
+  entry edge has its wait state before the reset, but its data phase ends
+  one edge after the entry edge. The interface gives it its usual response,
+  but the bench still accepts either response there and checks only its
+  shape, which is weaker than the interface.
+* An ERROR is under way once its first cycle has been shown, so a reset
+  that the slave enters on the edge that takes an erroneous transfer, or
+  on the next, lets the ERROR complete. The transfer behind it is then
+  taken in reset and held.
+* The slave sees the core reset two or three ``hclk`` cycles after the core
+  enters or leaves reset. The bench samples the core's reset state on every
+  ``hclk`` edge and takes the slave's outputs after an edge to follow the
+  sample of two edges before. It judges the default slave and the held bus
+  only while the samples of one, two and three edges before agree, so the
+  slave may follow a change one edge earlier or later than that.
 * The reload after a core reset is taken to be in flight from the moment
   the core leaves reset. A ``STATUS`` read whose address phase comes within
   two ``hclk`` cycles of that moment must show ``COMMIT_PENDING``, and a
@@ -330,6 +403,10 @@ Not checked
 * ``LN_RECIP`` values that differ from round(2^24 / n).
 * An address phase offered with ``ahb_hready`` high while the slave holds
   ``ahb_hreadyout`` low, which AHB-Lite does not allow (see Mutants below).
+* An IDLE or BUSY transfer whose data phase a fabric reset alone holds,
+  which the interface ends with OKAY on the fourth edge after the release.
+  No run has one.
+* A fabric reset in scan test while the core is in reset as well.
 
 Mutants
 -------
@@ -339,13 +416,14 @@ bench before the tests above were added. One of them, 102, keeps
 ``in_ready`` low after a GELU row until the next beat is offered, so a GELU
 row that starts after an input gap waits one cycle more. The GELU pace check
 now fails it in the gelu, framing and both stalls runs. The other four
-change nothing that the ports can show under the interface document, and
-the draw on the RTL with the default-slave reset gives the same four, the
-AHB slave's renumbered from 95 to 93.
+change nothing that the ports can show under the interface document. The
+draw on the RTL with the held fabric reset gives the same four, renumbered
+to 13, 96, 97 and 108.
 
 Three of them leave a clock gate or the valid bits of a pipeline wrong only
-while the core is in reset. The specification (section Resets) states both
-rules, and the assertions of ``tb/merlin_nlu_assertions.sv`` hold them.
+around a reset of the core. The specification (section Resets) and the
+interface document (section Resets) state the rules, and the assertions of
+``tb/merlin_nlu_assertions.sv`` hold them.
 
 .. list-table::
    :header-rows: 1
@@ -355,11 +433,17 @@ rules, and the assertions of ``tb/merlin_nlu_assertions.sv`` hold them.
      - Rule
      - Bound to
    * - gate open in reset
-     - from the third edge of its clock at which the domain's reset pin is
-       low, a pipeline clock gate's enable is high (the two-flop
-       synchronizer takes two edges)
+     - on every edge at which the domain's flops take the reset, a pipeline
+       clock gate's enable is high. In functional mode these are the edges
+       at which the reset pin was low two edges before (the two-flop
+       synchronizer), and in scan test the edges at which it is low.
      - every ``ICGx1_ASAP7_75t_R`` cell, except the three gates of each
        memory wrapper, which follow the wrapper's requests
+   * - gate closed after reset
+     - on the first edge at which the domain's flops are out of reset, a
+       pipeline clock gate's enable is low, because no beat can enter a
+       stage on that edge
+     - the same cells
    * - valid bits clear in reset
      - after every edge at which the lane's or the tree's reset input is
        low, its valid bits are clear
@@ -378,6 +462,11 @@ resets run only:
     files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
     plusargs = ["+test=resets"]
 
+The mutant check simulates the design flattened, with its nets renamed and
+only the kit cells and the memory macros left as instances. There the
+assertions on the clock-gate cell still bind, and the valid-bit assertion
+finds no lane.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 32 60
@@ -393,21 +482,25 @@ resets run only:
        gate enable 0 in reset`` at the third ``clk`` edge). At the ports
        nothing changes, because the registers behind that gate are read
        only when the stage's valid bit, which has a reset, is set.
-   * - 107
+   * - 108 (107 before)
      - the sequencer's clock gate for a buffer's mean and inverse root is
        not forced open during reset
      - Gate open in reset, in the same way. The registers behind the gate
        are loaded before every output pass that reads them, so the ports
        do not show it.
-   * - 96
+   * - 97 (96 before)
      - one probability lane's valid bits miss the core reset
-     - Valid bits clear in reset, on the RTL with the change made by hand in
-       a copy of ``rtl/``. The mutant check still counts it as a survivor,
-       because it simulates the design flattened, with its nets renamed and
-       only the kit cells left as instances, so no bound assertion can find
-       the lane. At the ports a reset of the minimum 8 cycles shifts zeros
-       through the three stages, so the lane leaves reset empty either way.
-   * - 93 (95 before)
+     - Gate closed after reset, at the first scan-test reset during a
+       softmax output pass (``g_lane[2].u_prob_lane.g_gate[2]``: ``clock
+       gate enable 1 on the first edge after reset``). A reset of two edges
+       shifts only two of the lane's three valid bits, so the last stage's
+       gate opens on the first edge after the reset with no beat in it. At
+       the ports nothing changes, because the output port takes a result
+       only when lane 0's valid bit is set. The valid-bit assertion shows it
+       on the RTL, but not in the mutant check. A functional reset of 8
+       cycles shifts zeros through all three stages, so the lane leaves
+       reset empty either way.
+   * - 96 (93 before)
      - the AHB slave takes a new address phase as if the data phase were
        free during the wait state of a checked write
      - Nothing. During that wait state the slave drives ``ahb_hreadyout``
@@ -423,53 +516,79 @@ Results
 -------
 
 With ``LANES`` at 4, the RTL's setting, all eleven runs pass in Verilator
-and in the team's four-state simulator, with the figures above, also with
-the assertions bound in. With a copy of the top set to 8 lanes they all pass
-in the four-state simulator too, with the assertions and the 8-lane figures
-above. The GELU pace check holds about 1,560 beats in the gelu run at either
-lane count. With the ``ERROR`` clear given
-priority over a new event in a copy of the AHB slave, the framing run fails
-because no trial keeps ``LENGTH`` set. With one bit of one expected beat
-flipped in a copy of ``tests/cases``, the softmax, layer-norm, GELU,
+(also from three random starts and from all ones) and in the team's
+four-state simulator, with the figures above, also with the assertions
+bound in. All eleven also pass on the synthesized netlist of the held
+fabric reset in the four-state simulator from all X, and so does the resets
+run with the assertions. With a copy of the top set to 8 lanes they all
+pass in the four-state simulator too, with the assertions and the 8-lane
+figures above. The GELU pace check holds about
+1,560 beats in the gelu run at either lane count. With the ``ERROR`` clear
+given priority over a new event in a copy of the AHB slave, the framing run
+fails because no trial keeps ``LENGTH`` set. With one bit of one expected
+beat flipped in a copy of ``tests/cases``, the softmax, layer-norm, GELU,
 workload and commit runs each fail at that beat. With the old-gamma
 expectations of the rows that wait at ``LOAD`` replaced by the new ones, the
 ahb run fails at the first of those rows, and with the two register sets of
 the commit run swapped, that run fails at its first row.
 
-The reset checks of the AHB slave were seen to fail on the slave as it was
-before the default-slave reset, which held ``ahb_hreadyout`` low through
-the reset and kept one flop outside it. Every run then fails from its first
-reset with ``ahb_hreadyout 0 ahb_hresp 0 with no transfer of its own while
-hrst_n is low``, and the resets run also with ``read 008 size 2 trans 2:
-ERROR after 3 wait states`` for a read held until the release. The gate and
-valid assertions were seen to fail with each of mutants 13, 96 and 107 made
-by hand in a copy of ``rtl/`` (13 on both add trees), in the four-state
-simulator. In Verilator, 96 fails the resets run at its first core reset in
-mid-traffic.
+The reset checks were each seen to fail on a copy of ``rtl/`` changed as
+below, in the resets run in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - First failing lines
+   * - the AHB slave of release 1.0, a default slave throughout its reset
+     - ``ahb_hreadyout 1 ahb_hresp 0 while a fabric reset alone holds the
+       bus`` at 22.87 ns, after the core leaves reset at power-up, in every
+       run; in the resets run also ``transfer on the first edge after
+       hrst_n rises: ends on hclk edge 3 after hrst_n rises, 5 expected``
+       and ``an ERROR starts while a fabric reset alone holds the bus``
+   * - the slave never sees the core reset (``core_in_reset`` tied low)
+     - ``ahb_hreadyout 0 ahb_hresp 0 with no transfer of its own in both
+       resets`` at 12.87 ns in every run, and ``in a transfer of its own in
+       both resets`` in the resets run
+   * - an ERROR under way at a fabric reset completes with ``ahb_hresp`` low
+     - ``ahb_hreadyout 1 ahb_hresp 0 after the first cycle of an ERROR``
+   * - ``test_mode`` does not bypass the reset synchronizers
+     - ``in_ready 0 out_valid 1 while rst_n is low`` at the first scan-test
+       reset, and ``length write in a scan-test fabric reset, case 0: OKAY
+       after the fabric reset, ERROR expected``
+   * - mutant 97 made by hand (lane 2 only)
+     - with the assertions, ``clock gate enable 1 on the first edge after
+       reset`` at each of the four scan-test resets in the output pass, in
+       Verilator and in the four-state simulator; the bench alone passes
+
+Before this, the gate-open and valid assertions were seen to fail with each
+of mutants 13, 96 and 107 of the earlier draw made by hand in a copy of
+``rtl/`` (13 on both add trees), in the four-state simulator.
 
 The figures below come from ``signoff run signoff/merlin_nlu.toml -j 8
 --only bench,coverage,mutants``, run on the uncommitted work tree on top of
-commit 44eb2a1 with the default-slave reset in the AHB slave, first without
-and then with the ``[[extra_bench]]`` entry above. Run 010 (commit 03a3ba3)
-gave the same figures with the entry, and its release bars read the bench
-alone, 29 of 30 and 17 of 20, since an extra bench does not count at a
-release.
+commit 94fae2e with the held fabric reset in the AHB slave, with the
+``[[extra_bench]]`` entry above, and from the same command on a copy of the
+configuration without that entry. The release bars read the bench alone,
+since an extra bench does not count at a release. The first column is the
+default-slave reset of release 1.0 (run 010, commit 03a3ba3).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before the reset change
+     - Release 1.0
      - Bench alone
      - With the assertions
    * - lines covered
-     - 99.6% (938 of 942)
      - 99.6% (932 of 936)
-     - 99.6% (932 of 936)
+     - 99.6% (952 of 956)
+     - 99.6% (952 of 956)
    * - branches covered
-     - 99.2% (394 of 397)
      - 99.2% (391 of 394)
-     - 99.2% (391 of 394)
+     - 99.5% (400 of 402)
+     - 99.5% (400 of 402)
    * - mutants caught
      - 29 of 30
      - 29 of 30
@@ -477,17 +596,19 @@ release.
    * - control mutants caught
      - 17 of 20
      - 17 of 20
-     - 18 of 20
+     - 19 of 20
    * - survivors
-     - 13, 95, 96, 107
      - 13, 93, 96, 107
-     - 93, 96
+     - 13, 96, 97, 108
+     - 96
 
-The lines and branches left out are the same in all three: two lines of
-the input port and two of the scalar unit, and the scan bypass of the reset
-synchronizer. In run 010 the sign-off gate-level check ran the bench on the
-synthesized and on the routed netlist of the default-slave reset, each from
-three random starts and from all ones, and all 22 of its items passed.
+The lines and branches left out are two lines of the input port and two of
+the scalar unit. The scan bypass of the reset synchronizer, which release
+1.0 left out, is now reached by the scan-test resets. In run 010 the
+sign-off gate-level check ran the bench on the synthesized and on the
+routed netlist of the default-slave reset, each from three random starts
+and from all ones, and all 22 of its items passed. It has not been run on
+the held fabric reset.
 
 Own checks
 ----------
@@ -522,7 +643,14 @@ the placed design. Each was seen to fail once on a bad input.
        ``in_ready x`` from 36 ns, and ends at the watchdog because the
        commit never completes. The interconnect run passes there, and so do
        both runs of that RTL, because a simulator's ``if`` takes the
-       ``else`` arm of an unknown condition and so hides the unknown flop
+       ``else`` arm of an unknown condition and so hides the unknown flop.
+       With the held fabric reset, a power-up in which ``rst_n`` stays high
+       until ``hrst_n`` has risen (the interface asks for both together):
+       both runs of the synthesized netlist read ``ahb_hreadyout x,
+       ahb_hresp x at 15.3 ns`` and on each falling ``hclk`` edge up to 27.8
+       ns, then ``ahb_hreadyout 1, ahb_hresp x at 30.3 ns``, and end with
+       ``XPROP FAIL: 7 errors``. Both runs of the RTL pass there, for the
+       same reason
    * - clock report (``make clock-report``)
      - insertion at most 350 ps and skew at most 80 ps on ``clk`` at SS over
        every flop and memory clock pin, at each corner and mode, and the

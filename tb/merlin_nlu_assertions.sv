@@ -1,21 +1,24 @@
 // Reset assertions bound into Merlin-NLU, for the testbench merlin_nlu_tb
 `timescale 1ns / 1ps
 
-// Every clock gate, at the kit cell: open while its domain is in reset. The
-// gates of the memory wrappers are left out by instance name, because their
-// enables follow the wrappers' read and write requests instead.
+// Every clock gate, at the kit cell: open at each edge at which its domain's
+// flops take the reset, and closed at the first edge after the reset, because
+// no beat can enter a pipeline stage on that edge. The gates of the memory
+// wrappers are left out by instance name, because their enables follow the
+// wrappers' read and write requests instead.
 module nlu_gate_reset_assertion (
   input logic CLK,
   input logic ENA
 );
 
-  localparam int OPEN_FROM = 3;
-
   // The gate's domain is found by comparing its clock with the core clock,
   // which never shares an edge with hclk.
   bit fabric = 1'b0;
   bit memory;
-  int reset_edges = 0;
+  bit [1:0] pin_samples = 2'b11;
+  bit in_reset = 1'b0;
+  bit was_in_reset = 1'b0;
+  logic pin;
 
   function automatic bit holds(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++)
@@ -32,13 +35,21 @@ module nlu_gate_reset_assertion (
     if (CLK !== merlin_nlu_tb.clk)
       fabric = 1'b1;
 
+  // The domain's flops take the reset on an edge when the pin was low two
+  // edges before, through the synchronizer, or when it is low on that edge
+  // in scan test.
   always @(posedge CLK) begin
-    if ((fabric ? merlin_nlu_tb.hrst_n : merlin_nlu_tb.rst_n) !== 1'b0)
-      reset_edges = 0;
+    pin = fabric ? merlin_nlu_tb.hrst_n : merlin_nlu_tb.rst_n;
+    if (merlin_nlu_tb.test_mode === 1'b1)
+      in_reset = (pin === 1'b0);
     else
-      reset_edges++;
-    if (!memory && reset_edges >= OPEN_FROM && ENA !== 1'b1)
+      in_reset = !pin_samples[1];
+    if (!memory && in_reset && ENA !== 1'b1)
       merlin_nlu_tb.fail($sformatf("%m: clock gate enable %b in reset", ENA));
+    if (!memory && was_in_reset && !in_reset && ENA !== 1'b0)
+      merlin_nlu_tb.fail($sformatf("%m: clock gate enable %b on the first edge after reset", ENA));
+    pin_samples = {pin_samples[0], pin !== 1'b0};
+    was_in_reset = in_reset;
   end
 
 endmodule

@@ -499,7 +499,7 @@ module merlin_nlu_tb;
       beat_next = 0;
       closed_row_seen = 1'b0;
       out_prev_valid = 1'b0;
-      if (rst_low_cycles > 4 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      if ((rst_low_cycles > 4 || test_mode === 1'b1) && (in_ready !== 1'b0 || out_valid !== 1'b0))
         fail($sformatf("in_ready %b out_valid %b while rst_n is low", in_ready, out_valid));
     end else begin
       released = (rst_low_cycles > 0);
@@ -618,25 +618,88 @@ module merlin_nlu_tb;
   assign ahb_hready = data_phase_ours ? ahb_hreadyout :
                       data_phase_foreign ? (foreign_count == 0) : 1'b1;
 
-  // In reset the slave is a default slave: ready with OKAY unless a transfer
-  // addressed to it owns the data phase, and that transfer gets ERROR.
-  int hrst_low_cycles = 0;
+  // Reset state of each domain's logic: the pin through the two-flop
+  // synchronizer, or the pin itself in scan test
+  logic [1:0] core_reset_samples = 2'b00;
+  logic [1:0] fabric_reset_samples = 2'b00;
+  logic core_logic_rst_n;
+  logic fabric_logic_rst_n;
+
+  always @(posedge clk) core_reset_samples <= {core_reset_samples[0], rst_n};
+  always @(posedge hclk) fabric_reset_samples <= {fabric_reset_samples[0], hrst_n};
+
+  assign core_logic_rst_n = test_mode ? rst_n : core_reset_samples[1];
+  assign fabric_logic_rst_n = test_mode ? hrst_n : fabric_reset_samples[1];
+
+  // What the slave's flops took at the last hclk edges. Its outputs after
+  // edge e follow its own reset at e and the core reset as sampled at e-2,
+  // which the slave's synchronizer delays by two edges.
+  logic [1:0] slave_reset_samples = 2'b00;
+  logic [3:0] core_seen_samples = 4'h0;
+  longint hrst_rise_cycle = 0;
+
+  always @(posedge hclk) begin
+    slave_reset_samples <= {slave_reset_samples[0], fabric_logic_rst_n};
+    core_seen_samples <= {core_seen_samples[2:0], core_logic_rst_n};
+  end
+
+  always @(posedge hrst_n) hrst_rise_cycle = hclk_cycle;
+
+  function automatic bit slave_in_reset();
+    return slave_reset_samples === 2'b00;
+  endfunction
+
+  // The core reset counts as seen, or as not seen, only when the samples of
+  // the three edges before agree, so the slave may follow a change one edge
+  // earlier or later than that.
+  function automatic bit core_reset_seen();
+    return core_seen_samples[3:1] === 3'b000;
+  endfunction
+
+  function automatic bit core_reset_unseen();
+    return core_seen_samples[3:1] === 3'b111;
+  endfunction
+
+  // AHB outputs judged at the falling edge of hclk. A fabric reset alone
+  // holds the bus with ahb_hreadyout low, after an ERROR under way. While
+  // the slave also sees the core reset it is a default slave: ready with OKAY
+  // unless a transfer addressed to it owns the data phase, which gets ERROR.
+  bit error_first_seen = 1'b0;
+  bit bus_held_seen = 1'b0;
+  int held_checks = 0;
+  int default_checks = 0;
 
   always @(negedge hclk) begin
-    if (hrst_n !== 1'b1) begin
-      hrst_low_cycles++;
-      if (hrst_low_cycles > 4) begin
+    bit first_cycle;
+    bit held;
+    first_cycle = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
+    held = slave_in_reset() && core_reset_unseen();
+    if (hclk_cycle > 4) begin
+      if (error_first_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b after the first cycle of an ERROR", ahb_hreadyout,
+                       ahb_hresp));
+      if (held) begin
         check_count++;
+        held_checks++;
+        if (ahb_hreadyout !== 1'b0 && !error_first_seen)
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b while a fabric reset alone holds the bus",
+                         ahb_hreadyout, ahb_hresp));
+        if (first_cycle && bus_held_seen)
+          fail("an ERROR starts while a fabric reset alone holds the bus");
+      end
+      if (slave_in_reset() && core_reset_seen()) begin
+        check_count++;
+        default_checks++;
         if (!data_phase_transfer && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-          fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own while hrst_n is low",
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own in both resets",
                          ahb_hreadyout, ahb_hresp));
         if (data_phase_transfer && ahb_hresp !== 1'b1)
-          fail($sformatf("ahb_hreadyout %b ahb_hresp %b in a transfer of its own while hrst_n is low",
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b in a transfer of its own in both resets",
                          ahb_hreadyout, ahb_hresp));
       end
-    end else begin
-      hrst_low_cycles = 0;
     end
+    bus_held_seen = held;
+    error_first_seen = first_cycle;
   end
 
   // AHB master: a list of transfers, pipelined back to back
@@ -657,6 +720,8 @@ module merlin_nlu_tb;
   int ahb_resp[$];
   logic [31:0] ahb_rdata[$];
   bit ahb_in_reset[$];
+  bit ahb_reset_met[$];
+  longint ahb_done_cycle[$];
 
   function automatic ahb_op_t ahb_op(bit write, logic [11:0] addr, logic [31:0] wdata,
                                      int expect_resp = RESP_OKAY);
@@ -699,6 +764,13 @@ module merlin_nlu_tb;
     ahb_hsize = ahb_ops[index].size;
   endfunction
 
+  // A transfer meets a fabric reset when the slave's logic is in reset as
+  // its address phase is taken or during its data phase. Its wait states are
+  // then free.
+  function automatic bit fabric_quiet();
+    return fabric_logic_rst_n === 1'b1 && slave_reset_samples === 2'b11;
+  endfunction
+
   function automatic void ahb_complete(int index, int waits, bit error_shown);
     ahb_op_t op = ahb_ops[index];
     int resp = (ahb_hresp === 1'b1) ? RESP_ERROR : RESP_OKAY;
@@ -715,6 +787,7 @@ module merlin_nlu_tb;
     ahb_resp[index] = resp;
     ahb_rdata[index] = ahb_hrdata;
     ahb_in_reset[index] = (hrst_n !== 1'b1);
+    ahb_done_cycle[index] = hclk_cycle;
     if (op.foreign)
       return;
     check_count++;
@@ -725,9 +798,9 @@ module merlin_nlu_tb;
                      op.expect_resp == RESP_ERROR ? "ERROR" : "OKAY"));
     if (resp == RESP_ERROR && !error_shown)
       fail({name, ": ERROR without its first cycle"});
-    if (resp == RESP_OKAY && (waits < 0 || waits > extra))
+    if (resp == RESP_OKAY && (waits < 0 || (waits > extra && !ahb_reset_met[index])))
       fail($sformatf("%s: OKAY after %0d wait states", name, waits));
-    if (resp == RESP_ERROR && (waits < 1 || waits > 1 + extra))
+    if (resp == RESP_ERROR && (waits < 1 || (waits > 1 + extra && !ahb_reset_met[index])))
       fail($sformatf("%s: ERROR after %0d wait states", name, waits));
     if (!op.write && resp == RESP_OKAY && (ahb_hrdata & op.expect_mask) !== (op.expect_data & op.expect_mask))
       fail($sformatf("%s: read %h, %h expected under mask %h", name, ahb_hrdata, op.expect_data,
@@ -743,14 +816,24 @@ module merlin_nlu_tb;
     ahb_resp.delete();
     ahb_rdata.delete();
     ahb_in_reset.delete();
+    ahb_reset_met.delete();
+    ahb_done_cycle.delete();
     for (int i = 0; i < count; i++) begin
       ahb_resp.push_back(-1);
       ahb_rdata.push_back('0);
       ahb_in_reset.push_back(1'b0);
+      ahb_reset_met.push_back(1'b0);
+      ahb_done_cycle.push_back(0);
     end
     while (address_index < count || data_index >= 0) begin
       @(negedge hclk);
       ahb_drive(address_index < count ? address_index : -1);
+      if (!fabric_quiet()) begin
+        if (address_index < count && ahb_hready === 1'b1)
+          ahb_reset_met[address_index] = 1'b1;
+        if (data_index >= 0)
+          ahb_reset_met[data_index] = 1'b1;
+      end
       if (data_index >= 0)
         ahb_hwdata = ahb_ops[data_index].wdata;
       if (data_index >= 0) begin
@@ -814,6 +897,53 @@ module merlin_nlu_tb;
     #(hclk_period * 0.2);
     hrst_n = 1'b1;
   endtask
+
+  // Scan test: test_mode takes the reset pins past the synchronizers, and a
+  // reset of two rising edges acts on the first of them. The pins and
+  // test_mode change a tenth of a period after a falling edge, as a tester
+  // keeps them still around the rising edges.
+  task automatic set_test_mode(bit value);
+    @(negedge clk);
+    #(clk_period * 0.1);
+    test_mode = value;
+  endtask
+
+  task automatic scan_core_reset(int edges = 2);
+    @(negedge clk);
+    #(clk_period * 0.1);
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    #(clk_period * 0.1);
+    if (feed_on && seg_limit <= seg_next && seg_next < feed_end)
+      seg_limit = seg_next + 1;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic scan_fabric_reset(int edges = 2);
+    @(negedge hclk);
+    #(hclk_period * 0.1);
+    hrst_n = 1'b0;
+    repeat (edges) @(posedge hclk);
+    @(negedge hclk);
+    #(hclk_period * 0.1);
+    hrst_n = 1'b1;
+  endtask
+
+  // A transfer that a fabric reset alone holds ends with ERROR on the first
+  // edges after the slave leaves reset, so it ends on the fifth hclk edge
+  // after hrst_n rises, or on the third in scan test.
+  localparam int HELD_END = 5;
+
+  function automatic void check_held(int index, string what);
+    longint after = ahb_done_cycle[index] + 1 - hrst_rise_cycle + (test_mode === 1'b1 ? 2 : 0);
+    check_count++;
+    if (ahb_resp[index] != RESP_ERROR)
+      fail($sformatf("%s: OKAY after the fabric reset, ERROR expected", what));
+    else if (ahb_in_reset[index] || after != HELD_END)
+      fail($sformatf("%s: ends on hclk edge %0d after hrst_n rises, %0d expected", what,
+                     ahb_in_reset[index] ? -1 : after, HELD_END));
+  endfunction
 
   // configuration tasks
   bit ctrl_load = 1'b0;
@@ -1522,6 +1652,7 @@ module merlin_nlu_tb;
             ahb_write(ADDR_SM_SCALE, 32'h1234, RESP_ERROR);
           else
             ahb_read(ADDR_STATUS, value, RESP_ERROR);
+          check_held(0, "transfer on the first edge after hrst_n rises");
         end
       join
       ctrl_load = 1'b0;
@@ -1542,34 +1673,51 @@ module merlin_nlu_tb;
       gen_hi = generation;
     end
 
-    // a transfer whose address phase is taken while the slave is in reset
-    fork
-      fabric_reset(0.27);
-      begin
-        @(negedge hrst_n);
-        repeat (3) @(negedge hclk);
-        ahb_write(ADDR_SM_SCALE, 32'h55, RESP_ERROR);
-        if (!ahb_in_reset[0])
-          fail("ERROR for a transfer taken in reset ends after the reset");
-      end
-    join
-    repeat (2) @(posedge hclk);
-    ahb_check(ADDR_SM_SCALE, 32'h0);
-    ahb_check(ADDR_STATUS, 32'h0, STATUS_PENDING | STATUS_VALID);
+    // Transfers taken while a fabric reset alone holds the bus, which needs
+    // ahb_hready from the interconnect: another slave's transfer is left to
+    // it, and ours waits in its data phase for the release, then gets ERROR.
+    for (int trial = 0; trial < 3; trial++) begin
+      fork
+        fabric_reset(0.27 + 0.4 * trial, 12);
+        begin
+          @(negedge hrst_n);
+          repeat (2 + trial) @(negedge hclk);
+          ahb_ops.delete();
+          if (trial != 1) begin
+            ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
+            ahb_ops[0].foreign = 1'b1;
+            ahb_ops[0].waits = trial;
+          end
+          ahb_ops.push_back(ahb_op(1'b1, trial == 2 ? ADDR_CTRL : ADDR_SM_SCALE, trial == 2 ? CTRL_COMMIT : 32'h55,
+                                   RESP_ERROR));
+          ahb_run();
+          if (trial != 1 && !ahb_in_reset[0])
+            fail($sformatf("trial %0d: the other slave's transfer ends after the fabric reset", trial));
+          check_held(ahb_ops.size() - 1, $sformatf("transfer taken in reset, trial %0d", trial));
+        end
+      join
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_STATUS, 32'h0, STATUS_PENDING | STATUS_VALID));
+      ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
+      ahb_run();
+    end
 
     // Transfers around the edge at which the slave enters reset, the second
     // rising edge after hrst_n falls. Trials 0 and 1 take a CTRL write and a
-    // length write on that edge, so the reset cuts their wait state. Trials 2
-    // and 3 take a read and a register write on the edge before it, and
-    // trial 4 a length write two edges before, so all three end on the entry
-    // edge with OKAY. Trial 5 takes a length write one edge before, and its
-    // data phase ends one edge after the entry edge, which the interface
-    // leaves open. The transfers behind are taken in reset, and only the
-    // foreign one may end after the reset. The shadow set differs from the
-    // core's, so a COMMIT taken by mistake would show in the stream.
+    // length write on that edge, so the reset cuts their wait state and they
+    // wait for the release. Trials 2 and 3 take a read and a register write
+    // on the edge before it, and trial 4 a length write two edges before, so
+    // all three end on the entry edge with OKAY. Trial 5 takes a length write
+    // one edge before, and its data phase ends one edge after the entry edge,
+    // which the interface leaves open. The write behind is taken on the entry
+    // edge or later, or after the release behind a held transfer, and only
+    // there may it land. The shadow set differs from the core's, so a COMMIT
+    // taken by mistake would show in the stream.
     program_config(config_of[(generation + 1) % 2]);
     for (int trial = 0; trial < 6; trial++) begin
       int offset;
+      logic [31:0] scale;
       ahb_ops.delete();
       case (trial)
         0: ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT | CTRL_LOAD, RESP_ERROR));
@@ -1580,14 +1728,11 @@ module merlin_nlu_tb;
         default: ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd256, RESP_ANY));
       endcase
       offset = (trial < 2) ? 1 : (trial == 4) ? -1 : 0;
-      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h5A, RESP_OKAY));
-      ahb_ops[1].trans = HTRANS_IDLE;
-      ahb_ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0, RESP_ERROR));
-      ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT, RESP_ERROR));
-      ahb_ops.push_back(ahb_op(1'b1, ADDR_GAMMA, 32'h0, RESP_ERROR));
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h5A, RESP_ANY));
       ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
-      ahb_ops[5].foreign = 1'b1;
-      ahb_ops[5].waits = 1;
+      ahb_ops[2].foreign = 1'b1;
+      ahb_ops[2].waits = 1;
+      ahb_ops.push_back(ahb_op(1'b0, ADDR_CTRL, '0, RESP_ANY));
       hclk_shift = 0.17 * trial;
       fork
         begin
@@ -1606,19 +1751,128 @@ module merlin_nlu_tb;
           hrst_n = 1'b1;
         end
       join
-      for (int i = 1; i < 5; i++)
-        if (ahb_resp[i] == RESP_ERROR && !ahb_in_reset[i])
-          fail($sformatf("trial %0d: ERROR for transfer %0d ends after the reset", trial, i));
+      if (trial < 2)
+        check_held(0, $sformatf("trial %0d: write whose wait state the reset cuts", trial));
+      if (ahb_resp[1] == RESP_ERROR)
+        check_held(1, $sformatf("trial %0d: write behind", trial));
+      else if (ahb_in_reset[1] && ahb_done_cycle[1] > ahb_done_cycle[0] + 1)
+        fail($sformatf("trial %0d: write behind ends with OKAY in the fabric reset", trial));
+      scale = (ahb_resp[1] == RESP_OKAY && !ahb_in_reset[1]) ? 32'h5A : 32'h0;
       repeat (2) @(posedge hclk);
       ahb_ops.delete();
       ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
       ahb_ops.push_back(ahb_read_op(ADDR_STATUS, 32'h0));
-      ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, scale));
       ahb_ops.push_back(ahb_read_op(ADDR_LN_LEN, 32'd1024));
       ahb_ops.push_back(ahb_read_op(ADDR_GELU_LEN, 32'd1024));
       ahb_run();
       wait_clk(40);
     end
+
+    // A fabric reset that starts around the first cycle of an ERROR. The
+    // slave enters reset d edges after a read of an empty address is taken.
+    // At d = -1 the read is taken in reset and waits for the release. At d =
+    // 0 and 1 the ERROR is under way and completes, and the write behind it is
+    // held. At d = 2 the ERROR ends on the entry edge, so the write is taken
+    // there.
+    for (int d = -1; d <= 2; d++) begin
+      logic [31:0] scale;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1'b0, 12'h100, '0, RESP_ERROR));
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h77, d < 0 ? RESP_OKAY : d < 2 ? RESP_ERROR : RESP_ANY));
+      hclk_shift = 0.23 + 0.1 * d;
+      @(negedge hclk);
+      fork
+        begin
+          repeat (2) @(negedge hclk);
+          #(0.1);
+          ahb_run();
+        end
+        begin
+          repeat (2 + d) @(negedge hclk);
+          #(0.3);
+          hrst_n = 1'b0;
+          repeat (RESET_CYCLES) @(posedge hclk);
+          #(hclk_period * 0.2);
+          hrst_n = 1'b1;
+        end
+      join
+      if (d < 0)
+        check_held(0, "read of an empty address taken in reset");
+      else if (!ahb_in_reset[0])
+        fail($sformatf("d %0d: ERROR under way at the reset ends after it", d));
+      if (d == 0 || d == 1)
+        check_held(1, $sformatf("d %0d: write behind an ERROR under way", d));
+      scale = (ahb_resp[1] == RESP_OKAY && !ahb_in_reset[1]) ? 32'h77 : 32'h0;
+      repeat (2) @(posedge hclk);
+      ahb_check(ADDR_SM_SCALE, scale);
+      wait_clk(20);
+    end
+
+    // rst_n falls while a fabric reset alone holds a transfer. Once the slave
+    // sees the core reset, it ends that transfer with ERROR and answers as a
+    // default slave. After the core reset ends, the bus is held again.
+    fork
+      begin
+        #(0.19);
+        hrst_n = 1'b0;
+        repeat (60) @(posedge hclk);
+        #(hclk_period * 0.2);
+        hrst_n = 1'b1;
+      end
+      begin
+        @(negedge hrst_n);
+        repeat (4) @(negedge hclk);
+        fork
+          begin
+            ahb_write(ADDR_SM_SCALE, 32'h33, RESP_ERROR);
+            if (!ahb_in_reset[0] || rst_n !== 1'b0)
+              fail("a transfer held by the fabric reset does not end with ERROR in the core reset");
+          end
+          begin
+            repeat (6) @(negedge hclk);
+            #(0.41);
+            rst_n = 1'b0;
+            ready_low_expected = 1'b1;
+          end
+        join
+        ahb_ops.delete();
+        ahb_ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0, RESP_ERROR));
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h0, RESP_OKAY));
+        ahb_ops[1].trans = HTRANS_IDLE;
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT, RESP_ERROR));
+        ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
+        ahb_ops[3].foreign = 1'b1;
+        ahb_ops[3].waits = 2;
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_GAMMA, 32'h0, RESP_ERROR));
+        ahb_run();
+        for (int i = 0; i < ahb_ops.size(); i++)
+          if (!ahb_in_reset[i] || rst_n !== 1'b0)
+            fail($sformatf("transfer %0d in both resets ends after one of them", i));
+        if (ahb_done_cycle[1] != ahb_done_cycle[0] + 1)
+          fail("IDLE transfer in both resets has wait states");
+        repeat (4) @(negedge hclk);
+        #(0.23);
+        rst_n = 1'b1;
+        while (!core_reset_unseen())
+          @(negedge hclk);
+        repeat (2) @(negedge hclk);
+        ahb_write(ADDR_LN_LEN, 32'd64, RESP_ERROR);
+        check_held(0, "length write taken after the core reset, in the fabric reset");
+      end
+    join
+    ctrl_load = 1'b0;
+    wait_clk(100);
+    ahb_check(ADDR_STATUS, 32'h0, STATUS_VALID | STATUS_PENDING);
+    ahb_check(ADDR_SM_SCALE, 32'h0);
+    ahb_check(ADDR_LN_LEN, 32'd1024);
+    program_config(config_of[(generation + 1) % 2]);
+    generation++;
+    gen_lo = generation;
+    gen_hi = generation;
+    commit_config();
+    wait_status(STATUS_PENDING, 32'h0, "the commit after both resets");
+    wait_clk(60);
 
     // transfers on the second and third hclk edges after hrst_n rises
     for (int edge_index = 2; edge_index <= 3; edge_index++) begin
@@ -1800,6 +2054,7 @@ module merlin_nlu_tb;
     // core reset during the output pass of a softmax row, after 1 to 4 beats
     feed_on = 1'b0;
     wait_drained();
+    resume = seg_next;
     stall_override = 0;
     for (int i = 0; i < 4; i++) begin
       row = first_with_label(4) + i;
@@ -1811,7 +2066,65 @@ module merlin_nlu_tb;
       core_reset(0.09 + 0.2 * i);
       wait_clk(60);
     end
+
+    // Scan-test core resets of two edges during the output pass of a softmax
+    // row, after 1 to 4 beats, while the probability lanes stream
+    set_test_mode(1'b1);
+    for (int i = 0; i < 4; i++) begin
+      row = first_with_label(4) + i;
+      seg_next = row;
+      seg_limit = row + 1;
+      while (!(expect_queue.size() != 0 && expect_queue[0].segment == row &&
+               expect_queue[0].done > i))
+        @(negedge clk);
+      wait_clk(i / 2);
+      scan_core_reset();
+      wait_clk(60);
+    end
+
+    // and in mixed traffic with output stalls, then functional mode again
     stall_override = 20;
+    seg_next = resume;
+    seg_limit = resume;
+    feed_on = 1'b1;
+    wait_clk(80);
+    for (int i = 0; i < 4; i++) begin
+      wait_clk(23 + 9 * i);
+      scan_core_reset();
+      wait_clk(50);
+    end
+    wait_clk(20);
+    set_test_mode(1'b0);
+    wait_clk(200);
+
+    // Scan-test fabric resets of two edges, the first taking a length write
+    // in reset and the second cutting its wait state. Each write waits for
+    // the release and ends with ERROR, and the fabric side reads cleared.
+    feed_on = 1'b0;
+    wait_drained();
+    set_test_mode(1'b1);
+    for (int k = 0; k < 2; k++) begin
+      @(negedge hclk);
+      fork
+        ahb_write(ADDR_LN_LEN, 32'd64, RESP_ERROR);
+        begin
+          repeat (k) @(negedge hclk);
+          scan_fabric_reset();
+        end
+      join
+      check_held(0, $sformatf("length write in a scan-test fabric reset, case %0d", k));
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_read_op(ADDR_LN_LEN, 32'd1024));
+      ahb_ops.push_back(ahb_read_op(ADDR_STATUS, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h0));
+      ahb_run();
+      program_config(config_of[generation % 2]);
+      commit_config();
+      wait_status(STATUS_PENDING, 32'h0, "the commit after a scan-test fabric reset");
+    end
+    set_test_mode(1'b0);
+    seg_limit = seg_next + 4;
+    wait_drained();
 
     // sticky flags survive a core reset and not a fabric reset
     feed_on = 1'b0;
@@ -1829,6 +2142,8 @@ module merlin_nlu_tb;
     ahb_check(ADDR_ERROR, 32'h0);
     $display("%0d core resets, %0d with a beat offered in the first cycle after", reset_events,
              first_cycle_offers);
+    $display("AHB outputs checked on %0d hclk cycles with the bus held, %0d as a default slave", held_checks,
+             default_checks);
     if (first_cycle_offers < 15)
       fail("too few core resets ended with a beat waiting");
   endtask

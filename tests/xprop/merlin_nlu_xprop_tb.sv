@@ -127,7 +127,8 @@ module merlin_nlu_xprop_tb #(
   end
 
   // The slave's outputs must be known a few cycles into the reset. Five
-  // cycles cover the synchronizer and the response flops.
+  // cycles cover the synchronizers, the core reset as the slave sees it and
+  // the response flops.
   int fabric_reset_cycles = 0;
 
   always @(negedge hclk) begin

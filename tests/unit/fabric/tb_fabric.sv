@@ -62,26 +62,44 @@ module tb_fabric;
     end
   end
 
-  // resets
+  // resets, with test_mode high in scan test
   logic rst_n_raw = 1'b0;
   logic hrst_n_raw = 1'b0;
   logic bus_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic rst_n;
   logic hrst_n;
 
   nlu_reset_sync u_core_reset (
     .clk(clk),
     .rst_n_in(rst_n_raw),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .rst_n_out(rst_n)
   );
 
   nlu_reset_sync u_fabric_reset (
     .clk(hclk),
     .rst_n_in(hrst_n_raw),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .rst_n_out(hrst_n)
   );
+
+  // the core reset as the slave sees it: a core flag through two flops on hclk
+  logic core_out_of_reset = 1'b0;
+  logic core_out_of_reset_h;
+  logic core_in_reset;
+
+  always @(posedge clk) core_out_of_reset <= rst_n;
+
+  nlu_sync #(
+    .WIDTH(1)
+  ) u_core_seen (
+    .clk(hclk),
+    .d(core_out_of_reset),
+    .q(core_out_of_reset_h)
+  );
+
+  assign core_in_reset = !core_out_of_reset_h;
 
   // design under test
   logic ahb_hsel = 1'b0;
@@ -134,6 +152,7 @@ module tb_fabric;
     .ahb_hsize(ahb_hsize),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hready(ahb_hready),
+    .core_in_reset(core_in_reset),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hresp(ahb_hresp),
@@ -200,16 +219,63 @@ module tb_fabric;
   // bus: the interconnect keeps the slave of the data phase and takes its
   // HREADYOUT; with no data phase of ours a default slave answers
   logic data_phase_ours;
+  logic data_phase_transfer;
 
   always @(posedge hclk) begin
     if (!bus_rst_n) begin
       data_phase_ours <= 1'b0;
+      data_phase_transfer <= 1'b0;
     end else if (ahb_hready) begin
       data_phase_ours <= ahb_hsel;
+      data_phase_transfer <= ahb_hsel && ahb_htrans[1];
     end
   end
 
   assign ahb_hready = data_phase_ours ? ahb_hreadyout : 1'b1;
+
+  // The slave's outputs in reset, judged at the edge after the one that set
+  // them. A fabric reset alone holds the bus with ahb_hreadyout low, after
+  // an ERROR under way. While the slave also sees the core reset it is a
+  // default slave, ready with OKAY unless a transfer addressed to it owns the
+  // data phase, which gets ERROR. An ERROR's first cycle is always followed
+  // by its second.
+  longint hclk_edges = 0;
+  longint slave_release_edge = 0;
+  logic [1:0] reset_mode_seen = 2'b00;
+  logic [1:0] outputs_seen = 2'b10;
+  int held_cycles = 0;
+  int default_cycles = 0;
+
+  always @(posedge hclk) begin
+    hclk_edges <= hclk_edges + 1;
+    if (hrst_n && !reset_mode_seen[1]) begin
+      slave_release_edge <= hclk_edges;
+    end
+    if (checking) begin
+      if (outputs_seen == 2'b01 && {ahb_hreadyout, ahb_hresp} !== 2'b11) begin
+        fail($sformatf("ahb_hreadyout %b ahb_hresp %b after the first cycle of an ERROR", ahb_hreadyout, ahb_hresp));
+      end
+      if (reset_mode_seen == 2'b00) begin
+        held_cycles++;
+        if (ahb_hreadyout !== 1'b0 && outputs_seen != 2'b01) begin
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b while a fabric reset alone holds the bus", ahb_hreadyout,
+                         ahb_hresp));
+        end
+      end
+      if (reset_mode_seen == 2'b01) begin
+        default_cycles++;
+        if (!data_phase_transfer && {ahb_hreadyout, ahb_hresp} !== 2'b10) begin
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own in both resets", ahb_hreadyout,
+                         ahb_hresp));
+        end
+        if (data_phase_transfer && ahb_hresp !== 1'b1) begin
+          fail($sformatf("ahb_hresp %b in a transfer of its own in both resets", ahb_hresp));
+        end
+      end
+    end
+    reset_mode_seen <= {hrst_n, core_in_reset};
+    outputs_seen <= {ahb_hreadyout, ahb_hresp};
+  end
 
   // AHB master, pipelined
   typedef struct {
@@ -226,6 +292,7 @@ module tb_fabric;
     logic [31:0] data;
     int waits;
     bit shape_ok;
+    longint edge_number;
   } response_t;
 
   request_t request_queue[$];
@@ -252,6 +319,7 @@ module tb_fabric;
         response.data = ahb_hrdata;
         response.waits = data_waits;
         response.shape_ok = ahb_hresp ? previous_error_first : !data_error_seen;
+        response.edge_number = hclk_edges;
         response_queue.push_back(response);
         if (!ahb_hresp && data_phase_ours && data_request.write && data_request.trans[1]
             && data_request.address[11:10] != 2'b00 && data_request.address[11:10] != 2'b11) begin
@@ -319,6 +387,16 @@ module tb_fabric;
     end
     if (expect_waits >= 0 && response.waits != expect_waits) begin
       fail($sformatf("%s: %0d wait cycles, expected %0d", what, response.waits, expect_waits));
+    end
+  endtask
+
+  // A held transfer ends with ERROR on the first two edges after the slave
+  // leaves reset, so its response is taken on the third.
+  task automatic check_held(input response_t response, input string what);
+    check_response(response, 1'b1, -1, what);
+    if (response.edge_number != slave_release_edge + 2) begin
+      fail($sformatf("%s: ends %0d edges after the slave leaves reset, 2 expected", what,
+                     response.edge_number - slave_release_edge));
     end
   endtask
 
@@ -710,6 +788,23 @@ module tb_fabric;
     rst_n_raw <= 1'b1;
   endtask
 
+  // scan-test resets of exactly two rising edges, changed at falling edges
+  task automatic scan_fabric_reset();
+    @(negedge hclk);
+    hrst_n_raw <= 1'b0;
+    repeat (2) @(posedge hclk);
+    @(negedge hclk);
+    hrst_n_raw <= 1'b1;
+  endtask
+
+  task automatic scan_core_reset();
+    @(negedge clk);
+    rst_n_raw <= 1'b0;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n_raw <= 1'b1;
+  endtask
+
   task automatic both_reset();
     fork
       fabric_reset();
@@ -745,6 +840,8 @@ module tb_fabric;
     if (only == "" || only == "resets") test_resets();
 
     $display("core reads checked %0d, configurations applied %0d", reads_checked, applies);
+    $display("bus outputs checked in %0d cycles held by a fabric reset, %0d as a default slave", held_cycles,
+             default_cycles);
     $display("closest macro read after a write %0.3f ns, closest write after a read %0.3f ns",
              closest_read_after_write, closest_write_after_read);
     $display("closest copy of the held set after it changed %0.3f ns", closest_apply_after_change);

@@ -426,7 +426,7 @@
   logic reset_seen = 1'b0;
 
   always @(posedge hclk) begin
-    if (!reset_seen && !hrst_n && data_phase_ours && ahb_hready && data_active && !ahb_hresp) begin
+    if (!reset_seen && !hrst_n && data_phase_transfer && ahb_hready && data_active && !ahb_hresp) begin
       fail("a transfer completed with OKAY while the slave was in reset");
     end
     reset_seen <= hrst_n;
@@ -619,7 +619,7 @@
       clk_cycles(300);
     end
 
-    // a transfer taken while the slave is in reset
+    // a transfer taken while a fabric reset alone holds the bus waits for the release
     hclk_cycles(2);
     hrst_n_raw <= 1'b0;
     hclk_cycles(3);
@@ -627,7 +627,7 @@
     hclk_cycles(RESET_CYCLES);
     hrst_n_raw <= 1'b1;
     collect(response);
-    check_response(response, 1'b1, -1, "read taken while the slave is in reset");
+    check_held(response, "read taken while the slave is in reset");
     settle();
 
     // address phase on the edge that releases the slave, then on the next
@@ -665,7 +665,8 @@
     shadow_model = shadow_reset_value();
     shadow_model = shadow_written(shadow_model, ADDR_SM_SCALE, 32'h0000_5A5A);
 
-    // data phases cut by a fabric reset, each kind
+    // data phases that a fabric reset meets: two writes with a wait state,
+    // which the slave enters reset on, and an ERROR under way
     for (int kind = 0; kind < 3; kind++) begin
       case (kind)
         0: issue(1'b1, ADDR_SM_LEN, 32'd512);
@@ -680,8 +681,15 @@
           hrst_n_raw <= 1'b1;
         end
       join
-      check_response(response, 1'b1, -1, $sformatf("transfer of kind %0d cut by a fabric reset", kind));
       settle();
+      if (kind < 2) begin
+        check_held(response, $sformatf("write of kind %0d whose wait state a fabric reset cuts", kind));
+      end else begin
+        check_response(response, 1'b1, 1, "ERROR under way as a fabric reset starts");
+        if (response.edge_number >= slave_release_edge) begin
+          fail("an ERROR under way as a fabric reset starts ends after the reset");
+        end
+      end
     end
     shadow_model = shadow_reset_value();
     check_shadow("after cut transfers");
@@ -701,6 +709,112 @@
     wait_error_flags(2'b01, "event in the first cycle after a core reset");
     write_word(ADDR_ERROR, 32'd3);
     clk_cycles(300);
+
+    // A held transfer ends with ERROR once the slave sees the core reset,
+    // which makes it a default slave. Once the core reset ends, the fabric
+    // reset alone holds the bus again.
+    write_random_shadow();
+    commit_and_wait();
+    hrst_n_raw <= 1'b0;
+    hclk_cycles(4);
+    issue(1'b1, ADDR_SM_SCALE, 32'h1234);
+    hclk_cycles(4);
+    if (response_queue.size() != 0) begin
+      fail("a transfer taken in a fabric reset alone ends before the release");
+    end
+    rst_n_raw <= 1'b0;
+    collect(response);
+    check_response(response, 1'b1, -1, "held transfer met by a core reset");
+    if (hrst_n || !core_in_reset) begin
+      fail("held transfer ends before the slave sees the core reset");
+    end
+    issue(1'b0, ADDR_STATUS, '0);
+    issue(1'b1, ADDR_SM_SCALE, 32'h0, 3'd2, TRANS_IDLE);
+    issue(1'b1, ADDR_CTRL, 32'd1);
+    issue(1'b1, ADDR_GAMMA, 32'h0);
+    collect(response);
+    check_response(response, 1'b1, 1, "read in both resets");
+    collect(response);
+    check_response(response, 1'b0, 0, "IDLE in both resets");
+    collect(response);
+    check_response(response, 1'b1, 1, "commit in both resets");
+    collect(response);
+    check_response(response, 1'b1, 1, "gamma write in both resets");
+    if (hrst_n || !core_in_reset) begin
+      fail("transfers in both resets end after one of them");
+    end
+    clk_cycles(4);
+    rst_n_raw <= 1'b1;
+    while (core_in_reset) begin
+      @(posedge hclk);
+    end
+    hclk_cycles(2);
+    issue(1'b1, ADDR_LN_LEN, 32'd64);
+    hclk_cycles(6);
+    hrst_n_raw <= 1'b1;
+    collect(response);
+    check_held(response, "length write held after the core reset ends");
+    settle();
+    shadow_model = shadow_reset_value();
+    check_shadow("after both resets with held transfers");
+    clk_cycles(200);
+    if (cfg_valid) begin
+      fail("core took a set after both resets with held transfers");
+    end
+    write_random_shadow();
+    commit_and_wait();
+    wait_core_has(committed_sets[$], "commit after both resets with held transfers");
+
+    // Scan test: test_mode takes the reset pins past the synchronizers, so a
+    // reset of two rising edges acts on the first of them. A length write is
+    // taken on that edge, then one has its wait state cut. Both wait for the
+    // release and end with ERROR.
+    @(negedge hclk);
+    test_mode = 1'b1;
+    for (int cut = 0; cut < 2; cut++) begin
+      @(negedge hclk);
+      issue(1'b1, ADDR_LN_LEN, 32'd64);
+      repeat (cut) @(negedge hclk);
+      scan_fabric_reset();
+      collect(response);
+      check_held(response, $sformatf("length write in a scan-test fabric reset, case %0d", cut));
+      settle();
+      shadow_model = shadow_reset_value();
+      check_shadow("after a scan-test fabric reset");
+      expect_read(ADDR_STATUS, 32'd0, "STATUS after a scan-test fabric reset");
+      write_random_shadow();
+      commit_and_wait();
+      wait_core_has(committed_sets[$], "commit after a scan-test fabric reset");
+    end
+
+    // a scan-test core reset reloads the held set, both together wait for a commit
+    old_set = committed_sets[$];
+    count = applies;
+    scan_core_reset();
+    wait_core_has(old_set, "reload after a scan-test core reset");
+    @(posedge clk);
+    if (applies == count) begin
+      fail("no reload after a scan-test core reset");
+    end
+    wait_status(0, 1'b0, 400, "reload never acknowledged");
+    expect_read(ADDR_STATUS, 32'd4, "STATUS after a scan-test core reset");
+    fork
+      scan_fabric_reset();
+      scan_core_reset();
+    join
+    settle();
+    shadow_model = shadow_reset_value();
+    clk_cycles(200);
+    if (cfg_valid) begin
+      fail("core took a set after both scan-test resets");
+    end
+    expect_read(ADDR_STATUS, 32'd0, "STATUS after both scan-test resets");
+    write_random_shadow();
+    commit_and_wait();
+    wait_core_has(committed_sets[$], "commit after both scan-test resets");
+    @(negedge hclk);
+    test_mode = 1'b0;
+    settle();
     boundary_max = 20;
     drain_max = 30;
   endtask
