@@ -234,17 +234,30 @@ Second review
        from the bench and tied to ``ahb_hreadyout``, on the RTL and the
        layout netlist
    * - S8
-     - The first fix of S7 gave up S5 for every fabric reset, and raised
-       ``ahb_hreadyout`` in reset although the plan holds it low there.
+     - The first fix of S7 gave up S5 for every fabric reset.
      - moderate
      - The flop that S7 found unknown can only be given a value by a reset
        that is not the fabric reset. At power-up both resets are asserted,
        so the slave reads the core reset through a synchronizer on
-       ``hclk``. A fabric reset alone holds the bus and ends a cut or taken
-       transfer with ERROR after the release (S5). While the core reset is
-       seen as well, the slave is a default slave, ends a held transfer
-       with ERROR at once and clears the flop. A lone slave cannot keep the
-       ERROR until after the release when the core reset overlaps, because
-       that case and power-up look the same to it.
+       ``hclk``. A fabric reset alone holds a cut or taken transfer in its
+       data phase and ends it with ERROR after the release (S5), while IDLE
+       cycles keep their zero-wait OKAY. While the core reset is seen as
+       well, the slave is a default slave, ends a held transfer with ERROR
+       at once and clears the flop. A lone slave cannot keep the ERROR until
+       after the release when the core reset overlaps, because that case and
+       power-up look the same to it.
      - resets run, four-state runs with ``ahb_hready`` from the bench and
        tied to ``ahb_hreadyout``, on the RTL and the layout netlist
+   * - S9
+     - A second look at S8 found that holding every data phase in a fabric
+       reset kept an IDLE in wait states, against AHB-Lite, and at a legal
+       power-up once the core reset had ended. It also found the rules
+       unsafe when ``hrst_n`` resets the bus master too, and the power-up
+       rule without a length.
+     - moderate
+     - Only a transfer addressed to the slave is held, and other data
+       phases get a zero-wait OKAY. ``hrst_n`` is stated to reset the
+       fabric side only, and any reset of the master or interconnect, like
+       power-up and the end of scan test, asserts both resets together for
+       at least 8 ``hclk`` cycles with both clocks running.
+     - resets run, four-state runs on the RTL and the layout netlist

@@ -178,8 +178,11 @@ on with the active set.
 An AHB transfer addressed while ``hrst_n`` is low is not lost silently. It
 ends with ERROR and changes nothing, after the release for a fabric reset
 alone and during the reset while the core is in reset too, so software
-should wait for the release. Both resets must be asserted together at
-power-up. The interface document (Merlin-NLU interface, section
+should wait for the release. ``hrst_n`` resets the block's fabric side
+only and assumes that the bus master keeps running. At power-up, after scan
+test and with any reset of the bus master or interconnect, both resets must
+be low together, with both clocks running, for at least 8 ``hclk`` cycles
+(20 ns). The interface document (Merlin-NLU interface, section
 Resets) gives the full behaviour.
 
 ``ahb_hready`` may come from an interconnect or be tied to the block's own

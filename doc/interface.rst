@@ -438,20 +438,26 @@ for assertion and release alike, so the logic enters and leaves reset on
 its own clock edges. Each reset must be held low for at least 8 cycles of
 its own clock, with that clock running. This covers the synchronizer, the
 pipeline clock gates' latches, which the reset forces open, and the deepest
-reset path. At power-up both resets must be asserted together, each for at
-least its minimum length.
+reset path. At power-up, after scan test, and for any reset of the bus
+master or the interconnect, both resets must be low together, with both
+clocks running, for at least 8 ``hclk`` cycles (20 ns).
 
 In scan test (``test_mode`` high) the reset pins bypass the synchronizers
 and act on the first rising edge at which they are low. A reset must then
 be held low for at least 2 rising edges of its clock, which covers the
 deepest reset path. The pipeline clock gates open in the low phase before
 the first of those edges, so gated registers take the reset on the same
-edge as the others.
+edge as the others. A memory wrapper's read data register can still load
+once on the first edge after such a reset, which no valid bit follows. The
+slave's view of the core reset passes its synchronizer in scan test too,
+so a short ``rst_n`` pulse there can go unseen by it.
 
 Every valid bit of a pipeline takes the reset, so no pipeline holds a beat
-after the first edge at which its domain is in reset. From the end of a
-reset, every pipeline stage's clock gate stays closed until a beat enters
-that stage, in functional mode and in scan test alike.
+after the first edge at which its domain is in reset. A pipeline stage's
+clock gate opens only on an edge at which a beat enters that stage, so
+from the end of a reset every such gate stays closed until the first beat
+comes. This holds in functional mode and in scan capture (``scan_en``
+low).
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +470,13 @@ that stage, in functional mode and in scan test alike.
        output is dropped, and a row half taken is dropped. A pending load
        window closes.
      - The next beat starts a new row. The core fetches the held set
-       before it raises ``in_ready``. Sticky error flags, the shadow and held
+       before it raises ``in_ready``, or waits for the next commit while
+       ``CONFIG_VALID`` is clear. Sticky error flags, the shadow and held
        sets, gamma and beta are kept. A load request still set reopens the
        window.
    * - ``hrst_n`` alone
-     - ``ahb_hreadyout`` is low, and a transfer addressed to the slave is
-       held (see below). The shadow set, ``CTRL``, ``ERROR`` and
+     - A transfer addressed to the slave is held in its data phase (see
+       below). The shadow set, ``CTRL``, ``ERROR`` and
        ``CONFIG_VALID`` are cleared. A commit in progress either completes
        or is dropped, so the core has the old or the new set. The load
        window closes.
@@ -480,14 +487,18 @@ that stage, in functional mode and in scan test alike.
        once it sees the core reset (see below)
      - The core waits for a commit before it raises ``in_ready``.
 
-A fabric reset alone holds the bus. An ERROR response already under way is
-completed, and from then on ``ahb_hreadyout`` stays low through the reset,
-so no other transfer completes. A transfer whose address phase is taken while the slave
-is in reset (which needs ``ahb_hready`` from an interconnect), and a
-transfer whose wait state the reset cuts, stay in their data phase. Each
-ends with the two-cycle ERROR response on the first edges after the slave
-leaves reset, and changes nothing. A transfer to another slave whose data
-phase the reset meets is left to that slave.
+``hrst_n`` resets the block's fabric side only. The bus master and the
+interconnect keep running through it, as the rules below assume. A reset
+that also resets the master or the interconnect must assert ``rst_n``
+with ``hrst_n``, as at power-up.
+
+A fabric reset alone holds the transfers addressed to the slave. A transfer
+whose address phase is taken while the slave is in reset, and a transfer
+whose wait state the reset cuts, stay in their data phase with
+``ahb_hreadyout`` low. Each ends with the two-cycle ERROR response on the
+first edges after the slave leaves reset, and changes nothing. Any other
+data phase, such as that of an IDLE or BUSY transfer, gets the zero-wait
+OKAY as usual, and a transfer to another slave is left to that slave.
 
 The slave also sees the core reset, through a two-flop synchronizer on
 ``hclk``, two to four ``hclk`` cycles after the core enters or leaves
@@ -506,6 +517,8 @@ an IDLE bus with ERROR.
 Either way a transfer that a fabric reset cuts or takes ends with ERROR
 and changes nothing. The ERROR comes during the reset if the slave sees the
 core in reset while it holds the transfer, and after the release otherwise.
+An ERROR response already under way is always completed, whatever the
+slave's reset state, and is never started twice for one transfer.
 
 The slave enters reset on the second rising ``hclk`` edge after ``hrst_n``
 falls. Every transfer whose address phase is taken up to and including
@@ -517,9 +530,8 @@ write still reaches the memory.
 The slave leaves reset on the second rising ``hclk`` edge after ``hrst_n``
 rises, and an address phase taken on that edge gets ERROR. A held transfer
 shows the first ERROR cycle after the third edge and ends on the fifth. A
-held data phase of an IDLE or BUSY transfer ends with OKAY on the fourth
-edge. Transfers from the third edge on are served. In scan test, where the
-pin acts directly, a held transfer ends on the third edge after ``hrst_n``
-rises. The core leaves reset on the second
+transfer taken on the third edge or later is served. In scan test, where
+the pin acts directly, a held transfer ends on the third edge after
+``hrst_n`` rises. The core leaves reset on the second
 rising ``clk`` edge after ``rst_n`` rises, and a beat offered then is taken
 once the core holds its set.

@@ -406,14 +406,16 @@ runt pulse on a gated clock, a gamma word written half old and half new, or
 a metastable ``in_ready``. In scan test ``test_mode`` takes the reset pins
 past the synchronizers.
 
-A fabric reset alone holds the AHB bus, and one flop outside the reset
-(``held_reg``) keeps a transfer that the reset cut or took, so that it ends
-with ERROR after the release. The slave also reads the core reset through a
+A fabric reset alone holds each AHB transfer addressed to the slave in its
+data phase, and one flop outside the reset (``held_reg``) keeps it, so that
+it ends with ERROR after the release. IDLE cycles still get a zero-wait
+OKAY, and the bus master is assumed to keep running. The slave also reads the core reset through a
 synchronizer of its own on ``hclk``. While both resets are seen it answers
 as a default slave, which ends a held transfer with ERROR at once and
-clears ``held_reg``. At power-up both resets are asserted together, so
-every bus flop has a known value even when ``ahb_hready`` is tied to
-``ahb_hreadyout`` (Merlin-NLU interface, section Resets).
+clears ``held_reg``. At power-up, after scan test and with any reset of
+the bus master, both resets are asserted together, so every bus flop has a
+known value even when ``ahb_hready`` is tied to ``ahb_hreadyout``
+(Merlin-NLU interface, section Resets).
 
 A synchronous reset needs clock edges, so the pipeline clock gates are
 forced open while their domain is in reset. The gates inside the memory
@@ -900,6 +902,6 @@ One change has been made since, in two steps, to the AHB slave's reset
 ``ahb_hready`` tied to ``ahb_hreadyout`` showed the AHB outputs unknown
 after reset (run 010 record). Release 1.0 made the slave a default slave
 throughout its reset, which moved the ERROR for a cut transfer into the
-reset. Run 012 brings back the hold and the ERROR after the release for a
-fabric reset alone, and keeps the default slave for the time that the core
-is in reset too. It adds four flops (run 012 record).
+reset. Run 012 brings back the hold of a cut or taken transfer and its ERROR
+after the release for a fabric reset alone, and keeps the default slave for
+the time that the core is in reset too. It adds four flops (run 012 record).

@@ -3,10 +3,10 @@
 // with no wait state, except writes to CTRL and to the length registers, which
 // take one wait state so that their data can be checked before the response.
 // Every response comes from flops and an ERROR takes two cycles. A fabric reset
-// alone holds the bus, and a transfer that it cut or took ends with ERROR after
-// the release. While the core is in reset too, the slave answers as a default
-// slave instead, which gives every flop of the bus side a known value after
-// power-up.
+// alone holds each transfer that it cuts or takes in its data phase, and that
+// transfer ends with ERROR after the release. While the core is in reset too,
+// the slave answers as a default slave instead, which gives every flop of the
+// bus side a known value after power-up.
 module nlu_ahb_regs
   import nlu_pkg::*;
 #(
@@ -131,6 +131,12 @@ module nlu_ahb_regs
   logic read_accept;
 
   assign error_first = ~hreadyout_reg & hresp_reg;
+
+  // Data phase of this slave after this edge, while a fabric reset alone holds
+  // it: a transfer taken now, or one already held or in a wait state.
+  logic held_next;
+
+  assign held_next = ahb_hready ? (ahb_hsel & ahb_htrans[1]) : (check_reg | held_reg);
   assign data_phase_free = ~check_reg & ~error_first & ~held_reg;
   assign data_index = address_reg[5:2];
 
@@ -151,7 +157,7 @@ module nlu_ahb_regs
       table_write_reg <= 1'b0;
       control_write_reg <= 1'b0;
     end else if (!hrst_n) begin
-      hreadyout_reg <= error_first;
+      hreadyout_reg <= error_first | ~held_next;
       hresp_reg <= error_first;
       check_reg <= 1'b0;
       write_reg <= 1'b0;
@@ -183,15 +189,13 @@ module nlu_ahb_regs
     end
   end
 
-  // Data phase of this slave held by a fabric reset alone: set on a transfer
-  // taken in reset, or on one whose wait state the reset cut, and answered
-  // with ERROR after the release. It is not reset by hrst_n, because it must
-  // outlast that reset. A core reset seen during the fabric reset ends the
-  // hold with ERROR at once and clears the flag, which is also how the flag
-  // gets a known value after power-up on a lone bus.
+  // Not reset by hrst_n, because it must outlast that reset. A core reset seen
+  // during the fabric reset ends the hold with ERROR at once and clears the
+  // flag, which is also how the flag gets a known value after power-up on a
+  // lone bus.
   always_ff @(posedge hclk) begin
     if (!hrst_n && !core_in_reset && !error_first) begin
-      held_reg <= ahb_hready ? (ahb_hsel & ahb_htrans[1]) : (check_reg | held_reg);
+      held_reg <= held_next;
     end else begin
       held_reg <= 1'b0;
     end

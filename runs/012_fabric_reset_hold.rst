@@ -20,9 +20,10 @@ are asserted. The slave therefore now reads the core reset on ``hclk``:
 a core flag (``core_running_reg``, cleared by the core reset) passes a
 two-flop synchronizer (``u_core_reset_to_fabric``).
 
-- A fabric reset alone holds the bus. The flop ``held_reg`` marks a
-  transfer of this slave that the reset cut or took, and that transfer
-  ends with ERROR on the first edges after the release (S5).
+- A fabric reset alone holds a transfer of this slave that the reset cut
+  or took, with ``ahb_hreadyout`` low. The flop ``held_reg`` marks it, and
+  it ends with ERROR on the first edges after the release (S5). Every
+  other data phase gets the zero-wait OKAY.
 - While the core reset is seen as well, the slave answers as a default
   slave, ends a held transfer with ERROR at once and clears ``held_reg``.
   This state depends on no flop from before the reset, so the four-state
@@ -39,11 +40,23 @@ Crossing from a core register instead keeps the synchronized reset inside
 ``clk``, and the check passed with a new synchroniser entry for
 ``core_running_reg``.
 
-The specification (Merlin-NLU interface, section Resets) states the new
-rule, that both resets are asserted together at power-up, the minimum
-reset length in scan test (2 edges), and that every pipeline stage's clock
-gate stays closed from the end of a reset until a beat enters it. The
-review table has the change as case S8.
+The first version held every data phase through a fabric reset alone, as
+the plan's "``ahb_hreadyout`` is low while the slave is in reset" reads.
+An independent review of the changed specification (review case S9) showed
+that this keeps an IDLE transfer in wait states, which AHB-Lite does not
+allow. At a legal power-up with both resets at their minimum lengths, the
+core reset ends first, and the slave then held the master's reset IDLE for
+six cycles. The review also showed that the hold is only safe while the
+bus master keeps running through ``hrst_n``, and that the power-up rule
+had no length. The slave now holds only transfers addressed to it, and the
+specification states that ``hrst_n`` resets the fabric side only, and that
+power-up, the end of scan test and any reset of the bus master assert both
+resets together for at least 8 ``hclk`` cycles with both clocks running.
+
+The specification (Merlin-NLU interface, section Resets) also states the
+minimum reset length in scan test (2 edges), and that a pipeline stage's
+clock gate opens only on an edge at which a beat enters it. The review
+table has the change as cases S8 and S9.
 
 Results
 -------
@@ -60,25 +73,25 @@ on it (``--only`` without the benches, power and the decks).
      - Run 012
    * - Synthesized cells, registers
      - 47,623, 8,499
-     - 47,345, 8,503
+     - 47,448, 8,503
    * - Placed cells
      - 56,552
-     - 56,622
+     - 56,905
    * - Cell area (um2)
      - 8,318
-     - 8,339
+     - 8,371
    * - Setup WNS, SS func (ps)
      - +18.3
-     - +21.4
+     - +22.3
    * - Hold WNS, FF (ps)
      - +13.3
-     - +14.6
+     - +14.4
    * - Crossings
      - 151
      - 152
    * - Global route overflow (tracks)
      - 5
-     - 7
+     - 3
 
 Not run here: the benches, coverage, mutants, gate-level runs, power, IR
 drop, DRC and LVS. They run in the next clean ``make signoff``.

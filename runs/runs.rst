@@ -150,10 +150,10 @@ One line for each run that decided something. Slack figures are for
    * - 012
      - after 94fae2e
      - GDS, timing, logic and layout checks
-     - +21.4
+     - +22.3
      - 0
-     - +14.6
-     - 7 tracks
+     - +14.4
+     - 3 tracks
      - 0
-     - 8,339
-     - fabric reset alone holds the AHB bus again; 56,622 cells
+     - 8,371
+     - fabric reset alone holds a cut or taken AHB transfer again; 56,905 cells
