@@ -33,9 +33,11 @@ How the bench works
 started 0.37 ns later so that the two never share an edge. Every input
 changes on a falling edge, and every output is judged at the falling edge,
 half a cycle before the rising edge that takes it. This keeps the bench
-valid on netlists. Both resets are low from time zero and are released after
-twelve and ten cycles of their clocks. No output is judged before its reset
-has been low for four cycles.
+valid on netlists. Both resets are low from time zero, together for more than
+the 8 ``hclk`` cycles that the interface asks for at power-up. The core is
+released after 24 cycles and the fabric side after 18 ``hclk`` cycles, so the
+slave spends its last cycles of reset in a fabric reset alone. No output is
+judged before its reset has been low for four cycles.
 
 The bench keeps its own copy of each domain's reset state, as the interface
 document gives it: the pin through a two-flop synchronizer on the domain's
@@ -60,10 +62,9 @@ match an earlier one.
 The AHB side is a pipelined master with a small interconnect. ``ahb_hready``
 comes from the slave that owns the data phase: Merlin-NLU, a second slave
 with a programmable number of wait states, or none. So a transfer can be
-presented while another slave stalls the bus, and a transfer can be taken on
-the bus while Merlin-NLU is in reset and holds ``ahb_hreadyout`` low. The
-bench has no run with ``ahb_hready`` tied to ``ahb_hreadyout``. The four-state
-run below covers that bus.
+presented while another slave stalls the bus. For part of the resets run the
+interconnect ties ``ahb_hready`` to ``ahb_hreadyout``, as for a slave alone on
+its bus. The four-state run below covers that bus from power-up.
 
 A run fails when any check fails, when it runs longer than 60,000 ``clk``
 cycles, or when no output beat appears for 5,000 cycles while rows are
@@ -101,14 +102,16 @@ Checks in every run
      - Resets, When in_ready is high
    * - ``in_ready`` and ``out_valid`` are never unknown after reset
      - Resets
+   * - when no transfer addressed to the slave owns the data phase,
+       ``ahb_hresp`` is low, and ``ahb_hreadyout`` is high unless another
+       slave owns it, in reset and out of it
+     - AHB-Lite slave, Resets
    * - while the slave is in reset and does not see the core reset,
-       ``ahb_hreadyout`` is low, except in the second cycle of an ERROR that
-       was under way, and no ERROR starts
+       ``ahb_hreadyout`` is low in a transfer addressed to it, except in the
+       second cycle of an ERROR that was under way, and no ERROR starts
      - Resets
-   * - while the slave is in reset and sees the core reset, it is a default
-       slave: ``ahb_hreadyout`` high and ``ahb_hresp`` low unless a transfer
-       addressed to it owns the data phase, and ``ahb_hresp`` high in such a
-       transfer
+   * - while the slave is in reset and sees the core reset, ``ahb_hresp`` is
+       high in a transfer addressed to it
      - Resets
    * - a cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high is followed
        by one with both high
@@ -120,7 +123,8 @@ Checks in every run
    * - every AHB response has the expected kind and shape: OKAY with no wait
        state, ERROR as one cycle with ``ahb_hreadyout`` low and
        ``ahb_hresp`` high followed by one with both high. A transfer that
-       meets a fabric reset may have any number of wait states.
+       meets a fabric reset may have any number of wait states, but an IDLE
+       or BUSY transfer never has one.
      - AHB-Lite slave
    * - no beat is taken while the load window is open
      - Gamma and beta
@@ -129,8 +133,8 @@ Runs
 ----
 
 Cycle counts are at 4 lanes, the RTL's setting. Review cases are named as in the Merlin-NLU
-design review, R1 to R18 from its plan review and S1 to S6 for cases 1 to 6
-of its second review.
+design review, R1 to R18 from its plan review and S1 to S9 for the cases of
+its second review.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +164,7 @@ of its second review.
        alternating extremes (largest variance), random rows and rows with
        one outlier.
      - R11
-     - 10,200
+     - 10,300
    * - ``+test=gelu``
      - The input range in steps of 97, dense around zero and around the clip
        point, with five register sets (one clipping at 32,767, one
@@ -177,7 +181,7 @@ of its second review.
        order, including softmax then layer norm back to back and GELU rows
        right behind buffered rows.
      - R1, R14, R15
-     - 3,000
+     - 3,100
    * - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
      - 48 short rows of all three functions with random input gaps (up to
        70%) and random ``out_ready`` (low up to 90% of cycles), and with
@@ -233,23 +237,37 @@ of its second review.
        each followed by a transfer on the first edge after ``hrst_n`` rises,
        which the reset holds and ends with ERROR after the release.
 
-       A fabric reset alone holds the bus, which three groups of cases
-       check. First, transfers taken in the middle of a fabric reset with
-       ``ahb_hready`` high from the interconnect: another slave's transfer,
-       which ends during the reset, then a write of ``SM_SCALE`` or a
-       ``COMMIT``, which waits for the release and changes nothing. Second,
-       six fabric resets of 12 cycles around the edge at which the slave
-       enters reset: a ``CTRL`` write with ``COMMIT`` and ``LOAD`` and a
-       length write whose wait state the reset cuts, which end with ERROR
-       after the release and change nothing, the core keeping its set; an
-       ``ID`` read, a register write and a length write whose data phase
-       ends on that edge, which complete with OKAY. Each is followed by a
-       write, another slave's transfer and a read, and the write lands only
-       if it ends with OKAY after the release. Third, a fabric reset that
-       the slave enters one edge before, on, one and two edges after the
-       edge that takes a read of an empty address. The read taken in reset
-       waits for the release. An ERROR under way completes, and the write
-       behind it waits and ends with ERROR.
+       A fabric reset alone holds only the transfers addressed to the
+       slave, which five groups of cases check. First, transfers taken in
+       the middle of a fabric reset: another slave's transfer, which ends
+       during the reset, then a write of ``SM_SCALE`` or a ``COMMIT``, which
+       waits for the release and changes nothing. Second, IDLE and BUSY
+       transfers and another slave's transfer in a fabric reset, each with
+       a zero-wait OKAY during the reset, then a write, which is held, and
+       an IDLE and a BUSY transfer behind it, which get a zero-wait OKAY
+       after the release. Third, with ``ahb_hready`` tied to
+       ``ahb_hreadyout``, three fabric resets in which the slave holds
+       nothing and so stays ready. A ``COMMIT``, a write behind two IDLE
+       transfers and a read behind a BUSY transfer are each taken in reset,
+       held and ended with ERROR after the release, and the ``COMMIT`` does
+       not land. Fourth, six fabric resets of 12 cycles around the edge at
+       which the slave enters reset (the entry edge). A ``CTRL`` write with
+       ``COMMIT`` and ``LOAD`` and a length write taken on that edge have
+       their wait state cut, end with ERROR after the release and change
+       nothing, and the core keeps its set. The write behind each is served
+       after the release and lands. An ``ID`` read, a register write and a
+       length write whose data phase ends on the entry edge complete with
+       OKAY, and the write behind each is taken on the entry edge, gets its
+       usual zero-wait OKAY during the reset and is cleared by it. The read
+       after that is held. A length write taken one edge before the entry
+       edge gets its usual OKAY after one wait state, one edge after the
+       entry edge, and the write behind it is held. Fifth, a fabric reset
+       that the slave enters one edge before, on, one and two edges after
+       the edge that takes a read of an empty address. The read taken in
+       reset waits for the release. An ERROR under way completes once, and
+       the write behind it is held, also with an IDLE transfer between,
+       which gets a zero-wait OKAY. A write taken on the entry edge gets its
+       usual OKAY.
 
        Then ``rst_n`` falls while the fabric reset holds a write. Once the
        slave sees the core reset, the write ends with ERROR during the reset,
@@ -279,16 +297,18 @@ of its second review.
        four of its beats, and four times in mixed traffic with output
        stalls. ``in_ready`` and ``out_valid`` must be low from the first of
        those edges, the rows inside are dropped, and the rows after are
-       checked, also once ``test_mode`` is low again. ``hrst_n`` is low for
-       exactly two rising ``hclk`` edges twice, once taking a length write
-       in reset and once cutting its wait state. The write ends with ERROR
-       on the third edge after ``hrst_n`` rises, and the fabric side reads
-       cleared.
+       checked. ``hrst_n`` is low for exactly two rising ``hclk`` edges
+       twice, once taking a length write in reset and once cutting its wait
+       state. The write ends with ERROR on the third edge after ``hrst_n``
+       rises, and the fabric side reads cleared. Each time ``test_mode``
+       falls, both resets are then low together for 9 ``hclk`` cycles, as
+       the interface asks at the end of scan test, and the rows after the
+       next commit are checked.
 
        Every other reset is at its minimum of 8 cycles, and each is
        followed by a stream beat or an AHB transfer in its first cycle.
-     - R2, R4, S3, S5, S6, S7, S8
-     - 10,300
+     - R2, R4, S3, S5, S6, S7, S8, S9
+     - 11,400
 
 The runs together take about one second on the RTL.
 
@@ -352,20 +372,24 @@ Where the interface document leaves room, the bench takes the reading below.
   ``hclk`` edge after ``hrst_n`` rises and the second on the fourth, so the
   transfer ends on the fifth edge, or on the third in scan test. The bench
   holds every held transfer to that edge exactly.
-* An address phase on the edge at which the slave enters reset is taken as
-  usual, so a ``CTRL`` or length write taken there starts its wait state,
-  and the reset cuts it. A transfer with no wait state taken there has its
-  response set up on that edge, before the reset. The bench lets it end with
-  OKAY on the next edge, where a write must not land, or wait for the
-  release and end with ERROR. A length write taken one edge before the
-  entry edge has its wait state before the reset, but its data phase ends
-  one edge after the entry edge. The interface gives it its usual response,
-  but the bench still accepts either response there and checks only its
-  shape, which is weaker than the interface.
+* Every transfer taken up to and including the entry edge gets its usual
+  response. We read "usual" as the response and the wait states that the
+  transfer would get out of reset, even where its data phase ends after the
+  entry edge. So a transfer with no wait state taken on the entry edge ends
+  with OKAY on the next edge, and a length write taken one edge before ends
+  with OKAY one edge after the entry edge. The first transfer taken after
+  the entry edge is held. A register that such a write sets reads its reset
+  value after the reset.
+* The interface gives IDLE, BUSY and any other data phase a zero-wait OKAY
+  and leaves a transfer to another slave to that slave. We read this as
+  ``ahb_hreadyout`` high and ``ahb_hresp`` low whenever no transfer
+  addressed to the slave owns the data phase, in reset and out of it. In
+  another slave's data phase only ``ahb_hresp`` is judged.
 * An ERROR is under way once its first cycle has been shown, so a reset
   that the slave enters on the edge that takes an erroneous transfer, or
   on the next, lets the ERROR complete. The transfer behind it is then
-  taken in reset and held.
+  taken in reset and held. A second ERROR for the same transfer would show
+  in the data phase after it, where the rule above allows none.
 * The slave sees the core reset two or three ``hclk`` cycles after the core
   enters or leaves reset. The bench samples the core's reset state on every
   ``hclk`` edge and takes the slave's outputs after an edge to follow the
@@ -400,13 +424,15 @@ Not checked
 
 * ``ahb_hrdata`` on writes and on ERROR responses, and the scan ports, which
   the scan shift simulation covers.
+* ``ahb_hreadyout`` during another slave's data phase, which the interface
+  leaves to that slave.
 * ``LN_RECIP`` values that differ from round(2^24 / n).
 * An address phase offered with ``ahb_hready`` high while the slave holds
   ``ahb_hreadyout`` low, which AHB-Lite does not allow (see Mutants below).
-* An IDLE or BUSY transfer whose data phase a fabric reset alone holds,
-  which the interface ends with OKAY on the fourth edge after the release.
-  No run has one.
 * A fabric reset in scan test while the core is in reset as well.
+* A reset of the bus master itself. The bench's master keeps running through
+  every fabric reset, as the interface assumes, and the resets that the
+  interface asks for at power-up and at the end of scan test are applied.
 
 Mutants
 -------
@@ -417,8 +443,9 @@ bench before the tests above were added. One of them, 102, keeps
 row that starts after an input gap waits one cycle more. The GELU pace check
 now fails it in the gelu, framing and both stalls runs. The other four
 change nothing that the ports can show under the interface document. The
-draw on the RTL with the held fabric reset gives the same four, renumbered
-to 13, 96, 97 and 108.
+draws on the RTL with the held fabric reset, before and after the revision
+that holds only transfers addressed to the slave, give the same four,
+renumbered to 13, 96, 97 and 108.
 
 Three of them leave a clock gate or the valid bits of a pipeline wrong only
 around a reset of the core. The specification (section Resets) and the
@@ -517,23 +544,24 @@ Results
 
 With ``LANES`` at 4, the RTL's setting, all eleven runs pass in Verilator
 (also from three random starts and from all ones) and in the team's
-four-state simulator, with the figures above, also with the assertions
-bound in. All eleven also pass on the synthesized netlist of the held
-fabric reset in the four-state simulator from all X, and so does the resets
-run with the assertions. With a copy of the top set to 8 lanes they all
-pass in the four-state simulator too, with the assertions and the 8-lane
-figures above. The GELU pace check holds about
-1,560 beats in the gelu run at either lane count. With the ``ERROR`` clear
-given priority over a new event in a copy of the AHB slave, the framing run
-fails because no trial keeps ``LENGTH`` set. With one bit of one expected
-beat flipped in a copy of ``tests/cases``, the softmax, layer-norm, GELU,
-workload and commit runs each fail at that beat. With the old-gamma
-expectations of the rows that wait at ``LOAD`` replaced by the new ones, the
-ahb run fails at the first of those rows, and with the two register sets of
-the commit run swapped, that run fails at its first row.
+four-state simulator, with the figures above, and so does the resets run
+with the assertions bound in. All eleven also pass on the synthesized
+netlist of this slave in the four-state simulator from all X, and so does
+the resets run with the assertions. With a copy of the top set to 8 lanes
+they all pass in the four-state simulator too, with the 8-lane figures
+above, and so does the resets run with the assertions. The GELU pace check
+holds about 1,560 beats in the gelu run at either lane count. With the
+``ERROR`` clear given priority over a new event in a copy of the AHB slave,
+the framing run fails because no trial keeps ``LENGTH`` set. With one bit
+of one expected beat flipped in a copy of ``tests/cases``, the softmax,
+layer-norm, GELU, workload and commit runs each fail at that beat. With the
+old-gamma expectations of the rows that wait at ``LOAD`` replaced by the new
+ones, the ahb run fails at the first of those rows, and with the two
+register sets of the commit run swapped, that run fails at its first row.
 
 The reset checks were each seen to fail on a copy of ``rtl/`` changed as
-below, in the resets run in Verilator.
+below, in Verilator. Every run fails only in the resets run unless the table
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -541,38 +569,70 @@ below, in the resets run in Verilator.
 
    * - Change
      - First failing lines
+   * - the AHB slave of commit 2d6b5e8, which holds every data phase in a
+       fabric reset alone
+     - ``ahb_hreadyout 0 with no transfer of its own`` at 32.87 ns, in the
+       fabric reset alone at power-up, in every run. In the resets run also
+       ``write 014 size 2 trans 0: 13 wait states, IDLE and BUSY take
+       none``, ``IDLE case: transfer 0 ends after the fabric reset`` and, on
+       the lone bus, ``lone bus, trial 0: transfer not taken in the fabric
+       reset``
+   * - the slave enters reset one edge early (its reset through one flop
+       instead of the synchronizer)
+     - ``an ERROR starts in a fabric reset alone``, then every held transfer
+       ``ends on hclk edge 4 after hrst_n rises, 5 expected``, ``trial 2:
+       write on the entry edge without its usual response``, ``trial 5:
+       transfer before the entry edge without its usual response`` and
+       ``d 2: write on the entry edge without its usual response``
+   * - ``ahb_hreadyout`` high throughout a fabric reset alone
+     - ``ahb_hreadyout 1 ahb_hresp 0 while a fabric reset alone holds a
+       transfer``, and every held transfer ``OKAY after the fabric reset,
+       ERROR expected``
    * - the AHB slave of release 1.0, a default slave throughout its reset
-     - ``ahb_hreadyout 1 ahb_hresp 0 while a fabric reset alone holds the
-       bus`` at 22.87 ns, after the core leaves reset at power-up, in every
-       run; in the resets run also ``transfer on the first edge after
-       hrst_n rises: ends on hclk edge 3 after hrst_n rises, 5 expected``
-       and ``an ERROR starts while a fabric reset alone holds the bus``
+     - ``an ERROR starts in a fabric reset alone`` and ``transfer on the
+       first edge after hrst_n rises: ends on hclk edge 3 after hrst_n
+       rises, 5 expected``. The other ten runs pass, because that slave also
+       gives an IDLE cycle in reset a zero-wait OKAY.
    * - the slave never sees the core reset (``core_in_reset`` tied low)
-     - ``ahb_hreadyout 0 ahb_hresp 0 with no transfer of its own in both
-       resets`` at 12.87 ns in every run, and ``in a transfer of its own in
-       both resets`` in the resets run
+     - ``ahb_hreadyout 0 ahb_hresp 0 in a transfer of its own in both
+       resets``
    * - an ERROR under way at a fabric reset completes with ``ahb_hresp`` low
      - ``ahb_hreadyout 1 ahb_hresp 0 after the first cycle of an ERROR``
    * - ``test_mode`` does not bypass the reset synchronizers
      - ``in_ready 0 out_valid 1 while rst_n is low`` at the first scan-test
        reset, and ``length write in a scan-test fabric reset, case 0: OKAY
        after the fabric reset, ERROR expected``
-   * - mutant 97 made by hand (lane 2 only)
+   * - mutant 97 made by hand (lane 2 only), on the bench of commit 2d6b5e8
      - with the assertions, ``clock gate enable 1 on the first edge after
        reset`` at each of the four scan-test resets in the output pass, in
-       Verilator and in the four-state simulator; the bench alone passes
+       Verilator and in the four-state simulator. The bench alone passes.
+       Sign-off's mutant check catches it with the assertions on this bench
+       too.
 
 Before this, the gate-open and valid assertions were seen to fail with each
 of mutants 13, 96 and 107 of the earlier draw made by hand in a copy of
 ``rtl/`` (13 on both add trees), in the four-state simulator.
 
+The unit bench of the fabric side (``make unit-fabric``) holds the same
+rules at the slave's own ports, with its own lone-bus, IDLE and entry-edge
+cases. All 18 of its runs (six clock pairs, three seeds each) pass. At
+1.0 and 2.5 ns it fails on the slave of commit 2d6b5e8 (``ahb_hreadyout 0
+with no transfer of its own``, then ``IDLE behind an ERROR under way: 8 wait
+cycles, expected 0``), with ``ahb_hreadyout`` high throughout a fabric reset
+alone (``ahb_hreadyout 1 ahb_hresp 0 while a fabric reset alone holds a
+transfer`` and ``lone bus, trial 0: COMMIT taken in reset: response OKAY,
+expected ERROR``), and with a reset synchronizer of one flop (``length
+write one edge before the slave enters reset: response ERROR, expected
+OKAY``).
+
 The figures below come from ``signoff run signoff/merlin_nlu.toml -j 8
---only bench,coverage,mutants``, run on the uncommitted work tree on top of
-commit 94fae2e with the held fabric reset in the AHB slave, with the
-``[[extra_bench]]`` entry above, and from the same command on a copy of the
-configuration without that entry. The release bars read the bench alone,
-since an extra bench does not count at a release. The first column is the
-default-slave reset of release 1.0 (run 010, commit 03a3ba3).
+--only bench,coverage,mutants``, run on commit 2d6b5e8 plus the
+uncommitted revision of the AHB slave that holds only the transfers
+addressed to it, with the ``[[extra_bench]]`` entry above, and from the
+same command on a copy of the configuration without that entry. The release
+bars read the bench alone, since an extra bench does not count at a
+release. The first column is the default-slave reset of release 1.0 (run
+010, commit 03a3ba3).
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +643,8 @@ default-slave reset of release 1.0 (run 010, commit 03a3ba3).
      - With the assertions
    * - lines covered
      - 99.6% (932 of 936)
-     - 99.6% (952 of 956)
-     - 99.6% (952 of 956)
+     - 99.6% (953 of 957)
+     - 99.6% (953 of 957)
    * - branches covered
      - 99.2% (391 of 394)
      - 99.5% (400 of 402)
@@ -630,14 +690,17 @@ the placed design. Each was seen to fail once on a bad input.
        chain's flops invert
      - one scan input moved to another chain: that chain fails
    * - four-state run (``make xprop``)
-     - from all X, no control output is unknown once the resets have acted
-       at their minimum length, through a commit and a GELU row, and the
-       AHB outputs are known from the sixth cycle of the fabric reset. It
+     - from all X, no control output is unknown once the resets have acted,
+       through a commit and a GELU row, and the AHB outputs are known from
+       the sixth cycle of the fabric reset. Both resets are low together
+       over 9 rising ``hclk`` edges, just over the power-up minimum, and
+       the core is released 5 ``hclk`` cycles before the fabric side. It
        runs twice, with ``ahb_hready`` from an interconnect and with it tied
        to ``ahb_hreadyout`` as for a slave alone on its bus, on the RTL and
        on a netlist (``XPROP_NETLIST``), and fails if either run fails
-     - the reset of ``out_valid`` removed, and the AHB slave as it was
-       before the default-slave reset (one flop outside the reset): the
+     - the reset of ``out_valid`` removed (``in_ready 0, out_valid x,
+       out_last x at 22.0 ns``, then the watchdog), and the AHB slave as it
+       was before the default-slave reset (one flop outside the reset): the
        tied run of the layout netlist of run 007 reads ``ahb_hreadyout x,
        ahb_hresp x at 27.8 ns``, three cycles after the release, then
        ``in_ready x`` from 36 ns, and ends at the watchdog because the

@@ -596,7 +596,9 @@ module merlin_nlu_tb;
   end
 
   // AHB interconnect. HREADY comes from the slave that owns the data phase,
-  // which is this slave, a foreign slave with wait states, or none.
+  // which is this slave, a foreign slave with wait states, or none. On a lone
+  // bus it is ahb_hreadyout itself.
+  bit lone_bus = 1'b0;
   logic data_phase_ours = 1'b0;
   logic data_phase_transfer = 1'b0;
   logic data_phase_foreign = 1'b0;
@@ -615,7 +617,7 @@ module merlin_nlu_tb;
     end
   end
 
-  assign ahb_hready = data_phase_ours ? ahb_hreadyout :
+  assign ahb_hready = (lone_bus || data_phase_ours) ? ahb_hreadyout :
                       data_phase_foreign ? (foreign_count == 0) : 1'b1;
 
   // Reset state of each domain's logic: the pin through the two-flop
@@ -660,10 +662,12 @@ module merlin_nlu_tb;
     return core_seen_samples[3:1] === 3'b111;
   endfunction
 
-  // AHB outputs judged at the falling edge of hclk. A fabric reset alone
-  // holds the bus with ahb_hreadyout low, after an ERROR under way. While
-  // the slave also sees the core reset it is a default slave: ready with OKAY
-  // unless a transfer addressed to it owns the data phase, which gets ERROR.
+  // AHB outputs judged at the falling edge of hclk. With no transfer of its
+  // own in the data phase the slave gives a zero-wait OKAY, in reset too. A
+  // fabric reset alone holds a transfer addressed to the slave with
+  // ahb_hreadyout low and starts no ERROR, while an ERROR under way
+  // completes. While the slave also sees the core reset it is a default
+  // slave, which ends a transfer of its own with ERROR.
   bit error_first_seen = 1'b0;
   bit bus_held_seen = 1'b0;
   int held_checks = 0;
@@ -675,24 +679,30 @@ module merlin_nlu_tb;
     first_cycle = (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1);
     held = slave_in_reset() && core_reset_unseen();
     if (hclk_cycle > 4) begin
+      check_count++;
       if (error_first_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
         fail($sformatf("ahb_hreadyout %b ahb_hresp %b after the first cycle of an ERROR", ahb_hreadyout,
                        ahb_hresp));
+
+      // Another slave's data phase is left to that slave, so only ahb_hresp
+      // is judged there.
+      if (!data_phase_transfer && ahb_hresp !== 1'b0)
+        fail($sformatf("ahb_hresp %b with no transfer of its own", ahb_hresp));
+      if (!data_phase_transfer && !data_phase_foreign && ahb_hreadyout !== 1'b1)
+        fail($sformatf("ahb_hreadyout %b with no transfer of its own, slave reset samples %b", ahb_hreadyout,
+                       slave_reset_samples));
+
       if (held) begin
-        check_count++;
         held_checks++;
-        if (ahb_hreadyout !== 1'b0 && !error_first_seen)
-          fail($sformatf("ahb_hreadyout %b ahb_hresp %b while a fabric reset alone holds the bus",
+        if (data_phase_transfer && !error_first_seen && ahb_hreadyout !== 1'b0)
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b while a fabric reset alone holds a transfer",
                          ahb_hreadyout, ahb_hresp));
         if (first_cycle && bus_held_seen)
-          fail("an ERROR starts while a fabric reset alone holds the bus");
+          fail("an ERROR starts in a fabric reset alone");
       end
+
       if (slave_in_reset() && core_reset_seen()) begin
-        check_count++;
         default_checks++;
-        if (!data_phase_transfer && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-          fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own in both resets",
-                         ahb_hreadyout, ahb_hresp));
         if (data_phase_transfer && ahb_hresp !== 1'b1)
           fail($sformatf("ahb_hreadyout %b ahb_hresp %b in a transfer of its own in both resets",
                          ahb_hreadyout, ahb_hresp));
@@ -721,6 +731,8 @@ module merlin_nlu_tb;
   logic [31:0] ahb_rdata[$];
   bit ahb_in_reset[$];
   bit ahb_reset_met[$];
+  bit ahb_taken_in_reset[$];
+  int ahb_waits[$];
   longint ahb_done_cycle[$];
 
   function automatic ahb_op_t ahb_op(bit write, logic [11:0] addr, logic [31:0] wdata,
@@ -787,6 +799,7 @@ module merlin_nlu_tb;
     ahb_resp[index] = resp;
     ahb_rdata[index] = ahb_hrdata;
     ahb_in_reset[index] = (hrst_n !== 1'b1);
+    ahb_waits[index] = waits;
     ahb_done_cycle[index] = hclk_cycle;
     if (op.foreign)
       return;
@@ -802,6 +815,8 @@ module merlin_nlu_tb;
       fail($sformatf("%s: OKAY after %0d wait states", name, waits));
     if (resp == RESP_ERROR && (waits < 1 || (waits > 1 + extra && !ahb_reset_met[index])))
       fail($sformatf("%s: ERROR after %0d wait states", name, waits));
+    if (!op.trans[1] && waits != 0)
+      fail($sformatf("%s: %0d wait states, IDLE and BUSY take none", name, waits));
     if (!op.write && resp == RESP_OKAY && (ahb_hrdata & op.expect_mask) !== (op.expect_data & op.expect_mask))
       fail($sformatf("%s: read %h, %h expected under mask %h", name, ahb_hrdata, op.expect_data,
                      op.expect_mask));
@@ -817,12 +832,16 @@ module merlin_nlu_tb;
     ahb_rdata.delete();
     ahb_in_reset.delete();
     ahb_reset_met.delete();
+    ahb_taken_in_reset.delete();
+    ahb_waits.delete();
     ahb_done_cycle.delete();
     for (int i = 0; i < count; i++) begin
       ahb_resp.push_back(-1);
       ahb_rdata.push_back('0);
       ahb_in_reset.push_back(1'b0);
       ahb_reset_met.push_back(1'b0);
+      ahb_taken_in_reset.push_back(1'b0);
+      ahb_waits.push_back(-1);
       ahb_done_cycle.push_back(0);
     end
     while (address_index < count || data_index >= 0) begin
@@ -850,10 +869,13 @@ module merlin_nlu_tb;
           end
         end
       end
+      // address phase taken on the next edge
       if (ahb_hready === 1'b1) begin
         data_index = (address_index < count) ? address_index : -1;
-        if (address_index < count)
+        if (address_index < count) begin
+          ahb_taken_in_reset[address_index] = (fabric_logic_rst_n === 1'b0);
           address_index++;
+        end
       end
     end
   endtask
@@ -928,6 +950,21 @@ module merlin_nlu_tb;
     @(negedge hclk);
     #(hclk_period * 0.1);
     hrst_n = 1'b1;
+  endtask
+
+  // Leaving scan test, both resets are low together for at least 8 hclk
+  // cycles, after which the core waits for a commit
+  task automatic end_scan_test();
+    set_test_mode(1'b0);
+    fork
+      core_reset(0.11, 3 * RESET_CYCLES);
+      fabric_reset(0.11, RESET_CYCLES + 1);
+      begin
+        @(negedge rst_n);
+        ready_low_expected = 1'b1;
+      end
+    join
+    ctrl_load = 1'b0;
   endtask
 
   // A transfer that a fabric reset alone holds ends with ERROR on the first
@@ -1673,9 +1710,9 @@ module merlin_nlu_tb;
       gen_hi = generation;
     end
 
-    // Transfers taken while a fabric reset alone holds the bus, which needs
-    // ahb_hready from the interconnect: another slave's transfer is left to
-    // it, and ours waits in its data phase for the release, then gets ERROR.
+    // Transfers taken in a fabric reset alone: another slave's transfer is
+    // left to it, and ours waits in its data phase for the release, then gets
+    // ERROR.
     for (int trial = 0; trial < 3; trial++) begin
       fork
         fabric_reset(0.27 + 0.4 * trial, 12);
@@ -1703,21 +1740,109 @@ module merlin_nlu_tb;
       ahb_run();
     end
 
+    // IDLE and BUSY data phases in a fabric reset alone
+    fork
+      fabric_reset(0.31, 16);
+      begin
+        @(negedge hrst_n);
+        repeat (4) @(negedge hclk);
+        ahb_ops.delete();
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h0, RESP_OKAY));
+        ahb_ops[0].trans = HTRANS_IDLE;
+        ahb_ops.push_back(ahb_op(1'b0, ADDR_CTRL, '0, RESP_OKAY));
+        ahb_ops[1].trans = HTRANS_BUSY;
+        ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
+        ahb_ops[2].foreign = 1'b1;
+        ahb_ops[2].waits = 2;
+        ahb_ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0, RESP_OKAY));
+        ahb_ops[3].trans = HTRANS_IDLE;
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h42, RESP_ERROR));
+        ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h0, RESP_OKAY));
+        ahb_ops[5].trans = HTRANS_IDLE;
+        ahb_ops.push_back(ahb_op(1'b0, ADDR_CTRL, '0, RESP_OKAY));
+        ahb_ops[6].trans = HTRANS_BUSY;
+        ahb_run();
+        if (!ahb_taken_in_reset[0])
+          fail("IDLE case: first IDLE not taken in the fabric reset");
+        for (int i = 0; i < 4; i++)
+          if (!ahb_in_reset[i])
+            fail($sformatf("IDLE case: transfer %0d ends after the fabric reset", i));
+        check_held(4, "write behind IDLE and BUSY in a fabric reset alone");
+      end
+    join
+    ahb_check(ADDR_SM_SCALE, 32'h0);
+
+    // A slave alone on its bus, with ahb_hready tied to ahb_hreadyout. With
+    // no transfer held it is ready in a fabric reset alone, so the next
+    // transfer is taken in reset, held, and ends with ERROR after the
+    // release. A COMMIT held so must not land.
+    lone_bus = 1'b1;
+    for (int trial = 0; trial < 3; trial++) begin
+      int held_index;
+      fork
+        fabric_reset(0.19 + 0.5 * trial, 12);
+        begin
+          @(negedge hrst_n);
+          repeat (3 + 2 * trial) @(negedge hclk);
+          ahb_ops.delete();
+          case (trial)
+            0: begin
+              ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT, RESP_ERROR));
+              held_index = 0;
+            end
+            1: begin
+              ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h0, RESP_OKAY));
+              ahb_ops[0].trans = HTRANS_IDLE;
+              ahb_ops.push_back(ahb_op(1'b0, ADDR_SM_SCALE, '0, RESP_OKAY));
+              ahb_ops[1].trans = HTRANS_IDLE;
+              ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h24, RESP_ERROR));
+              ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h0, RESP_OKAY));
+              ahb_ops[3].trans = HTRANS_IDLE;
+              held_index = 2;
+            end
+            default: begin
+              ahb_ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0, RESP_OKAY));
+              ahb_ops[0].trans = HTRANS_BUSY;
+              ahb_ops.push_back(ahb_op(1'b0, ADDR_STATUS, '0, RESP_ERROR));
+              ahb_ops.push_back(ahb_read_op(ADDR_ID, 32'h4E4C_5500, 32'hFFFF_FF00));
+              held_index = 1;
+            end
+          endcase
+          ahb_run();
+          if (!ahb_taken_in_reset[held_index])
+            fail($sformatf("lone bus, trial %0d: transfer not taken in the fabric reset", trial));
+          for (int i = 0; i < held_index; i++)
+            if (!ahb_in_reset[i])
+              fail($sformatf("lone bus, trial %0d: transfer %0d ends after the fabric reset", trial, i));
+          check_held(held_index, $sformatf("lone bus, trial %0d: transfer taken in reset", trial));
+        end
+      join
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_read_op(ADDR_STATUS, 32'h0, STATUS_PENDING | STATUS_VALID));
+      ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
+      ahb_ops.push_back(ahb_read_op(ADDR_SM_SCALE, 32'h0));
+      ahb_run();
+    end
+    lone_bus = 1'b0;
+
     // Transfers around the edge at which the slave enters reset, the second
     // rising edge after hrst_n falls. Trials 0 and 1 take a CTRL write and a
     // length write on that edge, so the reset cuts their wait state and they
-    // wait for the release. Trials 2 and 3 take a read and a register write
-    // on the edge before it, and trial 4 a length write two edges before, so
-    // all three end on the entry edge with OKAY. Trial 5 takes a length write
-    // one edge before, and its data phase ends one edge after the entry edge,
-    // which the interface leaves open. The write behind is taken on the entry
-    // edge or later, or after the release behind a held transfer, and only
-    // there may it land. The shadow set differs from the core's, so a COMMIT
-    // taken by mistake would show in the stream.
+    // wait for the release, and the write behind lands after it. Trials 2 and
+    // 3 take a read and a register write on the edge before it, and trial 4 a
+    // length write two edges before, so all three end on the entry edge with
+    // OKAY. The write behind them is taken on the entry edge and gets its
+    // usual OKAY in reset, which the reset then clears, and the read after
+    // that is held. Trial 5 takes a length write one edge before, which gets
+    // its usual OKAY one edge after the entry edge, so the write behind it is
+    // held. The shadow set differs from the core's, so a COMMIT taken by
+    // mistake would show in the stream.
     program_config(config_of[(generation + 1) % 2]);
     for (int trial = 0; trial < 6; trial++) begin
       int offset;
-      logic [31:0] scale;
+      bit cut = trial < 2;
+      bit behind_held = trial == 5;
+      logic [31:0] scale = cut ? 32'h5A : 32'h0;
       ahb_ops.delete();
       case (trial)
         0: ahb_ops.push_back(ahb_op(1'b1, ADDR_CTRL, CTRL_COMMIT | CTRL_LOAD, RESP_ERROR));
@@ -1725,14 +1850,17 @@ module merlin_nlu_tb;
         2: ahb_ops.push_back(ahb_read_op(ADDR_ID, 32'h4E4C_5500, 32'hFFFF_FF00));
         3: ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h99));
         4: ahb_ops.push_back(ahb_op(1'b1, ADDR_GELU_LEN, 32'd512));
-        default: ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd256, RESP_ANY));
+        default: ahb_ops.push_back(ahb_op(1'b1, ADDR_LN_LEN, 32'd256));
       endcase
       offset = (trial < 2) ? 1 : (trial == 4) ? -1 : 0;
-      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h5A, RESP_ANY));
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h5A, behind_held ? RESP_ERROR : RESP_OKAY));
       ahb_ops.push_back(ahb_op(1'b1, 12'h000, 32'h0, RESP_OKAY));
       ahb_ops[2].foreign = 1'b1;
       ahb_ops[2].waits = 1;
-      ahb_ops.push_back(ahb_op(1'b0, ADDR_CTRL, '0, RESP_ANY));
+      if (cut || behind_held)
+        ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
+      else
+        ahb_ops.push_back(ahb_op(1'b0, ADDR_CTRL, '0, RESP_ERROR));
       hclk_shift = 0.17 * trial;
       fork
         begin
@@ -1751,13 +1879,19 @@ module merlin_nlu_tb;
           hrst_n = 1'b1;
         end
       join
-      if (trial < 2)
+      if (cut) begin
         check_held(0, $sformatf("trial %0d: write whose wait state the reset cuts", trial));
-      if (ahb_resp[1] == RESP_ERROR)
-        check_held(1, $sformatf("trial %0d: write behind", trial));
-      else if (ahb_in_reset[1] && ahb_done_cycle[1] > ahb_done_cycle[0] + 1)
-        fail($sformatf("trial %0d: write behind ends with OKAY in the fabric reset", trial));
-      scale = (ahb_resp[1] == RESP_OKAY && !ahb_in_reset[1]) ? 32'h5A : 32'h0;
+      end else begin
+        if (ahb_taken_in_reset[0] || ahb_waits[0] > (trial >= 4 ? 1 : 0))
+          fail($sformatf("trial %0d: transfer before the entry edge without its usual response", trial));
+        if (behind_held) begin
+          check_held(1, $sformatf("trial %0d: write behind", trial));
+        end else begin
+          if (ahb_taken_in_reset[1] || !ahb_in_reset[1] || ahb_waits[1] != 0)
+            fail($sformatf("trial %0d: write on the entry edge without its usual response", trial));
+          check_held(3, $sformatf("trial %0d: read behind the write on the entry edge", trial));
+        end
+      end
       repeat (2) @(posedge hclk);
       ahb_ops.delete();
       ahb_ops.push_back(ahb_read_op(ADDR_CTRL, 32'h0));
@@ -1773,13 +1907,21 @@ module merlin_nlu_tb;
     // slave enters reset d edges after a read of an empty address is taken.
     // At d = -1 the read is taken in reset and waits for the release. At d =
     // 0 and 1 the ERROR is under way and completes, and the write behind it is
-    // held. At d = 2 the ERROR ends on the entry edge, so the write is taken
-    // there.
-    for (int d = -1; d <= 2; d++) begin
+    // held, also with an IDLE transfer between, which must get a zero-wait
+    // OKAY and no second ERROR. At d = 2 the ERROR ends on the entry edge, so
+    // the write is taken there and gets its usual OKAY.
+    for (int variant = 0; variant < 6; variant++) begin
+      int d = (variant < 4) ? variant - 1 : variant - 4;
+      bit idle_between = variant >= 4;
+      int write_index = idle_between ? 2 : 1;
       logic [31:0] scale;
       ahb_ops.delete();
       ahb_ops.push_back(ahb_op(1'b0, 12'h100, '0, RESP_ERROR));
-      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h77, d < 0 ? RESP_OKAY : d < 2 ? RESP_ERROR : RESP_ANY));
+      if (idle_between) begin
+        ahb_ops.push_back(ahb_op(1'b0, ADDR_SM_SCALE, '0, RESP_OKAY));
+        ahb_ops[1].trans = HTRANS_IDLE;
+      end
+      ahb_ops.push_back(ahb_op(1'b1, ADDR_SM_SCALE, 32'h77, (d == 0 || d == 1) ? RESP_ERROR : RESP_OKAY));
       hclk_shift = 0.23 + 0.1 * d;
       @(negedge hclk);
       fork
@@ -1802,8 +1944,11 @@ module merlin_nlu_tb;
       else if (!ahb_in_reset[0])
         fail($sformatf("d %0d: ERROR under way at the reset ends after it", d));
       if (d == 0 || d == 1)
-        check_held(1, $sformatf("d %0d: write behind an ERROR under way", d));
-      scale = (ahb_resp[1] == RESP_OKAY && !ahb_in_reset[1]) ? 32'h77 : 32'h0;
+        check_held(write_index, $sformatf("d %0d, IDLE between %0d: write behind an ERROR under way", d,
+                                          idle_between));
+      if (d == 2 && (ahb_taken_in_reset[1] || !ahb_in_reset[1] || ahb_waits[1] != 0))
+        fail("d 2: write on the entry edge without its usual response");
+      scale = (ahb_resp[write_index] == RESP_OKAY && !ahb_in_reset[write_index]) ? 32'h77 : 32'h0;
       repeat (2) @(posedge hclk);
       ahb_check(ADDR_SM_SCALE, scale);
       wait_clk(20);
@@ -1811,7 +1956,8 @@ module merlin_nlu_tb;
 
     // rst_n falls while a fabric reset alone holds a transfer. Once the slave
     // sees the core reset, it ends that transfer with ERROR and answers as a
-    // default slave. After the core reset ends, the bus is held again.
+    // default slave. After the core reset ends, a transfer taken in the
+    // fabric reset is held again.
     fork
       begin
         #(0.19);
@@ -2082,7 +2228,7 @@ module merlin_nlu_tb;
       wait_clk(60);
     end
 
-    // and in mixed traffic with output stalls, then functional mode again
+    // and in mixed traffic with output stalls, then both resets to leave scan test
     stall_override = 20;
     seg_next = resume;
     seg_limit = resume;
@@ -2094,7 +2240,14 @@ module merlin_nlu_tb;
       wait_clk(50);
     end
     wait_clk(20);
-    set_test_mode(1'b0);
+    end_scan_test();
+    wait_clk(150);
+    program_config(config_of[(generation + 1) % 2]);
+    generation++;
+    gen_lo = generation;
+    gen_hi = generation;
+    commit_config();
+    wait_status(STATUS_PENDING, 32'h0, "the commit after scan test");
     wait_clk(200);
 
     // Scan-test fabric resets of two edges, the first taking a length write
@@ -2122,7 +2275,14 @@ module merlin_nlu_tb;
       commit_config();
       wait_status(STATUS_PENDING, 32'h0, "the commit after a scan-test fabric reset");
     end
-    set_test_mode(1'b0);
+    end_scan_test();
+    wait_clk(150);
+    program_config(config_of[(generation + 1) % 2]);
+    generation++;
+    gen_lo = generation;
+    gen_hi = generation;
+    commit_config();
+    wait_status(STATUS_PENDING, 32'h0, "the commit after scan test");
     seg_limit = seg_next + 4;
     wait_drained();
 
@@ -2142,7 +2302,7 @@ module merlin_nlu_tb;
     ahb_check(ADDR_ERROR, 32'h0);
     $display("%0d core resets, %0d with a beat offered in the first cycle after", reset_events,
              first_cycle_offers);
-    $display("AHB outputs checked on %0d hclk cycles with the bus held, %0d as a default slave", held_checks,
+    $display("AHB outputs checked on %0d hclk cycles in a fabric reset alone, %0d as a default slave", held_checks,
              default_checks);
     if (first_cycle_offers < 15)
       fail("too few core resets ended with a beat waiting");
@@ -2169,15 +2329,17 @@ module merlin_nlu_tb;
       end
     join_none
 
-    // both resets from the start, released after 12 and 10 cycles
+    // Both resets from the start, together for at least 8 hclk cycles. The
+    // core is released first, after 24 cycles, and the fabric after 18 hclk
+    // cycles.
     fork
       begin
-        repeat (12) @(posedge clk);
+        repeat (24) @(posedge clk);
         #(clk_period * 0.2);
         rst_n = 1'b1;
       end
       begin
-        repeat (10) @(posedge hclk);
+        repeat (18) @(posedge hclk);
         #(hclk_period * 0.2);
         hrst_n = 1'b1;
         repeat (4) @(posedge hclk);

@@ -102,19 +102,21 @@ module merlin_nlu_xprop_tb #(
     if (errors <= 20) $error("%s", message);
   endtask
 
-  // Both resets are low from the start and held for their minimum length.
+  // Both resets are low from the start, together for their power-up minimum
+  // of 8 hclk cycles. The core is released first, and the fabric reset ends
+  // after the slave has seen that.
   bit core_out_of_reset = 1'b0;
   bit fabric_out_of_reset = 1'b0;
 
   initial begin
-    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (RESET_CYCLES + 1) @(posedge hclk);
     @(negedge clk);
     rst_n = 1'b1;
     core_out_of_reset = 1'b1;
   end
 
   initial begin
-    repeat (RESET_CYCLES) @(posedge hclk);
+    repeat (RESET_CYCLES + 6) @(posedge hclk);
     @(negedge hclk);
     hrst_n = 1'b1;
     fabric_out_of_reset = 1'b1;

@@ -217,28 +217,34 @@ module tb_fabric;
   endfunction
 
   // bus: the interconnect keeps the slave of the data phase and takes its
-  // HREADYOUT; with no data phase of ours a default slave answers
+  // HREADYOUT; with no data phase of ours a default slave answers. On a lone
+  // bus HREADY is the slave's own HREADYOUT.
+  bit lone_bus = 1'b0;
   logic data_phase_ours;
   logic data_phase_transfer;
+  logic data_phase_foreign;
 
   always @(posedge hclk) begin
     if (!bus_rst_n) begin
       data_phase_ours <= 1'b0;
       data_phase_transfer <= 1'b0;
+      data_phase_foreign <= 1'b0;
     end else if (ahb_hready) begin
       data_phase_ours <= ahb_hsel;
       data_phase_transfer <= ahb_hsel && ahb_htrans[1];
+      data_phase_foreign <= !ahb_hsel && ahb_htrans[1];
     end
   end
 
-  assign ahb_hready = data_phase_ours ? ahb_hreadyout : 1'b1;
+  assign ahb_hready = (lone_bus || data_phase_ours) ? ahb_hreadyout : 1'b1;
 
-  // The slave's outputs in reset, judged at the edge after the one that set
-  // them. A fabric reset alone holds the bus with ahb_hreadyout low, after
-  // an ERROR under way. While the slave also sees the core reset it is a
-  // default slave, ready with OKAY unless a transfer addressed to it owns the
-  // data phase, which gets ERROR. An ERROR's first cycle is always followed
-  // by its second.
+  // The slave's outputs, judged at the edge after the one that set them.
+  // With no transfer of its own in the data phase it gives a zero-wait OKAY,
+  // in reset too, and another slave's data phase is judged only for
+  // ahb_hresp. A fabric reset alone holds a transfer of its own with
+  // ahb_hreadyout low, after an ERROR under way. While the slave also sees
+  // the core reset it is a default slave, which ends a transfer of its own
+  // with ERROR. An ERROR's first cycle is always followed by its second.
   longint hclk_edges = 0;
   longint slave_release_edge = 0;
   logic [1:0] reset_mode_seen = 2'b00;
@@ -255,19 +261,22 @@ module tb_fabric;
       if (outputs_seen == 2'b01 && {ahb_hreadyout, ahb_hresp} !== 2'b11) begin
         fail($sformatf("ahb_hreadyout %b ahb_hresp %b after the first cycle of an ERROR", ahb_hreadyout, ahb_hresp));
       end
+      if (!data_phase_transfer && ahb_hresp !== 1'b0) begin
+        fail($sformatf("ahb_hresp %b with no transfer of its own", ahb_hresp));
+      end
+      if (!data_phase_transfer && !data_phase_foreign && ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("ahb_hreadyout %b with no transfer of its own, reset %b and core reset %b seen", ahb_hreadyout,
+                       reset_mode_seen[1], reset_mode_seen[0]));
+      end
       if (reset_mode_seen == 2'b00) begin
         held_cycles++;
-        if (ahb_hreadyout !== 1'b0 && outputs_seen != 2'b01) begin
-          fail($sformatf("ahb_hreadyout %b ahb_hresp %b while a fabric reset alone holds the bus", ahb_hreadyout,
+        if (data_phase_transfer && ahb_hreadyout !== 1'b0 && outputs_seen != 2'b01) begin
+          fail($sformatf("ahb_hreadyout %b ahb_hresp %b while a fabric reset alone holds a transfer", ahb_hreadyout,
                          ahb_hresp));
         end
       end
       if (reset_mode_seen == 2'b01) begin
         default_cycles++;
-        if (!data_phase_transfer && {ahb_hreadyout, ahb_hresp} !== 2'b10) begin
-          fail($sformatf("ahb_hreadyout %b ahb_hresp %b with no transfer of its own in both resets", ahb_hreadyout,
-                         ahb_hresp));
-        end
         if (data_phase_transfer && ahb_hresp !== 1'b1) begin
           fail($sformatf("ahb_hresp %b in a transfer of its own in both resets", ahb_hresp));
         end
@@ -812,6 +821,14 @@ module tb_fabric;
     join
   endtask
 
+  // at power-up both resets are low together for at least 8 hclk cycles
+  task automatic power_up_reset();
+    fork
+      fabric_reset();
+      core_reset(int'($ceil(RESET_CYCLES * hclk_period / clk_period)));
+    join
+  endtask
+
   task automatic settle();
     hclk_cycles(4);
     clk_cycles(4);
@@ -827,7 +844,7 @@ module tb_fabric;
     clocks_on = 1'b1;
     #(3 * hclk_period);
     bus_rst_n <= 1'b1;
-    both_reset();
+    power_up_reset();
     settle();
     checking = 1'b1;
     $display("clk %0.3f ns, hclk %0.3f ns", clk_period, hclk_period);
@@ -840,7 +857,7 @@ module tb_fabric;
     if (only == "" || only == "resets") test_resets();
 
     $display("core reads checked %0d, configurations applied %0d", reads_checked, applies);
-    $display("bus outputs checked in %0d cycles held by a fabric reset, %0d as a default slave", held_cycles,
+    $display("bus outputs checked in %0d cycles of a fabric reset alone, %0d as a default slave", held_cycles,
              default_cycles);
     $display("closest macro read after a write %0.3f ns, closest write after a read %0.3f ns",
              closest_read_after_write, closest_write_after_read);

@@ -619,7 +619,7 @@
       clk_cycles(300);
     end
 
-    // a transfer taken while a fabric reset alone holds the bus waits for the release
+    // a transfer taken in a fabric reset alone waits for the release
     hclk_cycles(2);
     hrst_n_raw <= 1'b0;
     hclk_cycles(3);
@@ -694,6 +694,118 @@
     shadow_model = shadow_reset_value();
     check_shadow("after cut transfers");
 
+    // Transfers around the edge on which the slave enters reset, which is
+    // `lead` edges after the first address phase is taken. Every transfer
+    // taken up to that edge gets its usual response, and the first one taken
+    // after it is held. An ERROR under way completes once, and an IDLE behind
+    // it gets a zero-wait OKAY.
+    for (int kind = 0; kind < 5; kind++) begin
+      int lead;
+      int held_index;
+      lead = (kind == 0) ? 1 : (kind < 3) ? 0 : kind - 2;
+      @(posedge hclk);
+      #(hclk_period / 4.0);
+      case (kind)
+        0: begin
+          issue(1'b1, ADDR_LN_LEN, 32'd64);
+          issue(1'b1, ADDR_SM_SCALE, 32'h0000_0042);
+          held_index = 1;
+        end
+        1: begin
+          issue(1'b1, ADDR_SM_SCALE, 32'h0000_0042);
+          issue(1'b0, ADDR_SM_SCALE, '0);
+          held_index = 1;
+        end
+        default: begin
+          issue(1'b0, 12'h100, '0);
+          issue(1'b0, ADDR_STATUS, '0, 3'd2, TRANS_IDLE);
+          issue(1'b1, ADDR_SM_SCALE, 32'h0000_0042);
+          held_index = 2;
+        end
+      endcase
+      repeat (lead) @(posedge hclk);
+      if (lead > 0) begin
+        #(hclk_period / 4.0);
+      end
+      hrst_n_raw <= 1'b0;
+      hclk_cycles(RESET_CYCLES + 2);
+      hrst_n_raw <= 1'b1;
+      responses.delete();
+      for (int i = 0; i <= held_index; i++) begin
+        collect(response);
+        responses.push_back(response);
+      end
+      settle();
+      case (kind)
+        0: check_response(responses[0], 1'b0, 1, "length write one edge before the slave enters reset");
+        1: check_response(responses[0], 1'b0, 0, "write on the edge on which the slave enters reset");
+        default: begin
+          check_response(responses[0], 1'b1, 1, $sformatf("ERROR %0d edges before the slave enters reset", lead));
+          check_response(responses[1], 1'b0, 0, "IDLE behind an ERROR under way");
+        end
+      endcase
+      if (responses[held_index - 1].edge_number >= slave_release_edge) begin
+        fail($sformatf("entry edge case %0d: a transfer before the held one ends after the reset", kind));
+      end
+      check_held(responses[held_index], $sformatf("first transfer taken in reset, entry edge case %0d", kind));
+    end
+    shadow_model = shadow_reset_value();
+    check_shadow("after transfers around the entry edge");
+
+    // IDLE, BUSY and another slave's transfer get a zero-wait OKAY in a
+    // fabric reset alone, around a held transfer
+    hrst_n_raw <= 1'b0;
+    hclk_cycles(4);
+    issue(1'b1, ADDR_SM_SCALE, 32'h1, 3'd2, TRANS_IDLE);
+    issue(1'b0, ADDR_GAMMA, '0, 3'd2, TRANS_BUSY);
+    issue(1'b1, ADDR_SM_LEN, 32'd3, 3'd2, TRANS_NONSEQ, 1'b0);
+    issue(1'b1, ADDR_SM_SCALE, 32'h2, 3'd2, TRANS_IDLE);
+    issue(1'b1, ADDR_SM_SCALE, 32'h3);
+    issue(1'b0, ADDR_STATUS, '0, 3'd2, TRANS_IDLE);
+    for (int i = 0; i < 4; i++) begin
+      collect(response);
+      check_response(response, 1'b0, 0, $sformatf("IDLE case, transfer %0d in a fabric reset alone", i));
+    end
+    hclk_cycles(2);
+    if (response_queue.size() != 0 || hrst_n) begin
+      fail("IDLE case: the transfer behind ends before the release");
+    end
+    hrst_n_raw <= 1'b1;
+    collect(response);
+    check_held(response, "write behind IDLE and BUSY in a fabric reset alone");
+    collect(response);
+    check_response(response, 1'b0, 0, "IDLE behind a held transfer");
+    settle();
+    check_shadow("after the IDLE case");
+
+    // A slave alone on its bus is ready in a fabric reset alone while it
+    // holds nothing, so the next transfer is taken in reset and held. The
+    // COMMIT held so must not land.
+    lone_bus = 1'b1;
+    for (int trial = 0; trial < 2; trial++) begin
+      hrst_n_raw <= 1'b0;
+      hclk_cycles(4 + trial);
+      if (trial == 1) begin
+        issue(1'b1, ADDR_SM_SCALE, 32'h1, 3'd2, TRANS_IDLE);
+      end
+      issue(1'b1, ADDR_CTRL, 32'd1);
+      if (trial == 1) begin
+        collect(response);
+        check_response(response, 1'b0, 0, "IDLE on a lone bus in a fabric reset alone");
+      end
+      hclk_cycles(4);
+      if (response_queue.size() != 0 || hrst_n) begin
+        fail($sformatf("lone bus, trial %0d: a transfer taken in reset ends before the release", trial));
+      end
+      hrst_n_raw <= 1'b1;
+      collect(response);
+      check_held(response, $sformatf("lone bus, trial %0d: COMMIT taken in reset", trial));
+      settle();
+      expect_read(ADDR_STATUS, 32'd0, "STATUS after a COMMIT held on a lone bus");
+      expect_read(ADDR_CTRL, 32'd0, "CTRL after a COMMIT held on a lone bus");
+    end
+    lone_bus = 1'b0;
+
     // a commit and an event in the first cycle after a core reset
     write_random_shadow();
     rst_n_raw <= 1'b0;
@@ -711,8 +823,8 @@
     clk_cycles(300);
 
     // A held transfer ends with ERROR once the slave sees the core reset,
-    // which makes it a default slave. Once the core reset ends, the fabric
-    // reset alone holds the bus again.
+    // which makes it a default slave. Once the core reset ends, a transfer
+    // taken in the fabric reset alone is held again.
     write_random_shadow();
     commit_and_wait();
     hrst_n_raw <= 1'b0;
