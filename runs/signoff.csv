@@ -3,18 +3,18 @@ merlin_nlu,bench_gelu_latency_cycles,12
 merlin_nlu,bench_gelu_row_cycles,256
 merlin_nlu,bench_layernorm_row_cycles,273
 merlin_nlu,bench_softmax_row_cycles,537
-merlin_nlu,bench_traffic_end_ns,14467
-merlin_nlu,bench_traffic_start_ns,1417
-merlin_nlu,cell_area_um2,8317.76
+merlin_nlu,bench_traffic_end_ns,14487
+merlin_nlu,bench_traffic_start_ns,1437
+merlin_nlu,cell_area_um2,8371.46
 merlin_nlu,core_area_um2,18685.7
 merlin_nlu,die_area_um2,19317.9
-merlin_nlu,excepted_endpoints,4520
+merlin_nlu,excepted_endpoints,4532
 merlin_nlu,exceptions,11
-merlin_nlu,hold_slack_ns,0.013305
+merlin_nlu,hold_slack_ns,0.014441
 merlin_nlu,max_delays_ns,1
 merlin_nlu,period_ns,1
-merlin_nlu,power_mw,70.9255
-merlin_nlu,setup_slack_ns,0.018256
-merlin_nlu,synth_cells,47623
-merlin_nlu,timed_endpoints,36074
-merlin_nlu,wire_length_um,297663
+merlin_nlu,power_mw,70.9933
+merlin_nlu,setup_slack_ns,0.022321
+merlin_nlu,synth_cells,47448
+merlin_nlu,timed_endpoints,36090
+merlin_nlu,wire_length_um,294289
