@@ -9,9 +9,9 @@ protocols are specified in the interface document (Merlin-NLU interface),
 and the floorplan and clocking in the specification (Merlin-NLU
 specification, sections Floorplan and Clocks, resets and crossings). The
 sizes below are those of the frozen outline (Merlin-NLU specification,
-section RTL freeze), and the figures those of release 1.0 (commit
-f9a0832), made by runs 010 and 011 in ``runs/``, which agree to the last
-digit.
+section RTL freeze), and the figures those of release 1.1 (commit
+40e62f0), made by run 013 in ``runs/`` on the same sources and repeated by
+run 014 on that commit.
 
 Outline and pins
 ----------------
@@ -88,9 +88,9 @@ Power
 the top connects its grid to them (the LEF abstract gives both layers as
 pins). The block's static drop, from its M9
 pins to the cells, is held within 3% per rail (19 mV at 0.63 V) at the
-workload's power, with each memory counted at 2.5 mW. Run 010 measured
-70.9 mW at TT on the workload, 60.9 mW of it in the memories' typical
-model (an estimate), and a drop of 2.30% on ``VDD`` (16.1 mV) and 2.12% on
+workload's power, with each memory counted at 2.5 mW. Run 013 measured
+71.0 mW at TT on the workload, 60.9 mW of it in the memories' typical
+model (an estimate), and a drop of 2.31% on ``VDD`` (16.1 mV) and 2.13% on
 ``VSS``. The drops of the two levels add, so the chip's budget must leave
 room for the top grid's drop to these pins on top of the block's 2.3%, which
 leaves the top 0.7% of the 3% if it is shared out that way.
@@ -118,7 +118,7 @@ The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
 with a known internal delay and balance the four copies against each other
 and against the engines. The table gives the insertion (latest clock pin)
-and skew over every flop and memory clock pin in run 010.
+and skew over every flop and memory clock pin in run 013.
 
 .. list-table::
    :header-rows: 1
@@ -129,26 +129,26 @@ and skew over every flop and memory clock pin in run 010.
      - ``hclk`` insertion
      - ``hclk`` skew
    * - SS
-     - 270.7 ps
-     - 62.7 ps
-     - 175.6 ps
-     - 10.4 ps
+     - 258.8 ps
+     - 50.9 ps
+     - 181.9 ps
+     - 18.4 ps
    * - TT
-     - 194.6 ps
-     - 43.2 ps
-     - 127.4 ps
-     - 7.8 ps
+     - 188.0 ps
+     - 35.9 ps
+     - 132.6 ps
+     - 14.6 ps
    * - FF
-     - 152.9 ps
-     - 32.5 ps
-     - 101.0 ps
-     - 7.1 ps
+     - 150.5 ps
+     - 29.6 ps
+     - 105.7 ps
+     - 13.5 ps
 
-The earliest ``clk`` pins are the memories' (208.0 ps at SS), which are
+The earliest ``clk`` pins are the memories' (207.9 ps at SS), which are
 clocked ahead of the registers that launch into them (Merlin-NLU
 specification, section Clock tree). Over the flops alone the skew at SS is
-47.2 ps, and the mean arrival at the port registers, which the port budgets
-count from, is 221.5 ps.
+36.1 ps, and the mean arrival at the port registers, which the port budgets
+count from, is 218.8 ps.
 
 The Liberty models hold the block's own OCV in their setup and hold arcs
 (5% on cells and nets, 10% on the memories), but not in their
@@ -348,7 +348,7 @@ Throughput and latency
 The block is built with ``LANES`` = 4, so each stream beat of eight elements
 takes two cycles inside and throughput is half the 8-lane figure. The
 workload run of the testbench measures the steady-state row times below
-(run 010).
+(run 013).
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +377,17 @@ in flight (Merlin-NLU interface, section Input stream).
 Spare cells
 -----------
 
-The layout carries 583 spare cells in 52 clusters for metal-only changes,
+The layout carries 582 spare cells in 52 clusters for metal-only changes,
 1% of the placed cells. Each cluster holds two NAND2, two NOR2, an INVx1,
 an INVx2, a BUFx2, an AO21 and an OA21 (RVT), a scan flop (``SDFHx1``) on
 ``clk``, and a ``TIELOx1`` that ties every spare input low. Clusters in the
-tiles that hold ``hclk`` registers have a second flop on ``hclk`` (11 in
+tiles that hold ``hclk`` registers have a second flop on ``hclk`` (10 in
 all). One cluster stands in each tile of a 10 by 4 grid over the core, and a
 second one in each of the twelve tiles with the most lane cells. The spare
 outputs are open, the spare flops hang on their clock trees and are not in
 the scan chains, and all of them are kept out of repair. The spare cell
-report of the views lists every spare with its place and input ties (149
-in the west third, 232 in the middle third and 202 in the east third).
+report of the views lists every spare with its place and input ties (141
+in the west third, 239 in the middle third and 202 in the east third).
 
 Estimates
 ---------
@@ -418,7 +418,7 @@ Scan
      - both at 10 ns
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-450 flops each (359 at most in run 010). Each chain stays within one clock
+450 flops each (360 at most in run 013). Each chain stays within one clock
 domain, and two of them are on ``hclk``. The SDC gives each scan pin the clock of its chain,
 with 40% of that clock's period outside the block on both sides.
 ``test_mode`` takes the reset pins past their synchronizers, so the top

@@ -772,7 +772,7 @@ path between two registers of one clock.
      - Reason
    * - ``set_max_delay 1000 -ignore_clock_latency`` and
        ``set_false_path -hold``, ``clk`` to ``hclk``
-     - 29
+     - 30
      - 0
      - The clocks are asynchronous. Every path ends at a two-flop
        synchronizer or at a bus that its request qualifies, as the sign-off
@@ -786,13 +786,13 @@ path between two registers of one clock.
        testbench).
    * - The same, from ``rst_n`` and ``hrst_n``
      - 4
-     - 932
+     - 934
      - The reset pins are asynchronous and reach only their synchronizers in
        functional mode. In shift mode ``test_mode`` may take them past the
        synchronizers to the registers, and the tester holds them steady then.
    * - The same, from ``test_mode`` (shift mode only)
      - 0
-     - 930
+     - 932
      - ``test_mode`` is static through a test and steers only the reset
        bypass.
    * - The same, from ``scan_en`` and ``test_mode`` (layout only)
@@ -803,9 +803,9 @@ path between two registers of one clock.
 
 In shift mode ``scan_en`` is 1, so the scan flops' data inputs are not timed
 and no path crosses between the clocks. The counts are from our exception
-report (``make hold-report``) on the run 010 layout, distinct
-endpoints per mode, against 18,226 timed endpoints in func and 19,014 in
-shift. Sign-off counts 11 exceptions and 4,520 excepted endpoints over its
+report (``make hold-report``) on the run 013 layout, distinct
+endpoints per mode, against 18,234 timed endpoints in func and 19,024 in
+shift. Sign-off counts 11 exceptions and 4,532 excepted endpoints over its
 modes and corners and finds no blanket exception.
 
 Verification

@@ -626,10 +626,11 @@ write one edge before the slave enters reset: response ERROR, expected
 OKAY``).
 
 The figures below come from ``signoff run signoff/merlin_nlu.toml -j 8
---only bench,coverage,mutants``, run on commit 2d6b5e8 plus the
-uncommitted revision of the AHB slave that holds only the transfers
-addressed to it, with the ``[[extra_bench]]`` entry above, and from the
-same command on a copy of the configuration without that entry. The release
+--only bench,coverage,mutants``, run on the sources of commit 28bdf67
+(then a working tree) with the ``[[extra_bench]]`` entry above, and from
+the same command on a copy of the configuration without that entry. Run
+013, the whole sign-off on commit 28bdf67, gave the same coverage and
+mutant figures with the entry. The release
 bars read the bench alone, since an extra bench does not count at a
 release. The first column is the default-slave reset of release 1.0 (run
 010, commit 03a3ba3).
@@ -667,8 +668,8 @@ the scalar unit. The scan bypass of the reset synchronizer, which release
 1.0 left out, is now reached by the scan-test resets. In run 010 the
 sign-off gate-level check ran the bench on the synthesized and on the
 routed netlist of the default-slave reset, each from three random starts
-and from all ones, and all 22 of its items passed. It has not been run on
-the held fabric reset.
+and from all ones, and all 22 of its items passed. In run 013 it passed
+the same way on the held fabric reset.
 
 Own checks
 ----------

@@ -148,7 +148,7 @@ One line for each run that decided something. Slack figures are for
      - 8,318
      - SIGNOFF PASS and release bars pass, release 1.0; the same layout and figures as run 010
    * - 012
-     - after 94fae2e
+     - 476748c (working tree)
      - GDS, timing, logic and layout checks
      - +22.3
      - 0
@@ -157,3 +157,23 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,371
      - fabric reset alone holds a cut or taken AHB transfer again; 56,905 cells
+   * - 013
+     - 28bdf67
+     - GDS, whole sign-off, own checks, views (make signoff, clean clone)
+     - +22.3
+     - 0
+     - +14.4
+     - 3 tracks
+     - 0
+     - 8,371
+     - SIGNOFF PASS and release bars pass, release 1.1; 56,905 cells, 5,860 hold buffers, 582 spare cells
+   * - 014
+     - 40e62f0
+     - GDS, whole sign-off, own checks, views (make signoff, clean clone)
+     - +22.3
+     - 0
+     - +14.4
+     - 3 tracks
+     - 0
+     - 8,371
+     - SIGNOFF PASS with the record check, release 1.1; the same layout and figures as run 013
