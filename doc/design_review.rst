@@ -5,7 +5,9 @@ Before design work started, the plan was reviewed with nothing but the
 requirements beside it. Each finding below comes with the case that fails,
 and the plan or the interface document was changed to fix it. A second
 reading of the plan found six more cases, S1 to S6, all fixed in the interface
-document. The covering column says what ran, and where.
+document. Later cases came from runs and from reviews of the changes that
+they led to: S7 to S9 on the AHB slave's reset, and S10 and S11 on the
+memory clocks. The covering column says what ran, and where.
 
 Plan review
 -----------
@@ -261,3 +263,30 @@ Second review
        power-up and the end of scan test, asserts both resets together for
        at least 8 ``hclk`` cycles with both clocks running.
      - resets run, four-state runs on the RTL and the layout netlist
+   * - S10
+     - Sign-off's power report on the workload (run 015) put 40.9 mW on
+       the memory model, 39.8 mW of it at the clock pins, because each
+       macro's ``rclk`` and ``wclk`` ran on every cycle while a macro reads
+       or writes on 4 to 21% of them. Each memory took 3.9 to 5.5 mW, over
+       the 2.5 mW at which the specification counts it.
+     - moderate
+     - Each macro clock is gated by the registered request that the macro
+       acts on, and ``scan_en`` opens the gate. The clock tree feeds each
+       gate from the net that keeps the memory clock ahead of its launch
+       registers, and the gate drives the pin through a leaf buffer.
+     - run 016 (memories 5.7 mW); the eleven runs and the resets run with
+       the bound assertions, on the RTL and both netlists; the memory clock
+       bench; the memory wrapper's unit bench; equivalence; clock report
+   * - S11
+     - A review of S10's change against the plan found no failing case, but
+       seven statements that it left wrong or unclear: the clock tree
+       section still fed a driver from the tree with no gate, the rule of
+       one edge per request did not say that scan shift and the first edge
+       of a reset are exceptions, the request gates and their reset
+       behaviour were not listed, the memory clock rule named only ``clk``,
+       and the capture gate's place was given in flops, not edges.
+     - minor
+     - The specification's Units, Resets, Scan and clock gating, and Clock
+       tree sections now state each point.
+     - documents; the memory wrapper's unit bench checks one edge per
+       request and every edge in scan shift

@@ -243,6 +243,31 @@ written from the Liberty view.
      - clk
      - eight INT8 values of one beat
 
+Each macro clock runs only on a cycle where the macro acts. The wrapper
+registers the write request, and that registered request drives the macro's
+write enable and opens a clock gate on its write clock, so in functional
+operation ``wclk`` gives the macro one rising edge for each write and none
+on any other cycle. The read side does the same with the registered read
+request on ``rclk``, and the read data stays on the macro's outputs until
+the next read. The registered requests take no reset, so a request taken
+just before a reset still reaches its macro on the first edge in reset, and
+at power-up a macro may take a write or two at random before the core reset
+ends. Neither is seen at the ports, because a row buffer is written before
+it is read and gamma and beta are undefined until the software writes them.
+In scan shift ``scan_en`` opens both gates, so the macros are clocked on
+every shift cycle.
+
+A wrapper has five request gates: the write gate of the address and data
+registers, the address gate of the read address register, the capture gate
+of the read data register, and the two macro clock gates
+(``u_write_gate_macro`` on ``wclk`` and ``u_address_gate_macro`` on
+``rclk``, the edge at which the macro takes the read address). Their
+enables follow the requests, and unlike the pipeline gates they are not
+forced open in reset. The model charges 1.345 pJ for each edge, rising or
+falling, at a clock pin, so an ungated pair of clocks on ``clk`` costs 5.4
+mW a macro, and 3.8 mW for gamma and beta, whose ``wclk`` is ``hclk`` (run
+015 record).
+
 Macro inputs come from flops, and macro outputs are registered before they
 are used. Multipliers of 16 by 16 bits or wider take two pipeline stages.
 The running max, the sum and the sum of squares are single-cycle loops, so
@@ -442,8 +467,9 @@ the reset.
    * - Minimum length, with the clock running
      - 8
 
-A memory wrapper's read-capture gate enable sits three flops behind its
-read request and is not forced open. It settles within the margin, and no
+A memory wrapper's capture gate opens on the edge after the macro's read
+edge, two edges after the read request is taken, and is not forced open.
+Its enable settles within the margin, and no
 beat leaves a memory wrapper during a reset in any case. So ``rst_n`` must
 stay low for 8 ns and ``hrst_n`` for 20 ns. In scan test the pins bypass the
 synchronizers, and the gate latches open in the low phase before the first
@@ -522,7 +548,9 @@ Clock gates are ``ICG*`` cells behind ``nlu_clock_gate``, with the test
 enable on ``scan_en``, so all gated clocks run during shift. Each pipeline
 stage has a gate of its own, enabled by that stage's valid bits, so a unit
 idles whenever it holds no beat, whatever row is at the input. The reset
-forces these enables on, as described under Resets.
+forces these enables on, as described under Resets. Each memory wrapper has
+five request gates, enabled by its requests and not forced open in reset
+(see Units).
 
 Floorplan
 ---------
@@ -639,17 +667,21 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge on M5. The target is 350 ps
 or less of insertion at SS with 80 ps or less of skew, counted over all
-clock pins, the memories' included. A memory clock pin loads about as much
-as 50 flops, so each has its own driver. The memory model asks 50 ps of
-hold on every input at every corner, while its launch registers sit on
-shallow gated branches, so a driver beside the nearest leaf clocked the
-memory 30 to 40 ps after the registers that launch into it (run 008 record).
-Each driver is therefore fed from the tree net, and sized, that brings the
-memory clock closest to 25 ps before the mean arrival of its launch
-registers, but no more than 15 ps before the earliest register of its
-clock, so that the skew over all clock pins stays well under 80 ps. The
-tree is built with clock wires estimated on M5 and with large buffers.
-The port budgets count from the mean clock arrival at the port registers, so
+clock pins, the memories' included. Each memory clock pin sits behind its
+own request gate and loads about as much as 50 flops, so the gate drives
+it through a leaf buffer of its own placed beside the pin. The memory
+model asks 50 ps of hold on every input at every corner, while its launch
+registers sit on shallow gated branches, so a driver beside the nearest
+leaf clocked the memory 30 to 40 ps after the registers that launch into it
+(run 008 record). The request gate's clock input is therefore taken from
+the tree net, and the buffer behind the gate sized, that brings the memory
+clock closest to 25 ps before the mean arrival of its launch registers, but
+no more than 15 ps before the earliest register of its clock, so that the
+skew over all clock pins stays under 80 ps. The rule holds for the gamma
+and beta write clocks on ``hclk`` as well, and both figures are measured
+at the macro pin, through the gate. The gate's own delay is taken
+up by that choice of tree net (run 016 record). The tree is built with
+clock wires estimated on M5 and with large buffers. The port budgets count from the mean clock arrival at the port registers, so
 these registers are kept within 30 ps of their mean. ``hclk`` has a small
 separate tree near the south edge.
 

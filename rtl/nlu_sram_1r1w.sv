@@ -3,6 +3,8 @@
 // macro stores the word one wclk edge later. The read side captures the
 // address on a read request, the macro reads on the next rclk edge, and the
 // word is registered on the edge after that, where it holds until the next read.
+// The macro's own clocks are gated by the registered requests, so it sees an
+// edge only on a cycle where it writes or reads.
 module nlu_sram_1r1w (
   input logic wclk,
   input logic rclk,
@@ -17,12 +19,14 @@ module nlu_sram_1r1w (
 );
 
   logic write_clk;
+  logic macro_write_clk;
   logic wen_reg;
   logic [6:0] waddr_reg;
   logic [63:0] wdata_reg;
   logic [63:0] wmask_reg;
 
   logic address_clk;
+  logic macro_read_clk;
   logic capture_clk;
   logic ren_reg;
   logic capture_reg;
@@ -65,12 +69,29 @@ module nlu_sram_1r1w (
     raddr_reg <= rd_addr;
   end
 
+  // macro clocks
+  // The names keep the wrapper's gate prefixes, because the reset checks pick
+  // out the memory request gates by name.
+  nlu_clock_gate u_write_gate_macro (
+    .clk(wclk),
+    .enable(wen_reg),
+    .scan_en(scan_en),
+    .gated_clk(macro_write_clk)
+  );
+
+  nlu_clock_gate u_address_gate_macro (
+    .clk(rclk),
+    .enable(ren_reg),
+    .scan_en(scan_en),
+    .gated_clk(macro_read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(rclk),
+    .rclk(macro_read_clk),
     .ren_in(ren_reg),
     .raddr_in(raddr_reg),
     .rdata_out(macro_rdata),
-    .wclk(wclk),
+    .wclk(macro_write_clk),
     .wen_in(wen_reg),
     .waddr_in(waddr_reg),
     .wdata_in(wdata_reg),
