@@ -464,7 +464,7 @@ interface document (section Resets) state the rules, and the assertions of
        clock gate's enable is high. In functional mode these are the edges
        at which the reset pin was low two edges before (the two-flop
        synchronizer), and in scan test the edges at which it is low.
-     - every ``ICGx1_ASAP7_75t_R`` cell, except the three gates of each
+     - every ``ICGx1_ASAP7_75t_R`` cell, except the five gates of each
        memory wrapper, which follow the wrapper's requests
    * - gate closed after reset
      - on the first edge at which the domain's flops are out of reset, a
@@ -476,6 +476,12 @@ interface document (section Resets) state the rules, and the assertions of
        low, its valid bits are clear
      - every ``nlu_exp_lane``, ``nlu_prob_lane``, ``nlu_norm_lane``,
        ``nlu_gelu_lane``, ``nlu_add_tree`` and ``nlu_max_tree``
+   * - memory clocks
+     - a memory macro sees a rising ``rclk`` only with ``ren_in`` high and a
+       rising ``wclk`` only with ``wen_in`` high, unless ``scan_en`` is high.
+       The request is read as it stood 1 ps before the edge, because it
+       changes on the same edge of the ungated clock.
+     - every ``fakeregfile_128x64``, from ``tb/merlin_nlu_memory_clocks.sv``
 
 The bench file itself may not reach inside the design under sign-off's
 rules, so the assertions build with the bench as a second bench of the same
@@ -488,6 +494,22 @@ resets run only:
     top = "merlin_nlu_tb"
     files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
     plusargs = ["+test=resets"]
+
+The memory wrappers gate each macro's clocks with its registered requests
+(specification, section Units), which the ports cannot show either, so the
+memory-clock assertion builds with the bench as a third bench of the top. It
+takes the workload, softmax, layer-norm, mixed, ahb and resets runs, which
+give the eight macros about 80,000 clock edges. Note that sign-off runs an
+extra bench only in its coverage and mutant checks. The wrapper's unit bench
+(``unit-fabric-sram``) counts the macro's edges under random traffic on both
+ports: one in the cycle after each request, none in any other, and one in
+every cycle with ``scan_en`` high. With the read gate's enable tied to 1 in a
+copy of ``rtl/``, every run of the third bench fails from the first ``clk``
+edge (``macro rclk edge with ren_in 0``) while the bench alone passes. The
+unit bench fails with either gate's enable tied to 1 or to 0. On the gated
+RTL the mutant check with all three benches catches 30 of 30 mutants and 19
+of 20 in control logic, with 96 below as the survivor. Mutant 26, ``scan_en``
+stuck at 0 on a new write gate, is set aside as a change in scan mode.
 
 The mutant check simulates the design flattened, with its nets renamed and
 only the kit cells and the memory macros left as instances. There the

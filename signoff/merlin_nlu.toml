@@ -109,3 +109,9 @@ reason = "The slave decodes only HTRANS[1], because it treats SEQ as NONSEQ and 
 top = "merlin_nlu_tb"
 files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
 plusargs = ["+test=resets"]
+
+# A checker bound into every memory macro holds its gated clocks to its requests, on the runs that use the memories most.
+[[extra_bench]]
+top = "merlin_nlu_tb"
+files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_memory_clocks.sv"]
+plusargs = ["+test=workload", "+test=softmax", "+test=layernorm", "+test=mixed", "+test=ahb", "+test=resets"]
