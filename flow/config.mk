@@ -21,9 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN = 1.08
+# The outline was fixed at RTL freeze, where 52% utilization at 4 lanes gave it.
+export DIE_AREA = 0 0 196.56 98.28
+export CORE_AREA = 1.08 1.08 195.48 97.20
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl

@@ -31,13 +31,15 @@ proc leaf_drivers {net} {
   return $leaves
 }
 
-# Each memory clock pin gets a copy of the nearest leaf driver of its clock, fed from the same net, and
-# is moved to its final tap below. The copies are kept out of later repair.
+# Each memory request gate is fed from the net above the leaf driver of its clock nearest to the memory
+# pin, and drives the pin through a copy of that leaf driver, placed beside the pin. Both are moved to
+# their final tap below, and the copies are kept out of later repair.
 set count 0
 set memory_drivers {}
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin net_name
+  lassign $entry inst_name pin gate_name net_name
   set inst [$block findInst $inst_name]
+  set gate [$block findInst $gate_name]
   set root [$block findNet $net_name]
   set iterm [$inst findITerm $pin]
   lassign [centre [$iterm getBBox]] pin_x pin_y
@@ -54,12 +56,14 @@ foreach entry $::memory_clock_pins {
     }
   }
   if {$best eq ""} { error "no leaf driver of $net_name for $inst_name/$pin" }
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
 
   set name "memory_clock_[incr count]"
   set driver [odb::dbInst_create $block [$best getMaster] $name]
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
-  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  $iterm disconnect
+  [$driver findITerm A] connect [[$gate findITerm GCLK] getNet]
   [$driver getFirstOutput] connect $output
   $iterm connect $output
 
@@ -69,9 +73,9 @@ foreach entry $::memory_clock_pins {
   $driver setLocation $x [expr {$pin_y - [[$driver getMaster] getHeight] / 2}]
   $driver setPlacementStatus PLACED
   set_dont_touch [get_cells $name]
-  lappend memory_drivers [list $name $inst_name $pin]
-  puts [format "Clock tree: %s/%s on %s beside %s, %.1f um from it" $inst_name $pin $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  lappend memory_drivers [list $name $inst_name $pin $gate_name]
+  puts [format "Clock tree: %s/%s on %s behind %s, fed beside %s, %.1f um from it" $inst_name $pin $name \
+    $gate_name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement

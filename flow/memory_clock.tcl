@@ -2,9 +2,11 @@
 #
 # A memory input must hold for 50 ps after the memory's clock at every corner, and the registers that
 # launch into it sit on shallow gated branches that reach them well before a leaf beside the memory.
-# So each memory clock driver is fed from the tree net, and sized, so that its clock comes closest to
-# 25 ps before the mean arrival of its own launch registers, rather than from the nearest leaf. Only
-# nets behind the same clock gates as the memory's own clock are taken, so the memory keeps its clock. The
+# So each memory request gate is fed from the tree net, and the leaf buffer behind it sized, so that the
+# memory's clock comes closest to 25 ps before the mean arrival of its own launch registers, rather
+# than from the nearest leaf. Only nets behind the same clock gates as the request gate's own clock are
+# taken, so the memory keeps its clock, and never the clock port's own net, which would load the port's
+# wire ahead of the root buffer. The
 # registers' own spread is about 43 ps at the slow corner against the 80 ps skew limit, so a memory
 # pin may come up to 15 ps before the earliest register of its clock and no earlier. Each candidate is
 # tried in turn, and the arrival is read on the rising edge at the slow corner with placement
@@ -102,30 +104,32 @@ proc retap_memory_clocks {drivers} {
   }
 
   foreach entry $drivers {
-    lassign $entry driver_name inst_name clock_pin
+    lassign $entry driver_name inst_name clock_pin gate_name
     set driver [$block findInst $driver_name]
     set inst [$block findInst $inst_name]
+    set gate [$block findInst $gate_name]
     set registers [launch_registers $inst $clock_pin]
     if {![llength $registers]} { error "no launch register found for $inst_name/$clock_pin" }
 
     set arrivals [lmap register $registers { clock_arrival [$register getName]/CLK }]
     set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set original [[$driver findITerm A] getNet]
+    set gate_clock [$gate findITerm CLK]
+    set original [$gate_clock getNet]
     set reference [lindex [lsort -real -index 1 [lmap register $registers arrival $arrivals { list $register [expr {abs($arrival - $launch)}] }]] 0 0]
     set floor [expr {[dict get $earliest [clock_root $reference]] - $::memory_skew_allowance}]
     set target [expr {$launch - $::memory_lead}]
 
-    # the net it has and every net above the launch register nearest the mean arrival
+    # the net that the gate has and every net above the launch register nearest the mean arrival
     set chosen ""
     set best 1e9
     set held [$driver isDoNotTouch]
     $driver setDoNotTouch 0
-    # Only a net behind the same clock gates as the memory's own clock carries the same clock.
+    # Only a net behind the same clock gates as the request gate's own clock carries the same clock.
     set gates [gates_above $original]
     foreach net [concat [list $original] [clock_nets_above $reference]] {
-      if {[gates_above $net] ne $gates} continue
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $net
+      if {[gates_above $net] ne $gates || [llength [$net getBTerms]]} continue
+      $gate_clock disconnect
+      $gate_clock connect $net
       foreach master $::memory_clock_masters {
         $driver swapMaster [[ord::get_db] findMaster $master]
         estimate_parasitics -placement
@@ -139,12 +143,12 @@ proc retap_memory_clocks {drivers} {
       }
     }
     lassign $chosen net master
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $net
+    $gate_clock disconnect
+    $gate_clock connect $net
     $driver swapMaster [[ord::get_db] findMaster $master]
     $driver setDoNotTouch $held
-    puts [format "Memory clock: %s/%s by %s from %s at %.1f ps, launch registers at %.1f ps on average (%d), earliest register %.1f" \
-      $inst_name $clock_pin $master [$net getName] $chosen_at $launch [llength $registers] $floor]
+    puts [format "Memory clock: %s/%s by %s behind %s from %s at %.1f ps, launch registers at %.1f ps on average (%d), earliest register %.1f" \
+      $inst_name $clock_pin $master $gate_name [$net getName] $chosen_at $launch [llength $registers] $floor]
   }
   estimate_parasitics -placement
   foreach entry $drivers {

@@ -11,6 +11,8 @@ MEMORY = "fakeregfile_128x64"
 MAX_CHAIN = 450
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
+DIE = (0.0, 0.0, 196.56, 98.28)
+CORE = (1.08, 1.08, 195.48, 97.20)
 CHANNEL_UM = 10.0
 SCAN_EN_FANOUT = 64
 SLVT_SHARE = 35.0
@@ -305,7 +307,7 @@ def placed_checks(design, lef, config, report):
     third = width / 3.0
 
     # outline
-    report.check("outline", abs(width - 2 * height) <= 0.001 * width, f"die {width:.3f} x {height:.3f} um")
+    report.check("aspect ratio", abs(width - 2 * height) <= 0.001 * width, f"die {width:.3f} x {height:.3f} um")
 
     # memories
     memories = {name: part for name, part in design.components.items() if part["master"] == MEMORY}
@@ -560,9 +562,11 @@ def utilization_check(design, lef, config, report):
     core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows), max(row[2] for row in design.rows), max(row[3] for row in design.rows))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cells + memories) / core_area
-    target = float(config.get("CORE_UTILIZATION", "nan"))
-    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE and target == UTILIZATION,
-                 f"{utilization:.1f}% at the floorplan ({cells:.0f} um2 of cells with scan flops and {memories:.0f} um2 of memories over {core_area:.0f} um2 of core), CORE_UTILIZATION {target:g}")
+    report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% at the floorplan ({cells:.0f} um2 of cells with scan flops and {memories:.0f} um2 of memories over {core_area:.0f} um2 of core)")
+    outline = [tuple(float(value) for value in config.get(name, "").split() or [float("nan")]) for name in ("DIE_AREA", "CORE_AREA")]
+    report.check("frozen outline", outline == [DIE, CORE] and design.die == DIE,
+                 f"die {design.die} and settings DIE_AREA {outline[0]}, CORE_AREA {outline[1]}, frozen at {DIE} and {CORE}")
 
 
 def statistics(design, lef, report):

@@ -5,6 +5,8 @@
 # or other logic. The buffers are then taken out of this session's copy of the design and every class's
 # endpoints are timed at one corner in each mode, on placement estimates, so the report shows which
 # mode and corner needs each class and how far the capture clock arrives after the launch clock.
+# The timer gives a path's clock skew as launch minus capture, with the early launch and the late
+# capture arrival and before the reconvergence credit, so the report turns its sign.
 
 set corner $::env(HOLD_CORNER)
 set report_file $::env(HOLD_REPORT)
@@ -145,6 +147,7 @@ proc median {values} {
 
 puts $report ""
 puts $report "Hold slack without the buffers at $corner (ps), and the capture clock's arrival after the launch clock's"
+puts $report "(late capture against early launch, before the reconvergence credit)"
 puts $report [format "%-32s %-6s %7s %8s %8s %8s %9s %9s" class mode ends worst "below 0" "0 to 20" "skew med" "skew max"]
 set examples {}
 foreach class [lsort [array names endpoints]] {
@@ -158,7 +161,7 @@ foreach class [lsort [array names endpoints]] {
     foreach end [find_timing_paths -path_delay min -to $pins -scenes $mode -endpoint_path_count 1 -group_path_count 100000] {
       set slack [expr {[$end slack] / 1e-12}]
       lappend slacks $slack
-      lappend skews [expr {[$end clk_skew] / 1e-12}]
+      lappend skews [expr {-[$end clk_skew] / 1e-12}]
       if {$slack < $worst} {
         set worst $slack
         set worst_end [get_full_name [$end pin]]
