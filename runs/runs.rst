@@ -177,3 +177,23 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,371
      - SIGNOFF PASS with the record check, release 1.1; the same layout and figures as run 013
+   * - 015
+     - 28bdf67 (run 013's sign-off folder)
+     - power report read, no new layout
+     - +22.3
+     - 0
+     - +14.4
+     - 3 tracks
+     - 0
+     - 8,371
+     - memory model 40.9 of 71.0 mW on the workload, 39.8 mW at its clock pins; gated estimate 5.7 mW
+   * - 016
+     - a0a89d8 (working tree)
+     - GDS, timing, layout, power, IR and clock checks
+     - +20.0
+     - 0
+     - +14.2
+     - 2 tracks
+     - not run
+     - 8,105
+     - memory clocks gated by request: memories 5.74 mW, power 35.6 mW; outline fixed by setting; 3,679 hold buffers
