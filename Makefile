@@ -29,7 +29,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(BUILD) NLU_NETLIST=$(NETLIST) NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)" $(FLOW_TOOL_VARS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route finish gds picture defs check-floorplan early ci-flow ci signoff hold-report clean-flow FORCE
+.PHONY: synth floorplan place cts grt route finish gds picture defs check-floorplan early ci-flow ci signoff hold-report power-report clean-flow FORCE
 
 synth: $(NETLIST)
 
@@ -175,7 +175,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
 	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu; status=$$?; \
-		$(MAKE) checks check-floorplan views check-liberty check-views hold-report && exit $$status
+		$(MAKE) checks check-floorplan views check-liberty check-views hold-report power-report && exit $$status
 
 # Hold buffers by class at each corner, and the endpoints of each timing exception, on the routed layout
 hold-report:
@@ -187,6 +187,15 @@ hold-report:
 	EXCEPTION_DB=$(RESULTS)/6_final.odb EXCEPTION_REPORT=$(REPORTS)/exceptions.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT_SCRIPT) scripts/exception_report.tcl > $(LOGS)/exceptions.log 2>&1 || (tail -5 $(LOGS)/exceptions.log; false)
 	grep -c "" $(REPORTS)/exceptions.txt
+
+# The memories' power on the workload, split into clock pins, other pins and leakage, from the sign-off folder
+POWER_SIGNOFF ?= build/signoff/merlin_nlu
+
+power-report:
+	mkdir -p build/checks/power
+	python3 scripts/memory_power.py $(POWER_SIGNOFF) > build/checks/power/memory_power.txt || \
+		(cat build/checks/power/memory_power.txt; false)
+	grep "all memories" build/checks/power/memory_power.txt
 
 clean-flow:
 	rm -rf $(BUILD)

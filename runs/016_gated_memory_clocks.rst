@@ -169,10 +169,10 @@ Power
 (mW, TT, workload activity)::
 
     instance                             rclk   wclk  other   leak  total   read  write
-    u_exp_buffer.u_sram_hi.u_macro      0.285  0.285  0.008  0.129  0.707  0.106  0.106
-    u_gamma_beta.u_sram_beta.u_macro    0.570  0.048  0.002  0.129  0.748  0.212  0.044
+    u_exp_buffer.u_sram_hi.u_macro      0.285  0.285  0.008  0.129  0.708  0.106  0.106
+    u_gamma_beta.u_sram_beta.u_macro    0.570  0.048  0.001  0.129  0.748  0.212  0.044
     u_row_buffer_a.u_sram_hi.u_macro    0.285  0.285  0.010  0.129  0.709  0.106  0.106
-    all memories                        2.852  1.806  0.050  1.031  5.739
+    all memories                        2.852  1.806  0.051  1.031  5.740
 
 The memories' own power came out at 5.74 mW, as estimated in run 015.
 

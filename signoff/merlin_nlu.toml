@@ -115,3 +115,13 @@ plusargs = ["+test=resets"]
 top = "merlin_nlu_tb"
 files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_memory_clocks.sv"]
 plusargs = ["+test=workload", "+test=softmax", "+test=layernorm", "+test=mixed", "+test=ahb", "+test=resets"]
+
+# Power on the workload at TT. macro_power_mw is the memory model's own power plus the 2.5 mW a memory
+# that the limits add for IR drop, so 40 mW leaves the eight macros 20 mW, 2.5 mW each, of their own.
+[[goal]]
+figure = "power_mw"
+max = 52
+
+[[goal]]
+figure = "macro_power_mw"
+max = 40
