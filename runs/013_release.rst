@@ -106,6 +106,9 @@ where 616 capture registers now sit on a gated branch clocked about 30 ps
 before their launch register, against 449 in run 011. The tree builder
 placed the gated branches differently after the small netlist change. We
 did not rebalance those branches, and the count stays above release 1.0's.
+Run 016 found that the hold report gave the skew with the wrong sign: these
+capture registers are clocked about 30 ps after their launch register in
+the hold view, not before it.
 
 The command's notes say what it left out: the RTL comparison rests on
 20,000 random cycles for 1,576 of 26,778 compare points, the DRC deck ran
