@@ -18,10 +18,11 @@ LAYOUT_DB ?= $(firstword $(wildcard $(LAYOUT_STAGES:%=$(CHECKS_RESULTS)/%.odb)) 
 POPPY_SIM = timeout 1200 $(POPPY) sim --seed 1 --threads 4
 LAYPNR_RUN = timeout 1800 $(LAYPNR) -threads 4 -exit
 
-.PHONY: checks scan-shift xprop clock-report vt-share layout-netlist FORCE_CHECKS
+.PHONY: checks scan-shift xprop clock-report vt-share netlist-benches layout-netlist FORCE_CHECKS
 
-# every check on the latest layout, the four-state run on the RTL and on the layout netlist
-checks: scan-shift xprop clock-report vt-share
+# every check on the latest layout, the four-state run on the RTL and on the layout netlist, and the
+# extra benches on both netlists
+checks: scan-shift xprop clock-report vt-share netlist-benches
 	$(MAKE) xprop XPROP_NETLIST=$(LAYOUT_NETLIST)
 
 # netlist of the layout database
@@ -102,5 +103,82 @@ VT_DESIGN ?= $(LAYOUT_NETLIST)
 
 vt-share: $(VT_DESIGN)
 	python3 scripts/vt_share.py $(VT_DESIGN)
+
+# Extra benches of the sign-off configuration, every run of each, on the synthesized and the layout netlist
+SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/merlin_nlu.v
+EXTRA_BENCH_CONFIG ?= signoff/merlin_nlu.toml
+NETBENCH_DIR := $(CHECKS_BUILD)/netbench
+NETBENCH_NETLIST_synth = $(SYNTH_NETLIST)
+NETBENCH_NETLIST_layout = $(LAYOUT_NETLIST)
+
+# one line a run: bench number, top, files and plusargs, separated by tabs
+define EXTRA_BENCH_RUNS
+import sys, tomllib
+with open(sys.argv[1], "rb") as config:
+    benches = tomllib.load(config).get("extra_bench", [])
+if not benches:
+    sys.exit(f"no extra bench in {sys.argv[1]}")
+for number, bench in enumerate(benches, 1):
+    for plusargs in bench.get("plusargs", [""]):
+        print(number, bench["top"], " ".join(bench["files"]), plusargs, sep="\t")
+endef
+export EXTRA_BENCH_RUNS
+
+.PHONY: netlist-benches-synth netlist-benches-layout
+
+netlist-benches: netlist-benches-synth netlist-benches-layout
+
+netlist-benches-layout: $(LAYOUT_NETLIST)
+
+# The simulator drops a bind whose target module is absent with only a warning, and shows the first three.
+# So each bind target is counted in the netlist first. One that is missing is accepted only as an RTL module
+# that synthesis flattened, and every run must show exactly that many dropped binds.
+netlist-benches-synth netlist-benches-layout: netlist-benches-%: $(CELL_LIST)
+	rm -rf $(NETBENCH_DIR)/$*
+	mkdir -p $(NETBENCH_DIR)/$*
+	test -f $(NETBENCH_NETLIST_$*)
+	test -n "$(strip $(RTL_FILES))"
+	python3 -c "$$EXTRA_BENCH_RUNS" $(EXTRA_BENCH_CONFIG) > $(NETBENCH_DIR)/$*/runs.txt
+
+	@status=0; \
+	for number in $$(cut -f1 $(NETBENCH_DIR)/$*/runs.txt | uniq); do \
+		files=$$(awk -F '\t' -v number=$$number '$$1 == number { print $$3; exit }' $(NETBENCH_DIR)/$*/runs.txt); \
+		touch $(NETBENCH_DIR)/$*/bench$$number.dropped; \
+		for target in $$(sed -n 's/^ *bind  *\([A-Za-z_][A-Za-z0-9_$$]*\) .*/\1/p' $$files); do \
+			count=$$(grep -c "^ *$$target " $(NETBENCH_NETLIST_$*)); \
+			if [ $$count -gt 0 ]; then \
+				echo "$* bench $$number: bind to $$target on $$count instances"; \
+			elif grep -q "^module $$target\b" $(RTL_FILES); then \
+				echo "$* bench $$number: bind to $$target not run, RTL module flattened by synthesis"; \
+				echo $$target >> $(NETBENCH_DIR)/$*/bench$$number.dropped; \
+			else \
+				echo "$* bench $$number: bind to $$target has no instance in $(NETBENCH_NETLIST_$*)"; \
+				status=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
+
+	@status=0; \
+	while IFS="$$(printf '\t')" read -r number top files plusargs; do \
+		name=$$(printf 'bench%s_%s' $$number "$$plusargs" | tr -cs 'A-Za-z0-9' '_'); \
+		log=$(NETBENCH_DIR)/$*/$$name.log; \
+		start=$$(date +%s); \
+		$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(NETBENCH_NETLIST_$*) $$files --top $$top \
+			$$plusargs +period_ns=1.0 < /dev/null > $$log 2>&1; \
+		code=$$?; \
+		seconds=$$(( $$(date +%s) - start )); \
+		dropped=$$(sed -n -e 's/.*the target of this bind does not exist.*/1/p' \
+			-e 's/^poppy: warning: \([0-9]*\) more like \[row 1023\].*/\1/p' $$log | awk '{ sum += $$1 } END { print sum + 0 }'); \
+		expected=$$(grep -c "" $(NETBENCH_DIR)/$*/bench$$number.dropped); \
+		if [ $$code -eq 0 ] && [ $$dropped -eq $$expected ] && grep -q "^BENCH PASS" $$log; then \
+			echo "$* bench $$number $$plusargs: PASS in $$seconds s"; \
+		else \
+			echo "$* bench $$number $$plusargs: FAIL in $$seconds s (exit $$code, $$dropped binds dropped, $$expected expected), $$log"; \
+			grep -m 3 "^ERROR\|^BENCH FAIL\|error:" $$log; \
+			status=1; \
+		fi; \
+	done < $(NETBENCH_DIR)/$*/runs.txt; \
+	exit $$status
 
 FORCE_CHECKS:
