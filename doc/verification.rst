@@ -778,3 +778,20 @@ the placed design. Each was seen to fail once on a bad input.
        an open input
      - the database of run 007, which has no spare cells, and one spare
        input disconnected
+
+Sign-off runs the two extra benches on the RTL only, so
+``make netlist-benches`` runs every run of both entries on the synthesized
+and on the layout netlist, in the four-state simulator from all X, and
+``make signoff`` runs it with the checks above. There the reset assertions
+bind to all 185 ``ICGx1_ASAP7_75t_R`` cells and the memory-clock assertion
+to all eight macros. The valid-bit assertion cannot apply, because
+synthesis flattens the lane and tree modules. The simulator drops a bind to
+a missing module with only a warning, so the target lists every bind target
+with its instance count, and fails when one that is not an RTL module has
+none or when a run drops a different number of binds. On the current routed
+layout all 14 runs pass in about 25 seconds. With the read gate of one
+exponential-buffer macro (``u_exp_buffer.u_sram_hi.u_address_gate_macro``)
+tied open in a copy of the layout netlist, the six memory-clock runs fail on
+every ``clk`` edge (``macro rclk edge with ren_in 0`` once the reset has
+acted), and with every clock gate renamed to ``ICGx2_ASAP7_75t_R`` the
+target fails before any run.
