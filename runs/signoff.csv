@@ -5,16 +5,16 @@ merlin_nlu,bench_layernorm_row_cycles,273
 merlin_nlu,bench_softmax_row_cycles,537
 merlin_nlu,bench_traffic_end_ns,14487
 merlin_nlu,bench_traffic_start_ns,1437
-merlin_nlu,cell_area_um2,8371.46
+merlin_nlu,cell_area_um2,8105.4
 merlin_nlu,core_area_um2,18685.7
 merlin_nlu,die_area_um2,19317.9
 merlin_nlu,excepted_endpoints,4532
 merlin_nlu,exceptions,11
-merlin_nlu,hold_slack_ns,0.014441
+merlin_nlu,hold_slack_ns,0.014204
 merlin_nlu,max_delays_ns,1
 merlin_nlu,period_ns,1
-merlin_nlu,power_mw,70.9933
-merlin_nlu,setup_slack_ns,0.022321
-merlin_nlu,synth_cells,47448
-merlin_nlu,timed_endpoints,36090
-merlin_nlu,wire_length_um,294289
+merlin_nlu,power_mw,35.5745
+merlin_nlu,setup_slack_ns,0.020043
+merlin_nlu,synth_cells,46808
+merlin_nlu,timed_endpoints,36122
+merlin_nlu,wire_length_um,289219
