@@ -9,9 +9,8 @@ protocols are specified in the interface document (Merlin-NLU interface),
 and the floorplan and clocking in the specification (Merlin-NLU
 specification, sections Floorplan and Clocks, resets and crossings). The
 sizes below are those of the frozen outline (Merlin-NLU specification,
-section RTL freeze), and the figures those of release 1.1 (commit
-40e62f0), made by run 013 in ``runs/`` on the same sources and repeated by
-run 014 on that commit.
+section RTL freeze), and the figures those of release 1.2, made by run 017
+in ``runs/``.
 
 Outline and pins
 ----------------
@@ -88,12 +87,41 @@ Power
 the top connects its grid to them (the LEF abstract gives both layers as
 pins). The block's static drop, from its M9
 pins to the cells, is held within 3% per rail (19 mV at 0.63 V) at the
-workload's power, with each memory counted at 2.5 mW. Run 013 measured
-71.0 mW at TT on the workload, 60.9 mW of it in the memories' typical
-model (an estimate), and a drop of 2.31% on ``VDD`` (16.1 mV) and 2.13% on
-``VSS``. The drops of the two levels add, so the chip's budget must leave
-room for the top grid's drop to these pins on top of the block's 2.3%, which
-leaves the top 0.7% of the 3% if it is shared out that way.
+workload's power, with each memory counted at 2.5 mW. The figures below
+are sign-off's, at TT on the workload run of the testbench (run 017), and
+every one that involves a memory is an estimate, because the memory has a
+typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Logic, clock tree and their leakage (clock 2.38 mW, sequential
+       3.95 mW, combinational 3.50 mW)
+     - 9.83 mW
+   * - Eight memories, the model's own figure
+     - 5.74 mW
+   * - Eight memories, 2.5 mW each as the specification counts them
+     - 20.0 mW
+   * - Sign-off's ``power_mw``, the sum
+     - 35.6 mW
+
+The memories' own power is low because each macro's ``rclk`` and ``wclk``
+are gated by the wrapper's registered requests, so a macro is clocked only
+on a cycle where it reads or writes (Merlin-NLU specification, section
+Units). On the workload a row or exponential macro reads and writes on
+10.6% of the cycles and takes 0.71 mW, gamma and beta 0.75 mW. A steadier
+stream raises that figure in proportion to the duty: reading and writing
+on every other cycle would cost about 2.8 mW a macro. Without the gates the
+model charged 40.9 mW for the eight (release 1.1).
+
+The static IR drop is computed with each memory at its model's power plus
+the 2.5 mW that the specification counts it at: 1.07% on ``VDD`` (7.5 mV
+at 0.7 V) and 1.02% on ``VSS``. The drops of the two levels add, so the
+chip's budget must leave room for the top grid's drop to these pins on top
+of the block's 1.1%, which leaves the top 1.9% of the 3% if it is shared
+out that way.
 
 Clocks
 ------
@@ -118,7 +146,7 @@ The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
 with a known internal delay and balance the four copies against each other
 and against the engines. The table gives the insertion (latest clock pin)
-and skew over every flop and memory clock pin in run 013.
+and skew over every flop and memory clock pin in run 017.
 
 .. list-table::
    :header-rows: 1
@@ -129,26 +157,27 @@ and skew over every flop and memory clock pin in run 013.
      - ``hclk`` insertion
      - ``hclk`` skew
    * - SS
-     - 258.8 ps
-     - 50.9 ps
-     - 181.9 ps
-     - 18.4 ps
+     - 264.8 ps
+     - 45.1 ps
+     - 180.6 ps
+     - 23.6 ps
    * - TT
-     - 188.0 ps
-     - 35.9 ps
-     - 132.6 ps
-     - 14.6 ps
+     - 192.9 ps
+     - 34.8 ps
+     - 131.6 ps
+     - 21.2 ps
    * - FF
-     - 150.5 ps
-     - 29.6 ps
-     - 105.7 ps
-     - 13.5 ps
+     - 153.4 ps
+     - 29.0 ps
+     - 104.4 ps
+     - 19.9 ps
 
-The earliest ``clk`` pins are the memories' (207.9 ps at SS), which are
-clocked ahead of the registers that launch into them (Merlin-NLU
-specification, section Clock tree). Over the flops alone the skew at SS is
-36.1 ps, and the mean arrival at the port registers, which the port budgets
-count from, is 218.8 ps.
+The earliest ``clk`` pins are the memories' (219.7 ps at SS), which are
+clocked ahead of the registers that launch into them through their request
+gates (Merlin-NLU specification, section Clock tree). Over the flops alone
+the skew at SS is 27.4 ps, and the mean arrival at the port registers,
+which the port budgets count from, is 227.4 ps. Release 1.1 had 258.8 ps
+of insertion at SS and memories from 207.9 ps.
 
 The Liberty models hold the block's own OCV in their setup and hold arcs
 (5% on cells and nets, 10% on the memories), but not in their
@@ -348,7 +377,7 @@ Throughput and latency
 The block is built with ``LANES`` = 4, so each stream beat of eight elements
 takes two cycles inside and throughput is half the 8-lane figure. The
 workload run of the testbench measures the steady-state row times below
-(run 013).
+(run 017).
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +425,7 @@ The kit's memory has a typical Liberty view only, which every corner reads
 with a 10% derate. Every timing figure through a memory (its read data, its
 input setup and hold, and the clock-to-output arcs of the models that pass
 through one) is therefore an estimate, and so are the power and IR figures,
-which count each memory at 2.5 mW.
+which take each memory at its model's power and add 2.5 mW to it.
 
 Scan
 ----
@@ -418,7 +447,7 @@ Scan
      - both at 10 ns
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-450 flops each (360 at most in run 013). Each chain stays within one clock
+450 flops each (360 at most in run 017). Each chain stays within one clock
 domain, and two of them are on ``hclk``. The SDC gives each scan pin the clock of its chain,
 with 40% of that clock's period outside the block on both sides.
 ``test_mode`` takes the reset pins past their synchronizers, so the top

@@ -835,9 +835,9 @@ path between two registers of one clock.
 
 In shift mode ``scan_en`` is 1, so the scan flops' data inputs are not timed
 and no path crosses between the clocks. The counts are from our exception
-report (``make hold-report``) on the run 013 layout, distinct
-endpoints per mode, against 18,234 timed endpoints in func and 19,024 in
-shift. Sign-off counts 11 exceptions and 4,532 excepted endpoints over its
+report (``make hold-report``) on the run 017 layout, distinct
+endpoints per mode, against 18,250 timed endpoints in func and 19,040 in
+shift (the sixteen memory request gates add 16 in each). Sign-off counts 11 exceptions and 4,532 excepted endpoints over its
 modes and corners and finds no blanket exception.
 
 Verification

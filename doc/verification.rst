@@ -691,7 +691,8 @@ the scalar unit. The scan bypass of the reset synchronizer, which release
 sign-off gate-level check ran the bench on the synthesized and on the
 routed netlist of the default-slave reset, each from three random starts
 and from all ones, and all 22 of its items passed. In run 013 it passed
-the same way on the held fabric reset.
+the same way on the held fabric reset, and in run 017 on the gated memory
+clocks.
 
 Own checks
 ----------

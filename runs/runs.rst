@@ -197,3 +197,23 @@ One line for each run that decided something. Slack figures are for
      - not run
      - 8,105
      - memory clocks gated by request: memories 5.74 mW, power 35.6 mW; outline fixed by setting; 3,679 hold buffers
+   * - 017
+     - 9d0f64f
+     - GDS, whole sign-off, own checks, views (make signoff, clean clone)
+     - +20.0
+     - 0
+     - +14.2
+     - 2 tracks
+     - 0
+     - 8,105
+     - SIGNOFF PASS and release bars pass, release 1.2; power 35.6 mW, memories 5.74 mW, 3,679 hold buffers, 582 spare cells
+   * - 018
+     - 038eeab
+     - GDS, whole sign-off, own checks, views (make signoff, clean clone)
+     - +20.0
+     - 0
+     - +14.2
+     - 2 tracks
+     - 0
+     - 8,105
+     - SIGNOFF PASS with the record check, release 1.2; the same layout and figures as run 017
