@@ -155,12 +155,27 @@ settings.
 
 So the tree builder does not clock these branches early. What costs the
 buffers is the short pass-through path against the margin and the OCV on
-branches that part near the root. Moving a capture stage earlier would cost
-setup on the same stage pairs, which hold the lanes' multiplier paths, and
-moving the gates of one lane onto one branch would change each gate's
-balance by up to a buffer level (about 20 ps at SS). We did not make either
-change. The class is smaller than in release 1.1 and release 1.0, but that
-is the placement's doing, not a fix.
+clock paths that the two stages do not share. Moving a capture stage
+earlier would cost setup on the same stage pairs, which hold the lanes'
+multiplier paths.
+
+We tried once to make neighbouring stages share more of the tree, on a
+copy of the work tree after commit 65af399: before the tree was built, the
+145 pipeline gates of 22 units were moved to the centre of their unit's
+gates, so that the builder would cluster each unit's gates under one leaf.
+It did not help, and we did not keep it::
+
+    Hold buffers of 6_final.odb, 3569 in all, at FF
+    register                         func       378    -14.0       41      253      28.5     164.3
+    register behind an inverter      func       188      5.1        0      171      34.9      38.1
+    func   SS     clk     7926     14   181     721     286.5     229.8     56.7   229.8-259.6   ...
+
+The register classes took 520 buffers against 497, the median skew in the
+hold view stayed at 28 to 35 ps, and the ``clk`` insertion rose from 264.8
+to 286.5 ps with 56.7 ps of skew. Most of the unshared path lies below the
+gates (the gate itself and its own subtree), which no choice of leaf above
+them can share. The class is smaller than in release 1.1 and release 1.0,
+but that is the placement's doing, not a fix.
 
 Power
 -----
