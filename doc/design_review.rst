@@ -7,7 +7,10 @@ and the plan or the interface document was changed to fix it. A second
 reading of the plan found six more cases, S1 to S6, all fixed in the interface
 document. Later cases came from runs and from reviews of the changes that
 they led to: S7 to S9 on the AHB slave's reset, and S10 and S11 on the
-memory clocks. The covering column says what ran, and where.
+memory clocks. S12 to S17 come from a review of ECO 1, the ``TABLE`` flag,
+by a reviewer who had no part in it and worked the interface change, the
+patched RTL and the gate-level table of the plan through cycle by cycle. It
+found no case with a wrong function. The covering column says what ran, and where.
 
 Plan review
 -----------
@@ -290,3 +293,63 @@ Second review
        tree sections now state each point.
      - documents; the memory wrapper's unit bench checks one edge per
        request and every edge in scan shift
+   * - S12
+     - A gamma write with ``LOAD`` clear sets ``TABLE`` on the edge that
+       ends its address phase, and the first ERROR cycle follows that same
+       edge. The interface said the flag was set one cycle before the
+       response started, so a check written from it would fail.
+     - moderate
+     - The Errors section states that the flag is set on the edge after
+       which the ERROR response starts.
+     - ahb run of the ECO 1 bench, which reads ``ERROR`` right behind the
+       refused write
+   * - S13
+     - The spare flop of ``TABLE`` keeps its scan pins tied, so the block
+       is no longer fully scanned, and the plan counted seven gates in
+       front of the flop as untested, although five of them are observed
+       at ``hrdata`` bit 2, a scan flop.
+     - moderate
+     - The flop stays out of the chains, as ECO 1 asks of every spare. The
+       plan lists what scan cannot reach: the flop and the path from its
+       QN through ``eco1_keep_n`` and ``eco1_keep``.
+     - scan shift through every chain of the ECO netlist; the functional
+       benches on the ECO netlist
+   * - S14
+     - The bench patch did not exist yet, and the eleven runs of the
+       locked bench pass on the patched RTL unchanged, so no test could
+       tell release 1.3 from release 1.2.
+     - moderate
+     - The ECO 1 bench patch adds the cases of this review with exact
+       values of ``ERROR``.
+     - the eleven runs of the ECO 1 bench on the RTL and both netlists;
+       coverage and mutants of the ECO 1 configuration
+   * - S15
+     - Two sentences still said that a refused gamma or beta write changes
+       nothing, and the new exception covered writes held or answered in
+       reset, which leave ``TABLE`` clear (both resets, a beta write on the
+       release edge).
+     - minor
+     - Both sentences refer to the Errors section, which gives the rule
+       and its three exceptions.
+     - documents; resets case of the ECO 1 bench
+   * - S16
+     - With both resets low, the transfer taken on the edge at which the
+       slave leaves reset is answered as by a default slave, not held, as
+       the Errors section said. A set flag was not said to stay set until
+       cleared.
+     - minor
+     - The Errors section names both outcomes for that edge and says how
+       long the flag stays set.
+     - resets case of the ECO 1 bench
+   * - S17
+     - A release 1.2 driver that compares the whole of ``ERROR`` with zero
+       sees bit 2 set on release 1.3, and the integration notes said
+       nothing of ``TABLE`` or of how software tells the releases apart.
+       The plan cited a document by file name, called a term without reset
+       what had none, and miscounted the spare clusters, and the RTL
+       comment said that no transfer in reset raises the set term.
+     - minor
+     - The interface tells drivers to test the flags bit by bit, the
+       integration notes have a release 1.3 section, and the plan and the
+       patch comment are corrected.
+     - documents

@@ -245,7 +245,8 @@ take one wait state, because their response depends on the write data.
 Every other transfer has no wait state. A read right behind a write to the
 same register returns the new value. An ERROR takes two cycles (``ahb_hreadyout``
 low and ``ahb_hresp`` high, then both high), and a transfer answered with
-ERROR changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+ERROR changes nothing, except that from release 1.3 most refused gamma and
+beta writes set ``ERROR.TABLE`` (see Errors). IDLE and BUSY transfers get a zero-wait OKAY.
 
 The ERROR cases are:
 
@@ -293,7 +294,8 @@ Fields not listed read as zero and ignore writes.
      - ``ERROR``
      - RW1C
      - 0
-     - bit 0 ``LENGTH``, bit 1 ``MODE``
+     - bit 0 ``LENGTH``, bit 1 ``MODE``, bit 2 ``TABLE`` (release 1.3
+       on, see Errors)
    * - 0x010
      - ``SM_LEN``
      - RW
@@ -416,7 +418,8 @@ has been seen closed. Clearing ``LOAD`` before the window opens therefore
 still lets it open and close on ``clk``, and the core pauses for one round
 trip. Setting ``LOAD`` again before the request has fallen keeps one window.
 
-Every other gamma or beta write gets ERROR and changes nothing. Rows taken
+Every other gamma or beta write gets ERROR, changes no table word and, from
+release 1.3, sets ``ERROR.TABLE`` as the Errors section states. Rows taken
 before the load request use the old gamma and beta; rows taken after the
 window closes use the new ones.
 
@@ -429,6 +432,59 @@ is taken. They stay set until software writes 1 to them. A clear and a new
 event in the same cycle leave the flag set. An event still crossing when
 ``rst_n`` falls may be lost, and one crossing when ``hrst_n`` falls may set
 its flag again after the release.
+
+``TABLE`` is present from release 1.3. It is set by every gamma or beta
+write that the slave refuses with ERROR: a write whose size is not a word or
+whose address bits 1:0 are not zero, a write outside the load window, and a
+write whose address phase overlaps the data phase of a ``CTRL`` write. It is
+set on the rising ``hclk`` edge that ends the write's address phase, the same
+edge after which the two-cycle ERROR response starts. Software that sees a bus
+fault on a table load can then tell from ``TABLE`` that a gamma or beta
+word was lost, and load the tables again.
+
+Three kinds of transfer get ERROR on a gamma or beta address and leave
+``TABLE`` as it is:
+
+* a gamma or beta read, because a read changes nothing and the processor,
+  which waits for the read data, sees that fault at once;
+* a transfer that the slave holds or answers as a default slave while it is
+  in reset (see Resets), because the fabric reset clears ``LOAD`` as well,
+  so a table load that the reset cut has to start again from the load
+  request anyway;
+* a transfer at 0xC00 or above, which is no gamma or beta address.
+
+``TABLE`` stays set until software writes 1 to bit 2 of ``ERROR``, and
+``hrst_n`` clears it like the other two flags. Writes of 1 to bits 0 to 2
+clear the flags independently. As for the other two flags, a set and a clear
+on the same edge leave ``TABLE`` set. This happens when a refused gamma or
+beta write directly follows the ``ERROR`` write that clears the flag, so
+that its address phase coincides with that write's data phase. The flag then
+reads 1, which is right, because the refused write came last on the bus.
+
+A read of ``ERROR`` returns the flags as they are after the edge that ends
+the read's address phase, like every register read. A read and a refused
+write never share an address phase, so no read sees a set in its own cycle.
+A read directly ahead of a refused write returns ``TABLE`` as it was before
+the write. Every later read returns it set, the read that follows the ERROR
+response included, until software or the fabric reset clears it.
+
+A refused gamma or beta write taken on the edge at which the slave enters
+reset sets ``TABLE`` on that edge, and the reset clears it on the next, so
+the flag reads 0 after the reset. The transfer taken on the edge at which
+the slave leaves reset is still a transfer taken in reset: it is held, or
+answered as by a default slave while the slave sees the core in reset too,
+and does not set ``TABLE``. From the next edge on,
+the slave is out of reset with ``LOAD`` clear, so every gamma or beta write
+gets ERROR and sets ``TABLE`` until software opens a load window.
+
+Release 1.2 has no ``TABLE``. Bit 2 of ``ERROR`` reads 0 there and ignores
+writes, and the ``ID`` value is the same in both releases. Every copy of the
+block on one chip is of the same release, so a driver takes the release from
+the chip's own revision rather than from the block. A driver that runs on
+both must not read a 0 in bit 2 on release 1.2 as proof that no table write
+was lost. A driver written for release 1.2 that compares the whole of
+``ERROR`` with zero sees bit 2 set on release 1.3 after a refused table
+write, so drivers test the flags bit by bit.
 
 Resets
 ------

@@ -937,3 +937,88 @@ throughout its reset, which moved the ERROR for a cut transfer into the
 reset. Run 012 brings back the hold of a cut or taken transfer and its ERROR
 after the release for a fabric reset alone, and keeps the default slave for
 the time that the core is in reset too. It adds four flops (run 012 record).
+
+ECO 1
+-----
+
+Release 1.2 (commit 038eeab) is signed off, and its base layers are treated
+as committed to masks. ECO 1 adds the sticky ``TABLE`` flag of ``ERROR``
+(Merlin-NLU interface, section Errors) as a metal-only change, which gives
+release 1.3. The frozen release's RTL, scripts and constraints stay as they
+are, so that ``make`` still rebuilds its database to the digit. The RTL and
+bench changes are patches in ``eco/`` that ``make`` applies to copies under
+``build/eco1``.
+
+In the RTL the flag is bit 2 of the slave's ``error_reg``. It is set by
+``table_refused``, a gamma or beta write that the address phase refuses
+while the data phase is free, cleared by a write of 1 to bit 2 of
+``ERROR`` and reset by the fabric reset. Its read takes ``error_next`` like
+the other two bits.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+Every cell stays where it is, and only signal wires and vias on M1 to M7
+change. The function is built from the spare cells that release 1.0 placed:
+52 clusters of nine gates and a tie cell, one in each of 40 tiles and a
+second one in each of the 12 tiles with the most lane cells, with a spare
+flop on ``clk`` in each cluster and one on ``hclk`` in the first cluster of
+each tile that holds ``hclk`` registers. The flop is an
+``SDFHx1``, which has only QN, so the hold term is formed from QN. With
+``A`` the table write taken in its address phase, ``free`` the slave's free
+data phase, ``ok`` the absence of an address error, ``strobe`` the write
+strobe of ``ERROR``, ``rst`` and ``rst_n`` the slave's reset, ``QN`` the
+flop's output and ``read_value2`` the present read value of bit 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Gate
+     - Function
+   * - ``eco1_taken_n``
+     - ``NAND2``
+     - not (``A`` and ``free``)
+   * - ``eco1_set``
+     - ``NOR2``
+     - ``table_refused``
+   * - ``eco1_keep_n``
+     - ``AO21``
+     - (``strobe`` and ``ahb_hwdata[2]``) or ``QN``
+   * - ``eco1_keep``
+     - ``INV``
+     - the flag, unless this edge clears it
+   * - ``eco1_next``
+     - ``OA21``
+     - (``eco1_set`` or ``eco1_keep``) and ``rst_n``, the flop's D
+   * - ``eco1_error_read``
+     - ``NOR2``
+     - a read of ``ERROR`` addressed, out of reset
+   * - ``eco1_read2``
+     - ``AO21``
+     - (``eco1_error_read`` and ``eco1_next``) or ``read_value2``
+
+``eco1_read2`` takes the place of the present read value at the input of
+the multiplexer in front of ``hrdata`` bit 2, so the read returns the
+flop's D, which is ``error_next[2]`` out of reset. The script finds each net from named registers and ports, checks the
+gate types on the way, and stops if one differs. It takes each spare gate
+from the nearest cluster that still has one of its type, frees its inputs
+from the cluster's tie cell, connects it, destroys the wires of every net
+whose pins changed, and routes them again with the router's incremental
+mode. The nearest ``hclk`` spare flop lies about 8 um from the slave's error
+registers.
+
+The spare flop is outside the scan chains, like every spare, so the block
+is no longer fully scanned. Scan test can neither load nor unload the flag's
+flop, so faults on the flop itself and on the path from its QN through
+``eco1_keep_n`` and ``eco1_keep`` are untested by scan. The other five
+gates are observed at ``hrdata`` bit 2, a scan flop, through
+``eco1_read2``; no test pattern generator was run to count them. The
+functional benches cover the whole change.
+
+Sign-off of the ECO uses a configuration of its own with the same limits,
+whose ``[frozen]`` table compares the result with release 1.2's routed
+database as ``make`` rebuilds it. It holds the ports, the pins and their
+order, the outline, the placement, the base layers with the filler cells,
+the clock tree and the supply layers M8 and M9, and its goals hold cells
+added, removed, moved and resized at zero.
