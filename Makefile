@@ -155,9 +155,9 @@ early: place
 
 ci-flow: check-floorplan early
 
-# The test command of CI: the model's tables, the unit benches, sign-off of the sources and the bench,
-# the flow through placement with its checks, equivalence of the placed netlist, scan shift and the
-# four-state run
+# The test command of CI: the model's tables, the unit benches, sign-off of the sources and the bench of
+# release 1.2 and of ECO 1, whose patches must apply, the flow through placement with its checks,
+# equivalence of the placed netlist, scan shift and the four-state run
 ci: tools-check
 	python3 model/gen_tables.py --check
 	rm -rf build/cases
@@ -166,16 +166,23 @@ ci: tools-check
 	mkdir -p build/unit build/unit-fabric
 	$(MAKE) -j 4 unit unit-fabric UNIT_BUILD=$(CURDIR)/build/unit FABRIC_BUILD=$(CURDIR)/build/unit-fabric
 	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco1-sources
+	signoff run signoff/merlin_nlu_eco1.toml -j 4 --only lock,design,bench --out build/signoff/ci-eco1
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
 
-# Sign-off from a clean checkout: every stage afresh to GDS, the sign-off command, then the project's own
-# checks, which run even when the command fails
+# Sign-off from a clean checkout: every stage afresh to GDS and ECO 1 on that database, then for release 1.2
+# and for ECO 1 the sign-off command and the project's own checks, which run even when the command fails
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1)
 	$(MAKE) gds
-	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu; status=$$?; \
-		$(MAKE) checks check-floorplan views check-liberty check-views hold-report power-report && exit $$status
+	$(MAKE) eco1
+	status=0; \
+	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu || status=1; \
+	$(MAKE) checks check-floorplan views check-liberty check-views hold-report power-report || status=1; \
+	signoff run signoff/merlin_nlu_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco1 || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
 
 # Hold buffers by class at each corner, and the endpoints of each timing exception, on the routed layout
 hold-report:
@@ -190,12 +197,16 @@ hold-report:
 
 # The memories' power on the workload, split into clock pins, other pins and leakage, from the sign-off folder
 POWER_SIGNOFF ?= build/signoff/merlin_nlu
+POWER_DIR ?= build/checks/power
 
 power-report:
-	mkdir -p build/checks/power
-	python3 scripts/memory_power.py $(POWER_SIGNOFF) > build/checks/power/memory_power.txt || \
-		(cat build/checks/power/memory_power.txt; false)
-	grep "all memories" build/checks/power/memory_power.txt
+	mkdir -p $(POWER_DIR)
+	python3 scripts/memory_power.py $(POWER_SIGNOFF) > $(POWER_DIR)/memory_power.txt || \
+		(cat $(POWER_DIR)/memory_power.txt; false)
+	grep "all memories" $(POWER_DIR)/memory_power.txt
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ECO 1 on the routed database of release 1.2
+include eco/eco1.mk

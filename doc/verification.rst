@@ -796,3 +796,178 @@ tied open in a copy of the layout netlist, the six memory-clock runs fail on
 every ``clk`` edge (``macro rclk edge with ren_in 0`` once the reset has
 acted), and with every clock gate renamed to ``ICGx2_ASAP7_75t_R`` the
 target fails before any run.
+
+ECO 1
+-----
+
+Release 1.3 adds ``TABLE``, bit 2 of ``ERROR`` (interface document, sections
+Registers, Errors and Resets). It is set by every gamma or beta write that
+the slave refuses with ERROR and is cleared by a write of 1 to bit 2 or by
+``hrst_n``. The RTL and the bench of release 1.2 stay as they are. Both
+changes are patches in ``eco/`` (``eco1_rtl.patch`` and ``eco1_tb.patch``),
+which ``make eco1-sources`` applies to a copy in ``build/eco1/src``, and the
+sign-off configuration of the ECO runs the bench from there.
+
+No run was added. The new cases sit in the ahb, framing and resets runs,
+and each of them reads ``ERROR`` over the bus and compares all three bits.
+In release 1.2's bench no read of ``ERROR`` followed a refused gamma or beta
+write before a fabric reset cleared the flag again, so no existing value had
+to change. The ahb run now reads ``ERROR`` after each of its earlier refused
+gamma and beta writes as well, where it expects 0x4, and clears ``TABLE``
+before it goes on. The power-up read of ``ERROR`` in that run was already
+exact, so it also holds ``TABLE`` at 0 and known after the power-up reset.
+
+Most cases put the transfer between two reads of ``ERROR``. The first read
+is directly ahead of it and must return ``TABLE`` as it was, the second is
+taken on the edge that ends the ERROR response and must return it set. A
+refused write carries the inverse of the word that the layer-norm rows
+expect, so a refused write that reached the memory would show in those
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 12 26
+
+   * - Case
+     - Run
+     - ``ERROR`` after
+   * - a gamma and a beta write outside the window; inside an open window a
+       write of each size other than a word (the tables in turn), a write
+       at each misalignment on both tables, and a gamma and a beta write in
+       the data phase of a ``CTRL`` write that keeps ``LOAD``
+     - ahb
+     - 0x4, then 0 after a write of 0x4
+   * - eight accepted gamma and beta writes inside the window, and the
+       word refused behind ``CTRL`` written again, three transfers later
+     - ahb
+     - 0
+   * - outside the window: gamma and beta reads, writes at 0xC00, 0xFFC
+       and (halfword) 0xC02, a write of ``ID``, a refused length write,
+       IDLE and BUSY transfers at table addresses and another slave's write
+       at a gamma address. Inside it: gamma and beta reads, a write at
+       0xC00, a write of ``STATUS`` and a refused length write.
+     - ahb
+     - 0
+   * - two refused writes back to back, then one write of 0x4
+     - ahb
+     - 0x4, then 0
+   * - a refused write whose address phase is the data phase of the
+       ``ERROR`` write that clears ``TABLE``, with the flag set before and
+       with it clear before
+     - ahb
+     - 0x4
+   * - writes of 0, 0x3 and 0xFFFF_FFFB with ``TABLE`` set, and a write of
+       0x4 with no refused write behind it
+     - ahb
+     - 0x4, and 0 after the last
+   * - ``TABLE`` with ``LENGTH``, ``MODE`` or both set: bit 2 cleared alone,
+       then bits 0 and 1 cleared alone
+     - framing
+     - the core's flags, then 0x4
+   * - the ``CTRL`` write that clears ``LOAD``, with a beta write in its
+       data phase and a gamma write behind that
+     - ahb
+     - 0x4
+   * - a commit of the same set held pending behind rows at the output
+       (``out_ready`` low), with a refused gamma write and a refused beta
+       write of size 3 while ``STATUS`` reads ``COMMIT_PENDING``
+     - ahb
+     - 0x4 after each
+   * - a gamma or beta write taken on the first edge after ``hrst_n`` rises
+       and on the edge at which the slave leaves reset (held, ends on the
+       fifth edge), each with a refused write behind it
+     - resets
+     - 0 after the held write, 0x4 after the next
+   * - a gamma write taken on the third edge after ``hrst_n`` rises
+     - resets
+     - 0x4
+   * - a refused gamma write taken on the entry edge, and a refused beta
+       write taken on the edge before it, in mid-traffic. The ERROR
+       completes in the reset and the read behind it is held.
+     - resets
+     - 0 after the reset
+   * - ``TABLE`` set before each of the eight fabric resets alone in
+       mid-traffic (one in each cycle of a commit), and before each of the
+       two resets of both domains together
+     - resets
+     - 0x4 before, 0 after
+
+With the patched RTL and the patched bench, all eleven runs pass in the bench
+check of ``signoff run signoff/merlin_nlu_eco1.toml -j 4 --only
+lock,design,bench`` (Verilator), and in the four-state simulator. In that
+bench run the ahb run takes 4,880 ``clk`` cycles, the framing run 4,628 and
+the resets run 11,966. The figures below come from ``signoff run
+signoff/merlin_nlu_eco1.toml -j 4 --only coverage,mutants``, on the same
+sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bench alone
+     - With the assertions
+   * - lines covered
+     - 99.6% (953 of 957)
+     - 99.6% (953 of 957)
+   * - branches covered
+     - 99.5% (400 of 402)
+     - 99.5% (400 of 402)
+   * - mutants caught
+     - 29 of 30
+     - 30 of 30
+   * - control mutants caught
+     - 17 of 20
+     - 19 of 20
+   * - survivors
+     - 13, 96, 97, 108
+     - 96
+
+None of the drawn mutants changes bit 2 of the flags, and the survivors
+are those of release 1.2. Survivor 96 forces ``data_phase_free`` high during the wait state
+of a checked write, and ``TABLE`` reads that term too. In AHB-Lite no
+address phase can be taken during that wait state, because ``ahb_hready``
+is then the slave's own ``ahb_hreadyout``, so neither the response nor
+``TABLE`` can show the change.
+
+To see the new checks fail, we ran the patched bench on the RTL of release
+1.2 and on copies of the patched RTL changed as below. The first three rows
+come from the bench check of the sign-off command, as above, on a copy
+whose ``build/eco1/src`` holds the changed RTL. The others were run in the
+four-state simulator only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - RTL
+     - First failing lines
+   * - release 1.2, no ``TABLE``
+     - the framing, ahb and resets runs fail, at 722.87 ns in framing
+       (``read 00000001, 00000005 expected``), at 1000.37 ns in ahb
+       (``read 00000000, 00000004 expected``) and at 2252.57 ns in resets.
+       The other eight runs pass.
+   * - a clear of ``TABLE`` wins over a refused write on the same edge
+     - the ahb run only, at 1575.37 ns, where the refused write in the data
+       phase of the clear must leave 0x4 (``read 00000000, 00000004
+       expected``)
+   * - ``TABLE`` not reset by ``hrst_n``
+     - the resets run only, at 2337.57 ns, after the first fabric reset of
+       the commit cycles (``read 00000004, 00000000 expected``). Verilator
+       starts the flop at 0 with the run's seed. In the four-state simulator
+       the power-up read of the ahb run fails as well (``read 0000000X,
+       00000000 expected`` at 72.87 ns), and so does the framing run.
+   * - gamma and beta reads set ``TABLE``
+     - ahb, at 1382.87 ns
+   * - any refused write sets ``TABLE``
+     - ahb, at 717.87 ns, after the refused length and read-only writes
+   * - a read of ``ERROR`` returns bit 2 as it was before the edge
+     - ahb, at 1555.37 ns
+   * - a table write taken while the slave is in reset sets ``TABLE``
+     - resets, at 6563.21 ns, only for the write taken on the edge at which
+       the slave leaves reset. The write on the first edge after ``hrst_n``
+       rises is cleared by the reset on the next edge.
+   * - refused table writes inside the window reach the memory
+     - ahb, at the first layer-norm row after the cases (``segment 0 beat
+       0 of 8``)
+   * - ``TABLE`` set without the ``data_phase_free`` term
+     - every run passes, for the reason given for survivor 96

@@ -213,7 +213,7 @@ class Def:
                 numbers = [self.um(value) for value in item if re.fullmatch(r"-?\d+", value)]
                 self.blockages.append((item[1], *numbers[:4]))
 
-    def read_routing(self, item, net=None):
+    def read_routing(self, item, net=None, relative=False):
         layer = width = None
         point = None
         index = 0
@@ -242,7 +242,13 @@ class Def:
                     self.shapes.append((via_layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2, net))
             if word == "RECT" and layer:
                 numbers = [self.um(value) for value in item[index + 1:index + 9] if re.fullmatch(r"-?\d+", value)]
+                # In a routed net a patch is given relative to the last point.
+                if point and relative:
+                    numbers = [numbers[0] + point[0], numbers[1] + point[1], numbers[2] + point[0], numbers[3] + point[1]]
                 self.shapes.append((item[index + 1] if not re.fullmatch(r"-?\d+|\(", item[index + 1]) else layer, *numbers[:4], net))
+                if relative:
+                    index = item.index(")", index) + 1
+                    continue
             index += 1
 
     def read_specialnets(self, words):
@@ -258,7 +264,7 @@ class Def:
                 terms.append((unescape(item[index + 1]), item[index + 2]))
                 index += 4 if item[index + 3] == ")" else 5
             self.nets[name] = terms
-            self.read_routing(item[index:], name)
+            self.read_routing(item[index:], name, relative=True)
 
 
 class Report:

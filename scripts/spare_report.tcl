@@ -39,8 +39,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A spare is used once an input other than its clock leaves the tie net, or its output drives a net.
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT" && $net ne "NULL" && ![regexp {(^|[./])spare_[^./]*_low$} [$net getName]]} {
+      return 1
+    }
+    if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL" && ![string match *_tie [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set by_master {}
 set by_region {west 0 middle 0 east 0}
+set used {}
 set places {}
 set ties {}
 set open_inputs {}
@@ -56,8 +73,12 @@ foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b get
   }
   dict set by_master $master $region [expr {[dict get $by_master $master $region] + 1}]
   lassign [$inst getLocation] x y
-  lappend places [format "%-40s %-28s %10s %10s %-4s %-7s %s" $name $master [um $x] [um $y] [$inst getOrient] \
-    [$inst getPlacementStatus] $region]
+  set use [expr {[spare_used $inst] ? "used" : "free"}]
+  if {$use eq "used"} {
+    lappend used $name
+  }
+  lappend places [format "%-40s %-28s %10s %10s %-4s %-7s %-6s %s" $name $master [um $x] [um $y] [$inst getOrient] \
+    [$inst getPlacementStatus] $region $use]
 
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -82,7 +103,9 @@ dict for {master counts} $by_master {
 }
 puts $report [format "%-28s %6d %6d %6d %6d" all {*}[dict values $by_region] [llength $spares]]
 puts $report ""
-puts $report [format "%-40s %-28s %10s %10s %-4s %-7s %s" instance master "x um" "y um" orient status region]
+puts $report "Used by a change: [llength $used] ([join $used {, }]), free: [expr {[llength $spares] - [llength $used]}]"
+puts $report ""
+puts $report [format "%-40s %-28s %10s %10s %-4s %-7s %-6s %s" instance master "x um" "y um" orient status region use]
 puts $report [join $places \n]
 puts $report ""
 puts $report [format "%-44s %-30s %s" input net "driven by"]
@@ -95,7 +118,7 @@ if {![llength $spares]} {
 } elseif {[llength $open_inputs]} {
   puts $report "SPARE REPORT FAIL: [llength $open_inputs] spare inputs are open: [lrange $open_inputs 0 9]"
 } else {
-  puts $report "SPARE REPORT PASS: [llength $spares] spare cells, every input connected"
+  puts $report "SPARE REPORT PASS: [llength $spares] spare cells, [llength $used] used, every input connected"
 }
 close $report
 exit [expr {[llength $spares] && ![llength $open_inputs] ? 0 : 1}]

@@ -15,6 +15,7 @@ module merlin_nlu_xprop_tb #(
   // registers
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] ERROR = 12'h00C;
   localparam logic [11:0] GELU_LEN = 12'h024;
   localparam logic [11:0] GELU_CLIP = 12'h028;
   localparam logic [11:0] GELU_C = 12'h02C;
@@ -242,6 +243,11 @@ module merlin_nlu_xprop_tb #(
     // The slave leaves reset on the second hclk edge after the release.
     wait (core_out_of_reset && fabric_out_of_reset);
     repeat (2) @(posedge hclk);
+
+    // every sticky error flag known and clear
+    ahb_read(ERROR, value);
+    if (value !== 32'h0)
+      fail($sformatf("ERROR reads %h after the reset", value));
 
     // configuration write, read back and commit
     ahb_write(GELU_LEN, ROW_ELEMENTS);
