@@ -1,5 +1,5 @@
-# Placed netlist for the equivalence job, run by laypnr in the job folder
-read_db in/3_place.odb
+# Layout netlist for the equivalence job, run by laypnr in the job folder
+read_db in/layout.odb
 write_verilog -remove_cells {TAPCELL*} merlin_nlu_placed.v
 
 # The reference has no scan outputs, so the job's copy drops them too.
