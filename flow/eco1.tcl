@@ -75,6 +75,20 @@ proc source_net {net} {
   return $net
 }
 
+# every net of the buffer tree that carries the same signal as net, its source first
+proc buffer_tree {net} {
+  set nets [list [source_net $net]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -305,8 +319,25 @@ proc output_net {inst name} {
   return $net
 }
 
+# the copy of a signal in its buffer tree whose driver lies nearest to a point
+proc nearest_copy {net point} {
+  set best $net
+  set best_gap {}
+  foreach copy [buffer_tree $net] {
+    set inst [driver $copy]
+    if {$inst eq "NULL"} continue
+    set gap [distance [location $inst] $point]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best $copy
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 # Each gate: its name, master, the nets on its inputs by pin, and where its output goes. A gate is taken from
-# the nearest cluster that still has one, measured from its input drivers and the flag's flop.
+# the nearest cluster that still has one, measured from its input drivers and the flag's flop, and each input
+# takes the nearest buffered copy of its signal.
 proc build {name pattern pins {near {}}} {
   set points [concat [list [location $::flag]] $near]
   foreach {pin net} $pins {
@@ -315,7 +346,7 @@ proc build {name pattern pins {near {}}} {
   set inst [nearest_spare $pattern [centre $points]]
   $inst setDoNotTouch 0
   foreach {pin net} $pins {
-    hook $inst $pin $net
+    hook $inst $pin [nearest_copy $net [location $inst]]
   }
   lappend ::used $inst
   output_net $inst eco1_$name

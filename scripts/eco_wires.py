@@ -20,6 +20,7 @@ def read_nets(path):
             continue
         name = words[1]
         wiring = defaultdict(set)
+        vias = defaultdict(int)
         for path_text in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
             tokens = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|RECT\s*\([^)]*\)|([A-Za-z_][\w.]*)", path_text)
             layer, point = None, None
@@ -31,6 +32,7 @@ def read_nets(path):
                         layer = word
                     else:
                         wiring[f"via {word}"].add(point)
+                        vias[word] += 1
                     continue
                 if not x:
                     continue
@@ -38,6 +40,7 @@ def read_nets(path):
                 if point is not None and here != point:
                     wiring[layer].add((min(point, here), max(point, here)))
                 point = here
+        wiring["vias"] = dict(vias)
         nets[name] = wiring
     return nets
 
@@ -62,7 +65,7 @@ def main():
     for name in changed:
         old, now = before.get(name, {}), after.get(name, {})
         for layer in old.keys() | now.keys():
-            if layer.startswith("via ") or old.get(layer) == now.get(layer):
+            if layer.startswith("via") or old.get(layer) == now.get(layer):
                 continue
             row = rows[layer]
             row[0] += 1
@@ -72,6 +75,19 @@ def main():
     for layer in sorted(rows, key=lambda name: int(re.sub(r"\D", "", name) or 0)):
         count, was, now = rows[layer]
         print(f"{layer:6} {count:5d} {was:10.1f} {now:10.1f}")
+
+    cuts = defaultdict(lambda: [0, 0, 0])
+    for name in changed:
+        old, now = before.get(name, {}).get("vias", {}), after.get(name, {}).get("vias", {})
+        for via in old.keys() | now.keys():
+            if old.get(via) != now.get(via) or before.get(name, {}).get(f"via {via}") != after.get(name, {}).get(f"via {via}"):
+                cuts[via][0] += 1
+            cuts[via][1] += old.get(via, 0)
+            cuts[via][2] += now.get(via, 0)
+    print(f"{'via':10} {'nets':>5} {'before':>7} {'after':>7}")
+    for via in sorted(cuts):
+        count, was, now = cuts[via]
+        print(f"{via:10} {count:5d} {was:7d} {now:7d}")
     print("nets: " + " ".join(changed))
 
 
