@@ -11,7 +11,7 @@ ECO1_LOGS := $(BUILD)/logs/asap7/merlin_nlu/eco1
 ECO1_REPORTS := $(BUILD)/reports/asap7/merlin_nlu/eco1
 ECO1_START := $(RESULTS)/6_final.odb
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-finish eco1-signoff eco1-checks eco1-views-compare
+.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-finish eco1-signoff eco1-checks eco1-views-compare eco1-picture
 
 eco1: eco1-synth eco1-finish
 
@@ -88,3 +88,12 @@ eco1-views-compare:
 	for view in merlin_nlu.lef merlin_nlu_pins.tcl; do \
 		cmp $(VIEWS_DIR)/$$view $(ECO1_VIEWS)/$$view && echo "$$view: equal to release 1.2" || exit 1; \
 	done
+
+# a picture of the change: 24 by 20 um around the slave's error flags, 0.03 um a pixel in 32 colours
+eco1-picture: $(ECO1_REPORTS)/eco1_area.png
+
+$(ECO1_REPORTS)/eco1_area.png: $(ECO1_RESULTS)/6_final.def flow/eco1_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@.full.png openroad -no_splash -threads $(CORES) flow/eco1_picture.tcl \
+		> $(ECO1_LOGS)/eco1_picture.log 2>&1
+	convert $@.full.png -colors 32 -strip PNG8:$@
+	rm $@.full.png
