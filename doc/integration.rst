@@ -415,8 +415,39 @@ all). One cluster stands in each tile of a 10 by 4 grid over the core, and a
 second one in each of the twelve tiles with the most lane cells. The spare
 outputs are open, the spare flops hang on their clock trees and are not in
 the scan chains, and all of them are kept out of repair. The spare cell
-report of the views lists every spare with its place and input ties (141
-in the west third, 239 in the middle third and 202 in the east third).
+report of the views lists every spare with its place, its input ties and
+whether a change uses it (156 in the west third, 235 in the middle third and
+191 in the east third, run 020).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with ECO 1, a metal-only change that
+adds ``TABLE``, bit 2 of ``ERROR``. The flag is set by a gamma or beta write
+that the slave refuses with ERROR (Merlin-NLU interface, section Errors).
+Software that sees an imprecise bus fault during a table load can read it
+to learn that a table word was lost, and clears it by writing 1 to bit 2.
+The ``ID`` value is that of release 1.2, and every copy on a chip is of the
+same release. A driver for both releases tests the flags of ``ERROR`` bit
+by bit, because release 1.3 can return bit 2 set where release 1.2 always
+returned 0.
+
+Every cell of release 1.2 keeps its master and its place, filler cells
+included, and the supply layers M8 and M9 and the vias between M7 and M9
+are unchanged. Only signal wires on M2 to M6 and the vias between M1 and M6
+changed, on 25 nets: the 8 new nets of the change, the 11 existing nets
+whose pins changed (9 tapped signals and the tie nets of two clusters), and
+6 neighbours that the router moved (run 020). The change uses 8 spare cells, the ``hclk`` flop and six gates of
+the cluster ``spare_5_1_0`` beside the slave's error registers and one
+``AO21`` of the cluster ``spare_5_1_1``. 522 of the 530 spare gates and
+flops stay free for later changes.
+
+The block's ports, pins, abstract and pin placement file are those of
+release 1.2, so the top's floorplan, routing and grid stay as they are. The
+netlist, the Liberty models, the SPEF and the GDS of release 1.3 come from
+the ECO database (``build/views-eco1``) and replace release 1.2's. The flag's
+flop is outside the scan chains, like every spare, so the chains and their
+lengths are unchanged, and scan test does not reach that flop.
 
 Estimates
 ---------

@@ -967,7 +967,7 @@ each tile that holds ``hclk`` registers. The flop is an
 ``SDFHx1``, which has only QN, so the hold term is formed from QN. With
 ``A`` the table write taken in its address phase, ``free`` the slave's free
 data phase, ``ok`` the absence of an address error, ``strobe`` the write
-strobe of ``ERROR``, ``rst`` and ``rst_n`` the slave's reset, ``QN`` the
+strobe of ``ERROR``, ``rst_n`` the slave's reset (active low), ``QN`` the
 flop's output and ``read_value2`` the present read value of bit 2:
 
 .. list-table::
@@ -999,14 +999,16 @@ flop's output and ``read_value2`` the present read value of bit 2:
      - (``eco1_error_read`` and ``eco1_next``) or ``read_value2``
 
 ``eco1_read2`` takes the place of the present read value at the input of
-the multiplexer in front of ``hrdata`` bit 2, so the read returns the
-flop's D, which is ``error_next[2]`` out of reset. The script finds each net from named registers and ports, checks the
-gate types on the way, and stops if one differs. It takes each spare gate
+the multiplexer in front of ``hrdata`` bit 2, so a read returns the flop's
+D, which out of reset is ``error_next[2]``. The script finds each net from
+named registers and ports, checks the gate types on the way, and stops if
+one differs. It takes each spare gate
 from the nearest cluster that still has one of its type, frees its inputs
 from the cluster's tie cell, connects it, destroys the wires of every net
 whose pins changed, and routes them again with the router's incremental
-mode. The nearest ``hclk`` spare flop lies about 8 um from the slave's error
-registers.
+mode, with each input on the nearest buffered copy of its signal. The
+nearest ``hclk`` spare flop lies about 8 um from the slave's error
+registers, and the change uses eight spares of two clusters (run 019).
 
 The spare flop is outside the scan chains, like every spare, so the block
 is no longer fully scanned. Scan test can neither load nor unload the flag's
@@ -1014,7 +1016,8 @@ flop, so faults on the flop itself and on the path from its QN through
 ``eco1_keep_n`` and ``eco1_keep`` are untested by scan. The other five
 gates are observed at ``hrdata`` bit 2, a scan flop, through
 ``eco1_read2``; no test pattern generator was run to count them. The
-functional benches cover the whole change.
+functional benches exercise the whole change, on the RTL and on the ECO
+netlist.
 
 Sign-off of the ECO uses a configuration of its own with the same limits,
 whose ``[frozen]`` table compares the result with release 1.2's routed

@@ -971,3 +971,23 @@ four-state simulator only.
        0 of 8``)
    * - ``TABLE`` set without the ``data_phase_free`` term
      - every run passes, for the reason given for survivor 96
+
+On the netlists, ``make eco1-checks`` runs the checks of release 1.2 on the
+ECO's reference synthesis and on its routed database: the scan shift
+through every chain, the four-state runs from all X, which now read
+``ERROR`` after the reset and require it known and 0, and both extra
+benches, with the patched bench, on the synthesized and the layout netlist.
+The sign-off command runs the eleven runs of the patched bench on the
+routed ECO netlist as well. The four-state read of ``ERROR`` failed on a
+copy of the ECO netlist whose flag ignores the reset (``ERROR reads
+0000000X after the reset``).
+
+The equivalence tool proves the change in two steps, because its search
+from the patched RTL to a netlist of release 1.2's synthesis ran out of
+time (run 019): the patched RTL against its own synthesized netlist, and
+that netlist against the routed ECO netlist. The second step failed on the
+same faulty copy.
+
+The spare flop is outside the scan chains, so scan test does not cover the
+flag's flop or the path from its QN through ``eco1_keep_n`` and
+``eco1_keep``. No test pattern generator was run.

@@ -217,3 +217,23 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,105
      - SIGNOFF PASS with the record check, release 1.2; the same layout and figures as run 017
+   * - 019
+     - e98beb9 to 984e554
+     - ECO 1 on release 1.2's routed database; sign-off without the bench; equivalence
+     - +20.0
+     - 0
+     - +13.3, then +14.2
+     - release 1.2's
+     - 0
+     - 8,105
+     - TABLE from 8 spare cells, 0 cells added, moved or resized, 25 nets rerouted; one-step equivalence out of time, two-step proof passes
+   * - 020
+     - 984e554
+     - GDS, ECO 1, whole sign-off of both releases, own checks, views (make signoff, clean clone)
+     - +20.0
+     - 0
+     - +14.2
+     - release 1.2's
+     - 0
+     - 8,105
+     - SIGNOFF PASS for release 1.2 and release 1.3, release bars on 1.3; release 1.2's layout to the digit
