@@ -473,9 +473,9 @@ reset sets ``TABLE`` on that edge, and the reset clears it on the next, so
 the flag reads 0 after the reset. The transfer taken on the edge at which
 the slave leaves reset is still a transfer taken in reset: it is held, or
 answered as by a default slave while the slave sees the core in reset too,
-and does not set ``TABLE``. From the next edge on,
-the slave is out of reset with ``LOAD`` clear, so every gamma or beta write
-gets ERROR and sets ``TABLE`` until software opens a load window.
+and does not set ``TABLE``. A gamma or beta write taken on the next edge or
+later is served. ``LOAD`` is clear after the reset, so such a write gets
+ERROR and sets ``TABLE`` until software opens a load window.
 
 Release 1.2 has no ``TABLE``. Bit 2 of ``ERROR`` reads 0 there and ignores
 writes, and the ``ID`` value is the same in both releases. Every copy of the
