@@ -144,6 +144,22 @@ On the ECO netlist with the flag's reset term tied high the read failed::
 
     ERROR: tests/xprop/merlin_nlu_xprop_tb.sv:103: ERROR reads 0000000X after the reset
 
+The script's own queries stop it on a database whose slave differs. On a
+copy of release 1.2's database with the AO21 in front of ``table_write_reg``
+swapped for an OA21 of the same pins it made no connection::
+
+    ECO FAIL: the D input of table_write_reg is not a AO21*
+
+It does not, however, refuse a database that already carries ECO 1: there
+its queries still succeed, and it would build a second flag from the next
+spares. Its start is release 1.2's database, which make names.
+
+The comparison of the ECO's abstract and pin file with release 1.2's
+(``make eco1-views-compare``) failed on a copy of the pin file with one pin
+moved::
+
+    build/views/merlin_nlu_pins.tcl moved/merlin_nlu_pins.tcl differ: byte 105, line 2
+
 Once, the Liberty check of the ECO views failed on ``ahb_hwdata[2]`` (model
 25.3 ps, block -7.1 ps). The script had been changed while the checks ran,
 and make rebuilt the ECO database between the views and their check. A
