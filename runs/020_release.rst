@@ -1,5 +1,5 @@
-Run 020: make signoff from a clean checkout, release 1.3
-========================================================
+Runs 020 and 021: make signoff from a clean checkout, release 1.3
+==================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 984e554 with an empty build folder. It rebuilt release 1.2's database from
@@ -181,3 +181,20 @@ At a release the extra benches do not count, so the survivors are those of
 release 1.2 (29 of 30 and 17 of 20, within the bars of 85% and 70%). The
 release bars of release 1.2's configuration were not run again; its
 database and figures are those of runs 017 and 018 to the digit.
+
+Run 021
+-------
+
+``make signoff`` then ran on a fresh clone of commit f159081, which holds
+the release commit's sources and recorded figures and adds only documents
+and the picture target. It built both databases to the digit (the same
+6_final.def for release 1.2 and for ECO 1), ended SIGNOFF PASS for both
+configurations with the record check passing, and every own check passed
+on both layouts, in 57 minutes::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS merlin_nlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS merlin_nlu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+

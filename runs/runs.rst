@@ -237,3 +237,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,105
      - SIGNOFF PASS for release 1.2 and release 1.3, release bars on 1.3; release 1.2's layout to the digit
+   * - 021
+     - f159081
+     - GDS, ECO 1, whole sign-off of both releases, own checks, views (make signoff, clean clone)
+     - +20.0
+     - 0
+     - +14.2
+     - release 1.2's
+     - 0
+     - 8,105
+     - SIGNOFF PASS with the record check for both releases; the same layouts and figures as run 020
