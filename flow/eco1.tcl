@@ -21,6 +21,12 @@ proc fail {text} {
   exit 1
 }
 
+# A database that already carries the change has its nets, and would get a second flag.
+set applied [lmap net [$block getNets] { expr {[string match eco1_* [$net getName]] ? [$net getName] : [continue]} }]
+if {[llength $applied]} {
+  fail "the database already carries ECO 1: [llength $applied] nets named eco1_*, such as [lindex $applied 0]"
+}
+
 # netlist queries
 
 proc master {inst} {
