@@ -21,7 +21,14 @@ VIEWS_BLOCK := $(VIEWS_DIR)/merlin_nlu.lef $(VIEWS_DIR)/merlin_nlu.v $(VIEWS_DIR
 
 .PHONY: views check-liberty $(VIEWS_CORNERS:%=check-liberty-%)
 
-views: $(VIEWS_MODELS) $(VIEWS_BLOCK) $(if $(VIEWS_ESTIMATE),,$(VIEWS_DIR)/merlin_nlu.gds)
+views: $(VIEWS_MODELS) $(VIEWS_BLOCK) $(VIEWS_DIR)/merlin_nlu_scan_chains.txt $(if $(VIEWS_ESTIMATE),,$(VIEWS_DIR)/merlin_nlu.gds)
+
+# the scan chains in shift order with each flop's inversions, for the top's pattern generation
+$(VIEWS_DIR)/merlin_nlu_scan_chains.txt: $(VIEWS_DB) scripts/scan_chains.tcl
+	mkdir -p $(VIEWS_LOGS)
+	CHAINS_DB=$(VIEWS_DB) CHAINS_FILE=$@.tmp $(LAYOUT_SCRIPT) scripts/scan_chains.tcl > $(VIEWS_LOGS)/scan_chains.log 2>&1 || \
+		(tail -5 $(VIEWS_LOGS)/scan_chains.log; false)
+	mv $@.tmp $@
 
 # each corner's SPEF and model, in a session of its own
 $(VIEWS_DIR)/merlin_nlu_%.lib $(if $(VIEWS_ESTIMATE),,$(VIEWS_DIR)/merlin_nlu_%.spef): $(VIEWS_DB) flow/views.tcl constraints/views.sdc \
@@ -54,15 +61,31 @@ $(VIEWS_CORNERS:%=check-liberty-%): check-liberty-%: $(CHECK_LIBERTY_DIR)/merlin
 
 # Checks of the views: the pin plan on the abstract and the pin file, the views read back and linked in a
 # fresh session, alone and as a macro in a top, and the spare cell report
-.PHONY: check-views check-pins read-views read-views-block read-views-top spare-report
+.PHONY: check-views check-pins check-scan-view read-views read-views-block read-views-top spare-report
 
-check-views: check-pins read-views spare-report
+check-views: check-pins check-scan-view read-views spare-report
 
 check-pins: $(VIEWS_DIR)/merlin_nlu.lef $(VIEWS_DIR)/merlin_nlu_pins.tcl
 	mkdir -p $(VIEWS_LOGS)
 	python3 scripts/check_pins.py --lef $(VIEWS_DIR)/merlin_nlu.lef --pins $(VIEWS_DIR)/merlin_nlu_pins.tcl \
 		--report $(VIEWS_LOGS)/check_pins.txt > $(VIEWS_LOGS)/check_pins.log 2>&1 || \
 		(grep -s "^FAIL" $(VIEWS_LOGS)/check_pins.txt; tail -5 $(VIEWS_LOGS)/check_pins.log; false)
+
+# The chain description against the hand-off netlist: the same chains flop by flop, and every flop on one
+# but the unused spares and the reset synchronizers. FULL_SCAN_MISS names known misses, as for the layout.
+FULL_SCAN_MISS ?=
+
+check-scan-view: $(VIEWS_DIR)/merlin_nlu.v $(VIEWS_DIR)/merlin_nlu_scan_chains.txt
+	mkdir -p $(VIEWS_LOGS)
+	python3 scripts/check_full_scan.py --netlist $(VIEWS_DIR)/merlin_nlu.v --chains $(VIEWS_DIR)/merlin_nlu_scan_chains.txt \
+		--report $(VIEWS_LOGS)/full_scan.txt > $(VIEWS_LOGS)/full_scan.log 2>&1; \
+		status=$$?; tail -1 $(VIEWS_LOGS)/full_scan.log; \
+		missed=$$(sed -n 's/^FAIL \([^ ]*\) .* is on no chain$$/\1/p' $(VIEWS_LOGS)/full_scan.txt | sort | tr '\n' ' '); \
+		expected=$$(echo $(FULL_SCAN_MISS) | tr ' ' '\n' | sort | tr '\n' ' ' | sed 's/^ *$$//'); \
+		faults=$$(grep -c "^FAIL" $(VIEWS_LOGS)/full_scan.txt); \
+		if [ -z "$(strip $(FULL_SCAN_MISS))" ]; then exit $$status; fi; \
+		test $$status -ne 0 && test "$$missed" = "$$expected" && test $$faults -eq $(words $(FULL_SCAN_MISS)) && \
+		echo "full scan of the views: the known misses, and only those: $(FULL_SCAN_MISS)"
 
 read-views: read-views-block read-views-top
 
