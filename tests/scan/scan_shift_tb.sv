@@ -72,6 +72,7 @@ module scan_shift_tb;
   int wrong [CHAINS];
   int first_wrong [CHAINS];
   int compared [CHAINS];
+  int probe_failed = 0;
 
   initial begin
     foreach (lfsr[chain]) begin
@@ -83,11 +84,11 @@ module scan_shift_tb;
 
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       // The bit sent before edge N leaves the chain after edge N + LENGTH - 1,
-      // inverted once per flop, because the scan flops have QN only.
+      // with the chain's stated inversion.
       foreach (LENGTH[chain]) begin
         automatic int length = LENGTH[chain];
         if (cycle >= length) begin
-          automatic logic expected = sent[chain][cycle - length] ^ length[0];
+          automatic logic expected = sent[chain][cycle - length] ^ INVERSION[chain];
           compared[chain]++;
           if (scan_out[PORT[chain]] !== expected) begin
             if (wrong[chain] == 0) first_wrong[chain] = cycle;
@@ -113,6 +114,35 @@ module scan_shift_tb;
       #(PERIOD / 2) {clk, hclk} = 2'b00;
     end
 
+`ifdef SCAN_PROBE_QN
+    // Probe flop loaded with 1 and then 0 through its chain. Every other bit
+    // sent is the complement, so a wrong position shows as a wrong value.
+    for (int step = 0; step < 2; step++) begin
+      automatic bit value = step == 0;
+      automatic bit sent_bit = value ^ PROBE_LOAD;
+      automatic logic state_n = 1'bx;
+      automatic logic unloaded;
+
+      for (int cycle = 0; cycle < LENGTH[PROBE_CHAIN]; cycle++) begin
+        scan_in = '0;
+        scan_in[PORT[PROBE_CHAIN]] = cycle == 0 ? sent_bit : !sent_bit;
+        #(PERIOD / 2) {clk, hclk} = 2'b11;
+        #(PERIOD / 2) {clk, hclk} = 2'b00;
+        if (cycle + 1 == PROBE_POSITION) state_n = `SCAN_PROBE_QN;
+      end
+      unloaded = scan_out[PORT[PROBE_CHAIN]] ^ PROBE_UNLOAD;
+
+      if (state_n !== !value || unloaded !== value) begin
+        probe_failed++;
+        $display("FAIL probe %s, scan_in[%0d] position %0d: loaded %0d, QN %b, unloaded %b",
+                 PROBE_NAME, PORT[PROBE_CHAIN], PROBE_POSITION, value, state_n, unloaded);
+      end else begin
+        $display("pass probe %s, scan_in[%0d] position %0d: loaded %0d, QN %b, unloaded %b",
+                 PROBE_NAME, PORT[PROBE_CHAIN], PROBE_POSITION, value, state_n, unloaded);
+      end
+    end
+`endif
+
     // results
     begin
       automatic int failed = 0;
@@ -125,8 +155,8 @@ module scan_shift_tb;
           $display("pass scan_in[%0d] %s %0d flops: %0d bits", PORT[chain], DOMAIN[chain], LENGTH[chain], compared[chain]);
         end
       end
-      if (failed != 0) begin
-        $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
+      if (failed != 0 || probe_failed != 0) begin
+        $error("SCAN SHIFT FAIL: %0d of %0d chains, %0d of 2 probe loads", failed, CHAINS, probe_failed);
       end else begin
         $display("SCAN SHIFT PASS: %0d chains", CHAINS);
       end
