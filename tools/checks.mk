@@ -18,11 +18,11 @@ LAYOUT_DB ?= $(firstword $(wildcard $(LAYOUT_STAGES:%=$(CHECKS_RESULTS)/%.odb)) 
 POPPY_SIM = timeout 1200 $(POPPY) sim --seed 1 --threads 4
 LAYPNR_RUN = timeout 1800 $(LAYPNR) -threads 4 -exit
 
-.PHONY: checks scan-shift xprop clock-report vt-share netlist-benches layout-netlist FORCE_CHECKS
+.PHONY: checks full-scan scan-shift xprop clock-report vt-share netlist-benches layout-netlist FORCE_CHECKS
 
 # every check on the latest layout, the four-state run on the RTL and on the layout netlist, and the
 # extra benches on both netlists
-checks: scan-shift xprop clock-report vt-share netlist-benches
+checks: full-scan scan-shift xprop clock-report vt-share netlist-benches
 	$(MAKE) xprop XPROP_NETLIST=$(LAYOUT_NETLIST)
 
 # netlist of the layout database
@@ -44,17 +44,67 @@ CELL_LIST := $(CHECKS_BUILD)/cells/cells.f
 $(CELL_LIST): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(CELL_MODELS) --out $(@D)
 
-# scan shift through every chain of the layout netlist
-SCAN_CHAINS ?= $(CHECKS_REPORTS)/scan_chains.txt
+# The chain description of the layout database: every chain traced from its scan_in pin, in shift order,
+# with each flop's inversions. It is one of the hand-off views as well.
+SCAN_CHAINS ?= $(CHECKS_BUILD)/scan/chains/merlin_nlu_scan_chains.txt
+
+$(SCAN_CHAINS): FORCE_CHECKS
+	mkdir -p $(@D)
+	test -f $(LAYOUT_DB)
+	CHAINS_DB=$(LAYOUT_DB) CHAINS_FILE=$@.tmp $(LAYPNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || \
+		(tail -5 $(@D)/scan_chains.log; false)
+	mv $@.tmp $@
+
+# Full scan: every flop of the layout netlist on a chain of the description, but unused spare flops and
+# the reset synchronizers. FULL_SCAN_MISS names flops that are known to be off the chains, and the check
+# must then fail on exactly those.
+FULL_SCAN_MISS ?=
+FULL_SCAN_REPORT := $(CHECKS_BUILD)/scan/full_scan.txt
+
+full-scan: $(LAYOUT_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(dir $(FULL_SCAN_REPORT))
+ifeq ($(strip $(FULL_SCAN_MISS)),)
+	python3 scripts/check_full_scan.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(FULL_SCAN_REPORT)
+else
+	! python3 scripts/check_full_scan.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(FULL_SCAN_REPORT)
+	sed -n 's/^FAIL \([^ ]*\) .* is on no chain$$/\1/p' $(FULL_SCAN_REPORT) | sort > $(FULL_SCAN_REPORT).missed
+	echo $(FULL_SCAN_MISS) | tr ' ' '\n' | sort | cmp - $(FULL_SCAN_REPORT).missed
+	test $$(grep -c "^FAIL" $(FULL_SCAN_REPORT)) -eq $(words $(FULL_SCAN_MISS))
+	echo "full scan: the known misses, and only those: $(FULL_SCAN_MISS)"
+endif
+
+# Scan shift through every chain of the layout netlist. With SCAN_PROBE_NET, the flop whose QN pin drives
+# that net is also loaded with 1 and 0 through its chain, and it must stand on one.
 SCAN_NETLIST ?= $(LAYOUT_NETLIST)
 SCAN_DIR := $(CHECKS_BUILD)/scan
+SCAN_PROBE_NET ?=
 
-scan-shift: $(SCAN_NETLIST) $(CELL_LIST)
+# A chain description given by the caller is taken as it is. The layout database's own is written first.
+SCAN_CHAINS_TARGET = $(if $(filter file,$(origin SCAN_CHAINS)),$(SCAN_CHAINS))
+
+scan-shift: $(SCAN_NETLIST) $(CELL_LIST) $(SCAN_CHAINS_TARGET)
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
+		$(if $(strip $(SCAN_PROBE_NET)),--probe-qn-net $(strip $(SCAN_PROBE_NET)))
 	$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 		+incdir+$(SCAN_DIR) --top scan_shift_tb > $(SCAN_DIR)/scan_shift.log 2>&1 || (grep -v "^pass" $(SCAN_DIR)/scan_shift.log | tail -30; false)
 	grep "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
+
+# Capture of the ERROR.TABLE flop, named by SCAN_PROBE_NET, with the state of the fabric clock's chains made
+# in functional mode: a refused and an accepted gamma write, an idle bus and a clear of the flag
+SCAN_CAPTURE_DIR := $(CHECKS_BUILD)/scan/capture
+
+.PHONY: scan-capture
+
+scan-capture: $(SCAN_NETLIST) $(CELL_LIST) $(SCAN_CHAINS_TARGET)
+	test -n "$(strip $(SCAN_PROBE_NET))" || (echo "scan-capture needs SCAN_PROBE_NET, the net on the TABLE flop's QN pin"; false)
+	mkdir -p $(SCAN_CAPTURE_DIR)
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_CAPTURE_DIR) \
+		--probe-qn-net $(strip $(SCAN_PROBE_NET))
+	$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(SCAN_NETLIST) tests/scan/scan_capture_tb.sv \
+		+incdir+$(SCAN_CAPTURE_DIR) --top scan_capture_tb > $(SCAN_CAPTURE_DIR)/scan_capture.log 2>&1 || \
+		(grep -v "^pass" $(SCAN_CAPTURE_DIR)/scan_capture.log | tail -30; false)
+	grep "^SCAN CAPTURE PASS" $(SCAN_CAPTURE_DIR)/scan_capture.log
 
 # Four-state runs of the RTL, or of a netlist named by XPROP_NETLIST: one with
 # ahb_hready from an interconnect and one with it tied to ahb_hreadyout
