@@ -156,7 +156,7 @@ early: place
 ci-flow: check-floorplan early
 
 # The test command of CI: the model's tables, the unit benches, sign-off of the sources and the bench of
-# release 1.2 and of ECO 1, whose patches must apply, the flow through placement with its checks,
+# release 1.2 and of ECO 1, whose patches must apply, the configuration of ECO 2, which has ECO 1's sources, the flow through placement with its checks,
 # equivalence of the placed netlist, scan shift and the four-state run
 ci: tools-check
 	python3 model/gen_tables.py --check
@@ -168,20 +168,25 @@ ci: tools-check
 	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco1-sources
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 --only lock,design,bench --out build/signoff/ci-eco1
+	signoff validate signoff/merlin_nlu_eco2.toml
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
 
-# Sign-off from a clean checkout: every stage afresh to GDS and ECO 1 on that database, then for release 1.2
-# and for ECO 1 the sign-off command and the project's own checks, which run even when the command fails
+# Sign-off from a clean checkout: every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, then
+# for release 1.2, ECO 1 and ECO 2 the sign-off command and the project's own checks, which run even when the
+# command fails
 signoff:
-	rm -rf $(BUILD) $(ECO1)
+	rm -rf $(BUILD) $(ECO1) $(ECO2)
 	$(MAKE) gds
 	$(MAKE) eco1
+	$(MAKE) eco2
 	status=0; \
 	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu || status=1; \
 	$(MAKE) checks check-floorplan views check-liberty check-views hold-report power-report || status=1; \
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco1 || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	signoff run signoff/merlin_nlu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco2 || status=1; \
+	$(MAKE) eco2-checks || status=1; \
 	exit $$status
 
 # Hold buffers by class at each corner, and the endpoints of each timing exception, on the routed layout
@@ -208,5 +213,6 @@ power-report:
 clean-flow:
 	rm -rf $(BUILD)
 
-# ECO 1 on the routed database of release 1.2
+# ECO 1 on the routed database of release 1.2, and ECO 2 on that of ECO 1
 include eco/eco1.mk
+include eco/eco2.mk

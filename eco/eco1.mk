@@ -64,21 +64,23 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_1_fill.odb
 eco1-signoff: eco1
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco1
 
-# The project's own checks on the ECO layout, with the scan chains of the release, which the change keeps,
-# and the ECO's equivalence, views, spare report and memory power split
+# The project's own checks on the ECO layout, where the full-scan check must fail on the TABLE flop alone, and
+# the ECO's equivalence, views, spare report and memory power split
 ECO1_CHECKS := $(CURDIR)/build/checks-eco1
 ECO1_VIEWS := $(CURDIR)/build/views-eco1
 
 eco1-checks: eco1
 	status=0; \
+	flag=$$(sed -n 's|^connect \([^/]*\)/D (SDFH.*|\1|p' $(ECO1_REPORTS)/eco1_changes.txt); \
+	test -n "$$flag" || { echo "no flag flop in $(ECO1_REPORTS)/eco1_changes.txt"; exit 1; }; \
 	$(MAKE) checks CHECKS_RESULTS=$(ECO1_RESULTS) CHECKS_REPORTS=$(ECO1_REPORTS) CHECKS_BUILD=$(ECO1_CHECKS) \
-		SCAN_CHAINS=$(REPORTS)/scan_chains.txt SYNTH_NETLIST=$(ECO1_NETLIST) EXTRA_BENCH_CONFIG=signoff/merlin_nlu_eco1.toml \
-		RTL_FILES="$(ECO1_RTL)" || status=1; \
+		SYNTH_NETLIST=$(ECO1_NETLIST) EXTRA_BENCH_CONFIG=signoff/merlin_nlu_eco1.toml RTL_FILES="$(ECO1_RTL)" \
+		FULL_SCAN_MISS="$$flag" || status=1; \
 	$(MAKE) eco1-equivalence || status=1; \
 	python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.def --placed $(ECO1_RESULTS)/6_1_fill.def \
 		--config flow/config.mk --platform $(FLOW_HOME)/platforms/asap7 --report $(ECO1_REPORTS)/floorplan_check.txt || status=1; \
 	$(MAKE) views check-liberty check-views VIEWS_DB=$(ECO1_RESULTS)/6_final.odb VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds \
-		VIEWS_DIR=$(ECO1_VIEWS) || status=1; \
+		VIEWS_DIR=$(ECO1_VIEWS) FULL_SCAN_MISS="$$flag" || status=1; \
 	$(MAKE) eco1-views-compare || status=1; \
 	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_eco1 POWER_DIR=$(ECO1_CHECKS)/power || status=1; \
 	exit $$status

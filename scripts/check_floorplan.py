@@ -429,7 +429,7 @@ def overlap(a, b, strict=False):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def scan_checks(design, report):
+def scan_checks(design, report, max_chain):
     loads = {}
     drivers = {}
     pin_nets = {}
@@ -499,7 +499,7 @@ def scan_checks(design, report):
         chain = []
         net = pin_nets.get(scan_in)
         ended = False
-        while net is not None and len(chain) <= 2 * MAX_CHAIN:
+        while net is not None and len(chain) <= 2 * max_chain:
             if reaches_port(net, scan_out):
                 ended = True
                 break
@@ -522,13 +522,13 @@ def scan_checks(design, report):
         lengths.append(len(chain))
         domain = next(iter(roots)) if len(roots) == 1 else "mixed"
         domains.setdefault(domain, []).append(len(chain))
-        if len(chain) > MAX_CHAIN:
+        if len(chain) > max_chain:
             problems.append(f"{scan_in} chain holds {len(chain)} flops")
     missing = scan_flops - seen
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
-    report.check("scan chains", not problems and lengths and max(lengths) <= MAX_CHAIN,
-                 f"{len(lengths)} chains, {len(seen)} of {len(scan_flops)} scan flops, longest {max(lengths, default=0)} (limit {MAX_CHAIN}); "
+    report.check("scan chains", not problems and lengths and max(lengths) <= max_chain,
+                 f"{len(lengths)} chains, {len(seen)} of {len(scan_flops)} scan flops, longest {max(lengths, default=0)} (limit {max_chain}); "
                  + ", ".join(f"{domain}: {len(counts)} chains" for domain, counts in sorted(domains.items(), key=lambda item: str(item[0]))))
     for problem in problems[:10]:
         report.note(problem)
@@ -609,6 +609,8 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--platform", required=True, help="the ASAP7 platform folder")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--max-chain", type=int, default=MAX_CHAIN,
+                        help="most flops a chain may hold: the stitcher's limit, or the requirement's for a change")
     arguments = parser.parse_args()
 
     lef = Lef([os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -621,7 +623,7 @@ def main():
     utilization_check(floorplan, lef, config, report)
     placed = Def(arguments.placed, lef)
     placed_checks(placed, lef, config, report)
-    scan_checks(placed, report)
+    scan_checks(placed, report, args.max_chain)
     statistics(placed, lef, report)
 
     report.lines.append(f"{len([line for line in report.lines if line.startswith('PASS')])} passed, {report.failed} failed")
