@@ -12,7 +12,7 @@ EQ_LIBS := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(
 comma := ,
 EQ_LIB_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQ_LIBS)))
 
-.PHONY: equivalence equivalence-job eco1-equivalence
+.PHONY: equivalence equivalence-job eco1-equivalence eco2-equivalence
 
 equivalence: place
 	$(MAKE) equivalence-job
@@ -58,3 +58,25 @@ eco1-equivalence: eco1
 		(cd $$(realpath $(EQ_ECO1)/$$job) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1) || status=1; \
 		echo "$$job: $$(grep -h "Verdict" $(EQ_ECO1)/$$job/eqcheck.out || tail -5 $(EQ_ECO1)/$$job/eqcheck.out)"; \
 	done; exit $$status
+
+# ECO 2 against ECO 1 with scan_en low: both routed netlists without their scan outputs, with the memory
+# boxes of a reference of ECO 1's RTL and the hints of ECO 1's synthesis, whose registers both keep
+EQ_ECO2 := $(CURDIR)/build/eqcheck-eco2
+
+eco2-equivalence: eco2
+	rm -rf $(EQ_ECO2)
+	mkdir -p $(EQ_ECO2)/release/in $(EQ_ECO2)/change/in $(EQ_ECO2)/job/in
+	$(GATESYN) ref --top merlin_nlu $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		--findings $(EQ_ECO2)/job/in/reference.findings -o $(EQ_ECO2)/job/in/reference.v $(ECO1_RTL) \
+		> $(EQ_ECO2)/reference.log 2>&1 || (tail -20 $(EQ_ECO2)/reference.log; false)
+	cp $(ECO1_RESULTS)/6_final.odb $(EQ_ECO2)/release/in/layout.odb
+	cp $(ECO2_RESULTS)/6_final.odb $(EQ_ECO2)/change/in/layout.odb
+	for side in release change; do \
+		(cd $(EQ_ECO2)/$$side && $(LAYPNR) -exit $(CURDIR)/tools/equivalence/netlist.tcl > netlist.log 2>&1) || \
+			{ tail -20 $(EQ_ECO2)/$$side/netlist.log; exit 1; }; \
+		cp $(EQ_ECO2)/$$side/in/merlin_nlu_placed.v $(EQ_ECO2)/job/in/$$side.v; \
+	done
+	cp -r $(ECO1)/synth/stages $(EQ_ECO2)/job/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIB_LIST)|" tools/equivalence/layouts.yaml > $(EQ_ECO2)/job/job.yaml
+	cd $$(realpath $(EQ_ECO2)/job) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
