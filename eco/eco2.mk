@@ -81,9 +81,16 @@ eco2-links:
 # The abstract and the pin file of ECO 2 are those of release 1.3, and its chain description differs from
 # release 1.3's in the chain that takes the TABLE flop alone.
 eco2-views-compare:
+	$(MAKE) $(ECO1_VIEWS)/merlin_nlu_scan_chains.txt VIEWS_DB=$(ECO1_RESULTS)/6_final.odb VIEWS_DIR=$(ECO1_VIEWS)
 	for view in merlin_nlu.lef merlin_nlu_pins.tcl; do \
 		cmp $(ECO1_VIEWS)/$$view $(ECO2_VIEWS)/$$view && echo "$$view: equal to release 1.3" || exit 1; \
 	done
-	diff $(ECO1_VIEWS)/merlin_nlu_scan_chains.txt $(ECO2_VIEWS)/merlin_nlu_scan_chains.txt > $(ECO2_REPORTS)/scan_chains.diff; \
-		test $$? -eq 1
-	cat $(ECO2_REPORTS)/scan_chains.diff
+	flag=$$(sed -n 's/^found: the TABLE flop is \([^ ]*\) .*/\1/p' $(ECO2_REPORTS)/eco2_changes.txt); \
+	chain=$$(awk -v flop="$$flag" '/^chain / { chain = $$2 } $$2 == flop { print chain }' $(ECO2_VIEWS)/merlin_nlu_scan_chains.txt); \
+	test -n "$$chain" || { echo "the TABLE flop $$flag is on no chain of release 1.4"; exit 1; }; \
+	sums=$$(for release in $(ECO1_VIEWS) $(ECO2_VIEWS); do \
+		awk -v taken=$$chain '/^chain / { chain = $$2 } !/^#/ && chain != taken' $$release/merlin_nlu_scan_chains.txt | md5sum; \
+	done | uniq | wc -l); \
+	test $$sums -eq 1 || { echo "the chain descriptions differ outside chain $$chain"; exit 1; }; \
+	echo "chain descriptions: equal to release 1.3 but for chain $$chain, which takes $$flag"; \
+	grep "^chain $$chain " $(ECO1_VIEWS)/merlin_nlu_scan_chains.txt $(ECO2_VIEWS)/merlin_nlu_scan_chains.txt

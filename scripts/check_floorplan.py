@@ -528,7 +528,7 @@ def scan_checks(design, report, max_chain):
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
     report.check("scan chains", not problems and lengths and max(lengths) <= max_chain,
-                 f"{len(lengths)} chains, {len(seen)} of {len(scan_flops)} scan flops, longest {max(lengths, default=0)} (limit {max_chain}); "
+                 f"{len(lengths)} chains, {len(seen & scan_flops)} of {len(scan_flops)} scan flops and {len(seen & spare_flops)} spare flops, longest {max(lengths, default=0)} (limit {max_chain}); "
                  + ", ".join(f"{domain}: {len(counts)} chains" for domain, counts in sorted(domains.items(), key=lambda item: str(item[0]))))
     for problem in problems[:10]:
         report.note(problem)
@@ -623,7 +623,7 @@ def main():
     utilization_check(floorplan, lef, config, report)
     placed = Def(arguments.placed, lef)
     placed_checks(placed, lef, config, report)
-    scan_checks(placed, report, args.max_chain)
+    scan_checks(placed, report, arguments.max_chain)
     statistics(placed, lef, report)
 
     report.lines.append(f"{len([line for line in report.lines if line.startswith('PASS')])} passed, {report.failed} failed")
