@@ -10,7 +10,12 @@ they led to: S7 to S9 on the AHB slave's reset, and S10 and S11 on the
 memory clocks. S12 to S17 come from a review of ECO 1, the ``TABLE`` flag,
 by a reviewer who had no part in it and worked the interface change, the
 patched RTL and the gate-level table of the plan through cycle by cycle. It
-found no case with a wrong function. The covering column says what ran, and where.
+found no case with a wrong function. S18 to S21 come from a review of ECO 2,
+which puts the ``TABLE`` flop on a scan chain, by another reviewer with no
+part in it. It traced chain 18 through the ECO netlist against the chain
+description, and worked shift, capture, functional mode, both resets with
+``test_mode`` high, and the two new links' slack at FF and SS through the
+plan, the script and the gates. It found no wrong function either. The covering column says what ran, and where.
 
 Plan review
 -----------
@@ -353,3 +358,41 @@ Second review
        integration notes have a release 1.3 section, and the plan and the
        patch comment are corrected.
      - documents
+   * - S18
+     - Chain 18 goes from 314 flops without inversion to 315 with one, but
+       the integration notes still gave release 1.3's chains and did not
+       list the chain description among the views, and no check read it.
+       A top that used release 1.3's chain data would miscompare every bit
+       of chain 18.
+     - moderate
+     - The integration notes list the chain description as a view, explain
+       how to read its inversions, and have a release 1.4 section.
+       ``make check-views`` runs the full-scan check on the hand-off
+       netlist and chain description.
+     - full-scan check on the ECO 2 layout and on its views, run 022
+   * - S19
+     - The plan said both new links keep the hold margin of the link they
+       replace, but the script routes that link's net again. At FF in shift
+       the old link had +34.7 ps, and the new ones have +38.9 and +25.4 ps.
+     - minor
+     - The plan gives the three figures. ``make eco2-links`` times the
+       replaced link on release 1.3 as well.
+     - ``make eco2-links``, run 022
+   * - S20
+     - The script allowed chains of up to 500 flops, while the stitcher and
+       the floorplan check hold 450, so a chain lengthened to 451 would pass
+       the ECO and then fail the floorplan check.
+     - minor
+     - The plan gives both limits: the stitcher keeps to 450 so that a
+       change has room up to the requirement's 500. The floorplan check
+       takes the limit as an option and gets 500 for a changed layout.
+     - the script refused a copy with a limit of 313 and took chain 11 with
+       314 (run 022); floorplan check on the ECO 2 layout
+   * - S21
+     - The script took the tie net of the flag's cluster out of repair's
+       protection before it disconnected the scan pins, and left it so. ECO
+       1 did the same to two tie nets, which still hold free spare inputs.
+     - minor
+     - ECO 2 protects every spare tie net again and reports the count.
+     - ECO 2 report, 52 of 52 tie nets protected, run 022
+

@@ -321,6 +321,10 @@ Hand-off views
      - ``merlin_nlu_func.sdc``, ``merlin_nlu_shift.sdc``
      - the functional and scan shift modes, with the port budgets counted
        from this layout's mean clock arrival at the port registers
+   * - Scan chains
+     - ``merlin_nlu_scan_chains.txt``
+     - every chain in shift order with its clock, its length and its
+       inversion, and every flop with its inversions (see Scan)
    * - Spare cells
      - ``merlin_nlu_spares.txt``
      - every instance named ``spare_*``, counted by master and by third of
@@ -447,7 +451,38 @@ release 1.2, so the top's floorplan, routing and grid stay as they are. The
 netlist, the Liberty models, the SPEF and the GDS of release 1.3 come from
 the ECO database (``build/views-eco1``) and replace release 1.2's. The flag's
 flop is outside the scan chains, like every spare, so the chains and their
-lengths are unchanged, and scan test does not reach that flop.
+lengths are unchanged, and scan test does not reach that flop. Release 1.4
+closes that gap.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 2, a metal-only change that puts the
+``TABLE`` flop on a scan chain, so the block is fully scanned again. The
+function, the registers and ``ID`` are those of release 1.3.
+
+The flop (``spare_5_1_0_flop_hclk``) is flop 74 of chain 18, the ``hclk``
+chain from ``scan_in[18]`` to ``scan_out[18]``, between
+``u_gamma_beta.u_sram_gamma.wmask_reg[20]`` and
+``u_config_sync.held_reg[133]``. The chain grows from 314 to 315 flops. No
+inverter was added, so its inversion from scan input to scan output changes
+from 0 to 1, and every flop behind the new one shows its bit inverted at
+``scan_out[18]`` against release 1.3. Pattern generation at the top must
+therefore take release 1.4's chain description. The other 23 chains are
+unchanged.
+
+Three pins changed: the flop's SI and SE, which left their cluster's tie
+cell, and the SI of ``held_reg[133]``. Four nets were routed again (the
+old link's net, the flop's QN net, a branch of the ``scan_en`` tree and
+the cluster's tie net), with wires on M2 to M6 and vias between M1 and M6
+only. No cell was added, moved or resized, and M7 to M9 are unchanged
+(run 022). The change uses no new spare: 522 of the 530 spare gates and
+flops stay free, as in release 1.3.
+
+The abstract and the pin placement file are those of releases 1.2 and
+1.3. The netlist, the Liberty models, the SPEF, the GDS and the chain
+description of release 1.4 come from the ECO 2 database
+(``build/views-eco2``).
 
 Estimates
 ---------
@@ -478,9 +513,28 @@ Scan
      - both at 10 ns
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-450 flops each (360 at most in run 017). Each chain stays within one clock
-domain, and two of them are on ``hclk``. The SDC gives each scan pin the clock of its chain,
+450 flops each as stitched (360 at most in run 017), and a change may
+lengthen one up to 500. Each chain stays within one clock domain, and two
+of them are on ``hclk`` (chains 11 and 18). The SDC gives each scan pin the clock of its chain,
 with 40% of that clock's period outside the block on both sides.
 ``test_mode`` takes the reset pins past their synchronizers, so the top
 controls both resets directly in test. Both inputs are static in each mode,
 and in functional use the top ties them low.
+
+Every flop is on a chain except the unused spare flops and the four flops
+of the two reset synchronizers, which ``test_mode`` bypasses. Release 1.3
+is the exception: its ``TABLE`` flop is off the chains, and release 1.4
+puts it on chain 18.
+
+The scan flops have QN only, so a chain inverts once for each flop. The
+chain description, ``merlin_nlu_scan_chains.txt``, is written from the
+routed database and gives what pattern generation at the top needs. A line
+``chain 18 scan_in[18] scan_out[18] hclk 315 1`` gives the index, the two
+pins, the clock, the number of flops and the inversion from scan input to
+scan output. The flop lines under it follow in shift order, the first one
+nearest ``scan_in``. Each gives the position, the instance, the cell, the
+inversion from the scan input to the flop's state and the inversion from
+the state to the scan output. To load value v into a flop, the bit that
+reaches it is v XOR its first inversion, and a flop holding v shows v XOR
+its second inversion at the scan output. For example, release 1.4's
+``TABLE`` flop is flop 74 of chain 18 with inversions 1 and 0.

@@ -528,8 +528,8 @@ Scan and clock gating
 ---------------------
 
 The block has full scan in 24 chains. Each chain stays within one clock
-domain, so no lockup latch is needed, and the ``hclk`` domain (627 flops)
-takes two of them. The first synthesis gave 8,500 flops at 4 lanes, and
+domain, so no lockup latch is needed, and the ``hclk`` domain (627 flops,
+628 from release 1.4) takes two of them. The first synthesis gave 8,500 flops at 4 lanes, and
 the chains hold at most 360 each, which leaves room for flops added by an
 ECO under the limit of 500. The four flops of the two reset synchronizers
 stay out of the chains, because ``test_mode`` takes the reset pins past
@@ -1017,7 +1017,7 @@ flop, so faults on the flop itself and on the path from its QN through
 gates are observed at ``hrdata`` bit 2, a scan flop, through
 ``eco1_read2``; no test pattern generator was run to count them. The
 functional benches exercise the whole change, on the RTL and on the ECO
-netlist.
+netlist. ECO 2 puts the flop on a chain in release 1.4.
 
 Sign-off of the ECO uses a configuration of its own with the same limits,
 whose ``[frozen]`` table compares the result with release 1.2's routed
@@ -1025,3 +1025,131 @@ database as ``make`` rebuilds it. It holds the ports, the pins and their
 order, the outline, the placement, the base layers with the filler cells,
 the clock tree and the supply layers M8 and M9, and its goals hold cells
 added, removed, moved and resized at zero.
+
+ECO 2
+-----
+
+Release 1.3 (commit a806149) breaks full scan, because ECO 1's flag flop is
+a spare outside the chains. ECO 2 stitches that flop into an ``hclk`` chain
+as a second metal-only change on release 1.3's routed database, which gives
+release 1.4. The RTL, the bench and ECO 1's patches stay as they are,
+because the chains are made in the layout, not in the RTL.
+
+Chain and position
+~~~~~~~~~~~~~~~~~~
+
+The flag's flop, ``spare_5_1_0_flop_hclk``, is an ``SDFHx1`` on ``hclk``
+whose D is ``eco1_next`` and whose QN is ``eco1_flag_n``. It joins the
+chain from ``scan_in[18]`` to ``scan_out[18]``, one of the two ``hclk``
+chains, between flop 73 (``u_gamma_beta.u_sram_gamma.wmask_reg[20]``) and
+flop 74 (``u_config_sync.held_reg[133]``). It becomes flop 74, and the chain
+grows from 314 to 315 flops, well within the limit of 500.
+
+The script picks the link that the flop lengthens least, measured from the
+link's first flop to the flag's flop and on to the link's second flop, less
+the distance between the two. The link from ``wmask_reg[20]`` at x = 145 um
+to ``held_reg[133]`` at x = 104 um already passes the flag's flop at
+x = 106 um, so the detour is zero. ``held_reg[133]`` sits on the same clock
+leaf as the flag's flop. Chains are stitched to 450 flops at most, so that
+a change like this one has room up to the requirement's 500, and the
+script refuses a chain that would pass 500.
+
+Connections
+~~~~~~~~~~~
+
+Three pins change, and no cell is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Before
+     - After
+   * - ``spare_5_1_0_flop_hclk/SI``
+     - tie cell of ``spare_5_1_0``
+     - the old link's net, from ``wmask_reg[20]/QN``
+   * - ``spare_5_1_0_flop_hclk/SE``
+     - tie cell of ``spare_5_1_0``
+     - the nearest buffered copy of ``scan_en``
+   * - ``held_reg[133]/SI``
+     - ``wmask_reg[20]/QN``
+     - ``eco1_flag_n``, the flag's QN
+
+The tie cell keeps the other seven spare inputs of its cluster.
+
+Polarity
+~~~~~~~~
+
+The chain carries no inverter for the new flop. Every flop of every chain is
+an ``SDFH*`` cell, which loads SI uninverted and drives the next link from
+QN, so every chain already inverts once per flop. The flag's flop is an
+``SDFHx1`` too, so the rule holds unchanged, and only the chain's end to end
+inversion changes, from even (314 flops) to odd (315). A spare inverter
+would break the rule of one inversion per flop, on which every other link
+of the chains rests, and would add a cell delay and a spare to a link that
+needs neither. The chain description, one of the hand-off views, gives for
+every chain its inversion from scan input to scan output, and for every
+flop the inversions from the scan input to its state and from its state to
+the scan output. For the flag's flop these are 1 and 0: a bit that enters
+``scan_in[18]`` is stored inverted, and the stored value leaves
+``scan_out[18]`` as it is.
+
+Modes
+~~~~~
+
+In functional mode ``scan_en`` is tied low, so the flop takes D
+(``eco1_next``) as before. Its QN gains one load, the SI of ``held_reg[133]``,
+which only shift uses, so the flag and every ``ERROR`` read are those of
+release 1.3. In shift (``scan_en`` and ``test_mode`` high, both clocks at
+10 ns) the flop takes the chain. In a capture cycle (``scan_en`` low,
+``test_mode`` high) it takes ``eco1_next`` like any functional edge, with
+the slave's reset taken from ``hrst_n`` past its synchronizer. After scan
+test both resets are asserted, and the fabric reset clears the flag through
+the ``rst_n`` term of ``eco1_next``.
+
+Shift timing
+~~~~~~~~~~~~
+
+Both links are timed in shift mode on the ECO's extracted parasitics, with
+the block's OCV and uncertainty, beside the link that they replace on
+release 1.3 (``make eco2-links``, run 022):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``wmask_reg[20]`` to ``held_reg[133]``, release 1.3
+     - 9,718.7
+     - 34.7
+   * - ``wmask_reg[20]`` to the flag's flop
+     - 9,707.0
+     - 38.9
+   * - the flag's flop to ``held_reg[133]``
+     - 9,797.5
+     - 25.4
+
+The link out of the flag's flop joins two flops of one clock leaf and is
+short, so it has the least hold margin, but no hold buffer is needed, and
+no spare buffer is used.
+
+Checks
+~~~~~~
+
+Our full-scan check reads the layout netlist and the chain description, so
+it covers every flop. It traces the chains again in the netlist and
+requires every flop to be on one, apart from the unused spare flops and the
+four reset synchronizer flops, which it lists by name. It passes on release
+1.2, fails on release 1.3 on the flag's flop alone, and passes on release
+1.4. The scan shift run flushes every chain at its stated polarity and then
+sets and clears the flag's flop through chain 18. A capture test loads the
+chains, gives one ``hclk`` capture edge with the ports of a refused gamma
+write and then of an accepted one, and unloads the flag. No pattern
+generator is on the machine, so no fault coverage is claimed. The
+equivalence checker proves ECO 2's routed netlist equal to ECO 1's with
+``scan_en`` low.
+
+Sign-off of ECO 2 uses a configuration of its own with the same limits,
+whose ``[frozen]`` table compares the result with release 1.3's routed
+database as ``make`` rebuilds it, and holds the same items as ECO 1's.

@@ -990,4 +990,91 @@ same faulty copy.
 
 The spare flop is outside the scan chains, so scan test does not cover the
 flag's flop or the path from its QN through ``eco1_keep_n`` and
-``eco1_keep``. No test pattern generator was run.
+``eco1_keep`` in release 1.3. No test pattern generator was run. ECO 2
+puts the flop on a chain (see ECO 2).
+
+ECO 2
+-----
+
+ECO 2 changes no RTL and no bench, so the sign-off configuration of ECO 2
+runs ECO 1's patched bench, coverage and mutants again, and its
+equivalence and RTL checks compare the ECO 2 netlist with the patched RTL.
+The rest is scan, which the functional benches never reach, because they
+hold ``scan_en`` low.
+
+The full-scan check (``scripts/check_full_scan.py``) reads a layout netlist
+and the chain description written from the same database. It traces every
+chain again in the netlist, from its ``scan_in`` port through buffers and
+inverters, and holds it to the description flop by flop, with the cell and
+both inversions. It then requires every flop of the netlist on a chain,
+apart from the unused spare flops (all inputs on a tie cell and the output
+open) and the flops of the reset synchronizers (data from a reset port or
+from such a flop), which it lists by name. It fails on any statement of the
+netlist or line of the description that it can't parse. It passes on
+release 1.2 (62 unused spare flops and 4 synchronizer flops) and on release
+1.4 (61 and 4), and fails on release 1.3 on the ``TABLE`` flop alone, which
+``make eco1-checks`` requires as the known miss. A netlist of an older
+layout failed it on every chain. ``make check-views`` runs it on the
+hand-off netlist and chain description as well.
+
+The scan shift run flushes every chain with a pattern and compares the
+output with the chain's stated inversion. On release 1.4 it then loads 1
+and then 0 into the ``TABLE`` flop through chain 18 at its stated
+polarity. Every other bit is the complement, so a wrong position shows. It
+checks the flop's QN after the load and the bit at ``scan_out[18]`` after
+the unload. With the flop's two inversions flipped in the description,
+both loads failed at QN, while the flush alone passed, because the chain's
+end-to-end inversion was unchanged.
+
+The capture test (``tests/scan/scan_capture_tb.sv``) runs on the ECO 2
+netlist. No pattern generator is on the machine, so the chain state comes
+from the design. Both resets are released in functional mode, and the
+load window is opened by the software sequence where a case needs it. The
+clocks stop, and the two ``hclk`` chains are shifted for the longer one's
+length, each fed from its own output with its stated inversion. The
+313-flop chain goes through a two-bit delay so that every flop gets its
+state back. Only the ``TABLE`` flop gets a chosen value. One ``hclk``
+capture edge follows with ``scan_en`` low and ``test_mode`` high, and the
+chain is shifted out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Case
+     - Loaded
+     - Unloaded
+     - Path
+   * - gamma write outside the load window, refused
+     - 0
+     - 1
+     - ``eco1_taken_n``, ``eco1_set``, ``eco1_next``
+   * - gamma write inside the open window, accepted
+     - 0
+     - 0
+     - the same gates with the address error absent
+   * - idle bus
+     - 1
+     - 1
+     - QN, ``eco1_keep_n``, ``eco1_keep``, ``eco1_next``
+   * - ``ERROR`` write of bit 2 in its data phase
+     - 1
+     - 0
+     - the write strobe and ``ahb_hwdata[2]`` through ``eco1_keep_n``
+
+In the first two cases the loaded 0 equals the flop's value after reset,
+so only the last two show that the load itself works. The test also
+checks QN after the load and the slave's response after the capture edge.
+It failed with the flop's polarity flipped in the description (8 faults in
+4 cases), with chain 18's inversion flipped (9), and with four faulty
+copies of the bench: no recirculation (15), no delay on the shorter chain
+(9), the flop loaded one edge late (6) and a clear of bit 1 instead of bit 2
+(3). On release 1.3's netlist it does not start, because the flop is on no
+chain. The runs are zero-delay, and no fault coverage is claimed: the test
+shows that scan reaches the path through the ECO gates, not how many
+faults a pattern set would detect.
+
+The equivalence tool proves ECO 2's routed netlist equal to ECO 1's with
+``scan_en`` at 0 (run 022). With ``scan_en`` left free, the same job found
+the difference at the ``TABLE`` flop and ``held_reg[133]``, the two flops
+whose scan input changed.
