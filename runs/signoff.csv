@@ -37,3 +37,22 @@ merlin_nlu_eco1,setup_slack_ns,0.020043
 merlin_nlu_eco1,synth_cells,47086
 merlin_nlu_eco1,timed_endpoints,36124
 merlin_nlu_eco1,wire_length_um,289374
+merlin_nlu_eco2,bench_gelu_latency_cycles,12
+merlin_nlu_eco2,bench_gelu_row_cycles,256
+merlin_nlu_eco2,bench_layernorm_row_cycles,273
+merlin_nlu_eco2,bench_softmax_row_cycles,537
+merlin_nlu_eco2,bench_traffic_end_ns,14487
+merlin_nlu_eco2,bench_traffic_start_ns,1437
+merlin_nlu_eco2,cell_area_um2,8105.4
+merlin_nlu_eco2,core_area_um2,18685.7
+merlin_nlu_eco2,die_area_um2,19317.9
+merlin_nlu_eco2,excepted_endpoints,4536
+merlin_nlu_eco2,exceptions,11
+merlin_nlu_eco2,hold_slack_ns,0.013107
+merlin_nlu_eco2,max_delays_ns,1
+merlin_nlu_eco2,period_ns,1
+merlin_nlu_eco2,power_mw,35.5746
+merlin_nlu_eco2,setup_slack_ns,0.020043
+merlin_nlu_eco2,synth_cells,47086
+merlin_nlu_eco2,timed_endpoints,36126
+merlin_nlu_eco2,wire_length_um,289376
