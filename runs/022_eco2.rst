@@ -4,7 +4,7 @@ Run 022: ECO 2, the TABLE flop stitched into an hclk chain
 Release 1.3 left ECO 1's flag flop outside the scan chains, so the block
 was no longer fully scanned. ECO 2 puts that flop on an ``hclk`` chain as a
 metal-only change on release 1.3's routed database. This record covers the
-work from commit a6fe512 to the commit that records it: the guard added to
+work from commit a6fe512 to c0a52b8, the commit that records it: the guard added to
 ECO 1's script, the chain description and the full-scan check, the ECO
 script, the scan benches, the equivalence proof and the first sign-off run
 of the new configuration, all in the development build. The clean rebuild

@@ -248,7 +248,7 @@ One line for each run that decided something. Slack figures are for
      - 8,105
      - SIGNOFF PASS with the record check for both releases; the same layouts and figures as run 020
    * - 022
-     - a6fe512 to the record's commit
+     - a6fe512 to c0a52b8
      - ECO 2 on release 1.3's routed database; own checks; sign-off of the new configuration
      - +20.0
      - 0
@@ -257,3 +257,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,105
      - TABLE flop at position 74 of hclk chain 18 (315 flops), 0 cells added, moved or resized, 4 nets rerouted; 29 checks pass, record missing
+   * - 023
+     - d83af7f
+     - GDS, ECO 1, ECO 2, whole sign-off of the three releases, own checks, views (make signoff, clean clone)
+     - +20.0
+     - 0
+     - +13.1
+     - release 1.2's
+     - 0
+     - 8,105
+     - SIGNOFF PASS for releases 1.2, 1.3 and 1.4, release bars on 1.4; releases 1.2 and 1.3 to the digit
