@@ -7,7 +7,7 @@ ECO2_LOGS := $(BUILD)/logs/asap7/merlin_nlu/eco2
 ECO2_REPORTS := $(BUILD)/reports/asap7/merlin_nlu/eco2
 ECO2_START := $(ECO1_RESULTS)/6_final.odb
 
-.PHONY: eco2 eco2-layout eco2-finish eco2-signoff eco2-checks eco2-links eco2-views-compare
+.PHONY: eco2 eco2-layout eco2-finish eco2-signoff eco2-checks eco2-links eco2-views-compare eco2-picture
 
 eco2: eco1-synth eco2-finish
 
@@ -94,3 +94,16 @@ eco2-views-compare:
 	test $$sums -eq 1 || { echo "the chain descriptions differ outside chain $$chain"; exit 1; }; \
 	echo "chain descriptions: equal to release 1.3 but for chain $$chain, which takes $$flag"; \
 	grep "^chain $$chain " $(ECO1_VIEWS)/merlin_nlu_scan_chains.txt $(ECO2_VIEWS)/merlin_nlu_scan_chains.txt
+
+# a picture of the change: 52 by 16 um around the new links, 0.04 um a pixel in 32 colours, with the nets
+# and flops that the change report names
+eco2-picture: $(ECO2_REPORTS)/eco2_area.png
+
+$(ECO2_REPORTS)/eco2_area.png: $(ECO2_RESULTS)/6_final.def flow/eco2_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@.full.png \
+		PICTURE_NETS="$$(sed -n 's/^  \([^,]*\), [0-9]* pins$$/\1/p' $(ECO2_REPORTS)/eco2_changes.txt)" \
+		PICTURE_INSTS="$$(sed -n 's|^connect \([^/]*\)/.*|\1|p' $(ECO2_REPORTS)/eco2_changes.txt | sort -u)" \
+		openroad -no_splash -threads $(CORES) flow/eco2_picture.tcl > $(ECO2_LOGS)/eco2_picture.log 2>&1
+	convert $@.full.png -colors 32 -strip PNG8:$@
+	rm $@.full.png
+
