@@ -65,8 +65,8 @@ The four-state runs, both extra benches on both netlists, the clock report,
 the SLVT share, the Liberty model check at SS, TT and FF, the pin bands,
 the fresh read of the views and the spare report passed as well.
 
-``doc/eco2_area.png`` (``make eco2-picture``, on run 023's release 1.4
-DEF, which equals run 022's) shows the four rerouted nets over 52 by 16 um:
+``doc/eco2_area.png`` (``make eco2-picture``, on the run 022 build's release 1.4
+DEF, whose md5 equals run 023's) shows the four rerouted nets over 52 by 16 um:
 the old link's net from ``wmask_reg[20]`` at the east end to the flag's
 flop at the west end, the flop's QN net on to ``held_reg[133]``, and the
 branch of the ``scan_en`` tree around them. The two flops whose scan pins
