@@ -2,7 +2,8 @@
 module merlin_nlu
   import nlu_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int SCAN_CHAINS = 24
 ) (
   input logic clk,
   input logic rst_n,

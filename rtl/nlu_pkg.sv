@@ -12,9 +12,6 @@ package nlu_pkg;
   localparam int MAX_BEATS = 128;
   localparam int BEAT_INDEX_WIDTH = 7;
 
-  // scan
-  localparam int SCAN_CHAINS = 24;
-
   // committed configuration, as applied on clk
   typedef struct packed {
     logic [10:0] sm_len;
