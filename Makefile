@@ -216,3 +216,6 @@ clean-flow:
 # ECO 1 on the routed database of release 1.2, and ECO 2 on that of ECO 1
 include eco/eco1.mk
 include eco/eco2.mk
+
+# the eight-lane derivative
+include x8/sources.mk
