@@ -172,6 +172,20 @@ ci: tools-check
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
 
+# The released line: release 1.2's synthesized netlist and routed DEF, ECO 1's reference netlist and the
+# routed DEFs of releases 1.3 and 1.4, which make must rebuild to the digit. The DEF sums are run 023's, and
+# the netlist sums come from a rebuild of its sources in run 027.
+RELEASED_SUMS := signoff/released.md5
+
+.PHONY: released-check released-check-netlists
+
+released-check:
+	md5sum -c $(RELEASED_SUMS)
+
+# the two netlists alone, for CI, which routes nothing
+released-check-netlists: synth eco1-synth
+	grep " build/.*/synth/" $(RELEASED_SUMS) | md5sum -c -
+
 # Sign-off from a clean checkout: every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, then
 # for release 1.2, ECO 1 and ECO 2 the sign-off command and the project's own checks, which run even when the
 # command fails
@@ -181,6 +195,7 @@ signoff:
 	$(MAKE) eco1
 	$(MAKE) eco2
 	status=0; \
+	$(MAKE) released-check || status=1; \
 	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu || status=1; \
 	$(MAKE) checks check-floorplan views check-liberty check-views hold-report power-report || status=1; \
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco1 || status=1; \
@@ -219,3 +234,4 @@ include eco/eco2.mk
 
 # the eight-lane derivative
 include x8/sources.mk
+include x8/flow.mk
