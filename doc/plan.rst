@@ -1153,3 +1153,181 @@ equivalence checker proves ECO 2's routed netlist equal to ECO 1's with
 Sign-off of ECO 2 uses a configuration of its own with the same limits,
 whose ``[frozen]`` table compares the result with release 1.3's routed
 database as ``make`` rebuilds it, and holds the same items as ECO 1's.
+
+Eight-lane derivative
+---------------------
+
+Release 1.4 runs at 4 lanes, so it meets the throughput only as restated
+for 4 lanes (600, 320 and 256 cycles a row). The derivative
+``merlin_nlu_x8`` is the same block at the planned 8 lanes, laid out as a
+macro of its own: 300, 160 and 128 cycles a row and a GELU latency of
+exactly 11. Release 1.4 stays as it is, and ``make`` keeps building it.
+
+Design and sources
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+   * - Top module, sign-off level, flow design
+     - ``merlin_nlu_x8`` (``rtl/x8/merlin_nlu_x8.sv``), which instantiates
+       ``merlin_nlu`` as ``u_nlu`` with ``LANES`` at 8 and
+       ``SCAN_CHAINS`` at 32. The file is outside the 4-lane file list.
+       The GDS, LEF, Liberty and netlist carry this name.
+   * - RTL
+     - ``rtl/`` with ECO 1's RTL patch, in a copy under ``build/x8/src``
+       (``make x8-sources``), so the function is release 1.4's, the
+       ``TABLE`` flag included
+   * - Bench
+     - The bench with ECO 1's patch and ``x8/x8_tb.patch``, which changes
+       only the instance's module name and the width of the scan vectors.
+       The bench reads the lane count from ``ID`` and then holds the GELU
+       latency to exactly 11.
+   * - Design description and sign-off
+     - ``x8/merlin_nlu_x8.json`` and ``signoff/merlin_nlu_x8.toml``, which
+       includes the derivative's locked limits
+   * - Layout
+     - ``flow/x8/config.mk`` and its hooks, ``x8/flow.mk``, all under
+       ``build/x8``
+   * - Ports
+     - The 4-lane block's, in the same order, but ``scan_in`` and
+       ``scan_out`` are 32 bits wide
+
+The released line needs release 1.2's base layers exactly, because releases
+1.3 and 1.4 are metal-only changes on them. Every file that release 1.2's
+build reads (``rtl/``, ``constraints/``, ``flow/``, ``tools/``, the
+Makefile and its includes) may change only if ``make`` still rebuilds
+release 1.2's synthesized netlist and routed DEF, ECO 1's reference
+netlist and the routed DEFs of releases 1.3 and 1.4 to the digit.
+``signoff/released.md5`` holds their md5 sums, and ``make signoff`` fails
+on a difference. The derivative's differences therefore live in its own
+top, its own flow files, and RTL branches that only the 8-lane elaboration
+takes. A chain count, an outline, strap widths, pin bands or spare flops on
+the chains are settings of the derivative, never edits of the 4-lane
+ones.
+
+Timing at 8 lanes
+~~~~~~~~~~~~~~~~~
+
+Run 001 estimated about 100 ps more to recover at 8 lanes than at 4. Every
+lane tree has one more level and every broadcast value (row max, reciprocal,
+mean, inverse root) has twice the loads. The configuration fields of the
+GELU and norm lanes drive twice the partial-product gates across the whole
+height, and the scalar unit at mid-height sits about 57 um from the outer
+bands instead of 49. Three changes answer this, each in a branch that only
+``LANES`` at 8 takes.
+
+* The configuration fields that the GELU and norm lanes read are registered
+  again in every lane, beside its multipliers. They change only between
+  rows, because a commit is applied once every accepted row has left, so
+  the copies add no latency to the data.
+* The scalar multiplier's result gets a register of its own before it is
+  broadcast. The extra cycle comes out of the softmax and layer-norm
+  turnaround, where the 8-lane copy of run 001 had 19 and 15 cycles to
+  spare (281 and 145 cycles against 300 and 160).
+* Further stages only where the derivative's placed paths call for them.
+  The GELU pipeline cannot deepen, because its latency must stay exactly
+  11.
+
+The 4-lane stage budgets stand: about 730 ps of logic between distant
+registers and about 780 ps within a lane (Budgets). The SLVT cap of 35%
+stands too.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative's top, before the timing changes,
+gave 79,844 cells, 12,357 registers and 13,497 um2 of cells without scan
+flops. At 4 lanes the same synthesis gives 8,974 um2, against 7,470 um2
+that the floorplan counts with scan flops, because the synthesis figure
+includes its own estimate of repair. Scaled alike, the derivative has
+about 11,240 um2 of cells, and with the 2,247 um2 of memories a core at
+52% needs (11,240 + 2,247) / 0.52 = 25,940 um2, about 228 by 114 um with
+the width twice the height. The derivative's own synthesis after the
+timing changes fixes the outline at its RTL freeze (below), measured as
+the 4-lane plan measures utilization, and its die area then joins the
+derivative's locked limits.
+
+The planned cell count stays the requirements' 52,000, which was made for
+the planned 8 lanes, so the limits keep ``cells`` at 104,000 and sign-off's
+size bar at 156,000 synthesized cells. We report the count against the
+52,000 estimate.
+
+Floorplan
+~~~~~~~~~
+
+Edges, layers and the pin rule are those of the 4-lane block. The height is
+split into eight bands of about 14.3 um, and each datapath lane now has a
+band of its own, so lane i's logic lies on the straight path from its
+input pins in band i to its output pins in band i. Inside a band the data
+flows west to east as at 4 lanes. The scalar unit and the row statistics
+trees stay at mid-height. The four input buffer macros stay a 2 by 2 group
+in the west third and the exponential, gamma and beta macros a 2 by 2 group
+in the east third, with the same orientations and pin edges. The macro
+script places them from the new width and height.
+
+The middle third without M7 is x from W/3 to 2W/3 of the new width W. The
+south edge takes 32 scan pin pairs instead of 24, half in each outer third,
+and the other south pins keep their order around ``clk`` at the middle.
+
+Power grid
+~~~~~~~~~~
+
+The grid has the 4-lane structure. The logic and clock tree take about
+19 mW on the workload at 8 lanes against 9.8 mW at 4, so the middle third,
+which is fed sideways on M6 and M5, draws about a third of it, 6.3 mW or
+10 mA, over about 76 um instead of 66. With the drop of an evenly loaded
+strap fed from both ends at I R / 8, and 12.6 mV (2%) allowed for this
+path, R must be 10 ohm or less. A minimum-width M6 track has about 12
+ohm/um, or 910 ohm over 76 um, so each net needs about 91 tracks'
+worth. The 4-lane straps give each net 6.7% of the M6 tracks, about 119
+tracks' worth in the derivative's 114 um, so that density already
+suffices. The derivative keeps it, and IR-drop sign-off at the 8-lane
+power confirms it. The extra width goes into more straps at the same
+pitch.
+
+Clock tree
+~~~~~~~~~~
+
+The targets are the 4-lane block's: at most 350 ps of insertion and 80 ps
+of skew at SS, counted over every clock pin, memories included. The
+longest Manhattan path from the clock pin at the middle of the south edge
+to a corner grows from about 196 to about 228 um, so we expect about 30 ps
+more insertion than the 4-lane block's 265 ps. The memory request gates
+keep their own leaf drivers, and our clock report measures every pin.
+
+Scan
+~~~~
+
+The derivative has about 12,400 flops before the timing changes and up to
+about 13,000 after them. The 628 ``hclk`` flops take 2 chains, and at 450
+flops a chain the ``clk`` flops need at least 27 more, so the derivative
+needs 29 chains or more. It has 32: 30 for ``clk`` at about 420 flops each
+and 2 for ``hclk``. Chains stay within one clock. The spare flops are
+placed before the chains are stitched and join the chains of their clock,
+so an ECO that uses one changes no chain. The full-scan check then allows
+no exception but the four reset synchronizer flops.
+
+Throughput at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Limit
+     - Plan
+   * - Softmax row
+     - 300
+     - 128 + L1 + R + 128 + T, about 283 with the scalar register
+   * - Layer-norm row
+     - 160
+     - about 146 with the scalar register
+   * - GELU row
+     - 128
+     - 128, one beat a cycle
+   * - GELU latency
+     - 12
+     - exactly 11: input register, nine lane stages, output register
