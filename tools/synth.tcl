@@ -1,6 +1,9 @@
 # gatesyn script: merlin_nlu at the slow corner. Words: output folder, then the RTL files in order.
+# SYNTH_TOP names another top, such as the eight-lane merlin_nlu_x8.
 set out_dir [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
+set top merlin_nlu
+if {[info exists ::env(SYNTH_TOP)]} { set top $::env(SYNTH_TOP) }
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 
@@ -29,12 +32,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top merlin_nlu $rtl_files
+read_rtl -top $top $rtl_files
 read_sdc -read_dir /opt/signoff constraints/implement.sdc
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/merlin_nlu.v
+write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
