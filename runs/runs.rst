@@ -267,3 +267,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,105
      - SIGNOFF PASS for releases 1.2, 1.3 and 1.4, release bars on 1.4; releases 1.2 and 1.3 to the digit
+   * - 027
+     - f970da2, de70755
+     - GDS, ECO 1 and ECO 2 of the released line, from an empty build folder
+     - release 1.2's
+     - 0
+     - release 1.2's
+     - release 1.2's
+     - 0
+     - 8,105
+     - the five md5 sums of the released line recorded and matched on both commits; the check fails on a changed placement setting and on a changed RTL constant
