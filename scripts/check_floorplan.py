@@ -429,7 +429,7 @@ def overlap(a, b, strict=False):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def scan_checks(design, report, max_chain):
+def scan_checks(design, report, max_chain, spares_on_chains=False):
     loads = {}
     drivers = {}
     pin_nets = {}
@@ -485,9 +485,12 @@ def scan_checks(design, report, max_chain):
                     stack.append(net_of.get((inst, "Y")))
         return False
 
-    # Spare flops for metal-only changes are tied off and stay out of the chains.
+    # Spare flops for metal-only changes are tied off and stay out of the chains, unless the flow
+    # stitches them in with the others.
     spare_flops = {name for name, cell in master.items() if is_scan(cell) and name.startswith("spare_")}
-    scan_flops = {name for name, cell in master.items() if is_scan(cell)} - spare_flops
+    scan_flops = {name for name, cell in master.items() if is_scan(cell)}
+    if not spares_on_chains:
+        scan_flops -= spare_flops
     plain_flops = sorted(name for name, cell in master.items() if is_flop(cell) and not is_scan(cell))
     seen = set()
     problems = []
@@ -528,11 +531,13 @@ def scan_checks(design, report, max_chain):
     if missing:
         problems.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
     report.check("scan chains", not problems and lengths and max(lengths) <= max_chain,
-                 f"{len(lengths)} chains, {len(seen & scan_flops)} of {len(scan_flops)} scan flops and {len(seen & spare_flops)} spare flops, longest {max(lengths, default=0)} (limit {max_chain}); "
+                 f"{len(lengths)} chains, {len(seen & scan_flops)} of {len(scan_flops)} scan flops and "
+                 + (f"{len(seen & spare_flops)} of {len(spare_flops)} spare flops" if spares_on_chains else f"{len(seen & spare_flops)} spare flops")
+                 + f", longest {max(lengths, default=0)} (limit {max_chain}); "
                  + ", ".join(f"{domain}: {len(counts)} chains" for domain, counts in sorted(domains.items(), key=lambda item: str(item[0]))))
     for problem in problems[:10]:
         report.note(problem)
-    report.note(f"flops left out of the chains: {len(plain_flops)} {plain_flops[:6]}, and {len(spare_flops)} spare scan flops")
+    report.note(f"flops left out of the chains: {len(plain_flops)} {plain_flops[:6]}, and {len(spare_flops - seen)} spare scan flops")
 
     # scan_en buffer tree, level by level
     level = [pin_nets.get("scan_en")]
@@ -554,7 +559,28 @@ def scan_checks(design, report, max_chain):
                  f"{depth} levels reach {reached} pins, largest fanout {largest} (at most {SCAN_EN_FANOUT})")
 
 
-def utilization_check(design, lef, config, report):
+def lane_cell_check(design, lef, report):
+    """Every instance named after a datapath lane lies in that lane's band of the height."""
+    x0, y0, x1, y1 = design.die
+    band = (y1 - y0) / 8.0
+    counts = [0] * 8
+    outside = []
+    for name, part in design.components.items():
+        match = re.search(r"g_lane\[(\d)\]", name)
+        if not match or part["location"] is None:
+            continue
+        lane = int(match.group(1))
+        counts[lane] += 1
+        height = lef.size[part["master"]][1]
+        y = part["location"][1]
+        if not (y0 + lane * band <= y and y + height <= y0 + (lane + 1) * band + 0.001):
+            outside.append(name)
+    report.check("lane cells", not outside and all(counts),
+                 f"{sum(counts)} instances named after lanes 0 to 7 ({', '.join(map(str, counts))}), {len(outside)} outside their band"
+                 + (f", such as {outside[:3]}" if outside else ""))
+
+
+def utilization_check(design, lef, config, report, frozen_die=DIE, frozen_core=CORE):
     cells = 0.0
     memories = 0.0
     for part in design.components.values():
@@ -571,8 +597,8 @@ def utilization_check(design, lef, config, report):
     report.check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% at the floorplan ({cells:.0f} um2 of cells with scan flops and {memories:.0f} um2 of memories over {core_area:.0f} um2 of core)")
     outline = [tuple(float(value) for value in config.get(name, "").split() or [float("nan")]) for name in ("DIE_AREA", "CORE_AREA")]
-    report.check("frozen outline", outline == [DIE, CORE] and design.die == DIE,
-                 f"die {design.die} and settings DIE_AREA {outline[0]}, CORE_AREA {outline[1]}, frozen at {DIE} and {CORE}")
+    report.check("frozen outline", outline == [frozen_die, frozen_core] and design.die == frozen_die,
+                 f"die {design.die} and settings DIE_AREA {outline[0]}, CORE_AREA {outline[1]}, frozen at {frozen_die} and {frozen_core}")
 
 
 def statistics(design, lef, report):
@@ -611,6 +637,14 @@ def main():
     parser.add_argument("--report", help="file for the report")
     parser.add_argument("--max-chain", type=int, default=MAX_CHAIN,
                         help="most flops a chain may hold: the stitcher's limit, or the requirement's for a change")
+    parser.add_argument("--die", type=float, nargs=4, default=DIE, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the frozen die area in um, the 4-lane block's by default")
+    parser.add_argument("--core", type=float, nargs=4, default=CORE, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the frozen core area in um, the 4-lane block's by default")
+    parser.add_argument("--spares-on-chains", action="store_true",
+                        help="spare flops must be stitched into the chains too")
+    parser.add_argument("--lane-cells", action="store_true",
+                        help="every instance named after a datapath lane must lie in its lane's band")
     arguments = parser.parse_args()
 
     lef = Lef([os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -620,10 +654,12 @@ def main():
     report = Report()
 
     floorplan = Def(arguments.floorplan, lef)
-    utilization_check(floorplan, lef, config, report)
+    utilization_check(floorplan, lef, config, report, tuple(arguments.die), tuple(arguments.core))
     placed = Def(arguments.placed, lef)
     placed_checks(placed, lef, config, report)
-    scan_checks(placed, report, arguments.max_chain)
+    if arguments.lane_cells:
+        lane_cell_check(placed, lef, report)
+    scan_checks(placed, report, arguments.max_chain, arguments.spares_on_chains)
     statistics(placed, lef, report)
 
     report.lines.append(f"{len([line for line in report.lines if line.startswith('PASS')])} passed, {report.failed} failed")
