@@ -15,7 +15,9 @@ which puts the ``TABLE`` flop on a scan chain, by another reviewer with no
 part in it. It traced chain 18 through the ECO netlist against the chain
 description, and worked shift, capture, functional mode, both resets with
 ``test_mode`` high, and the two new links' slack at FF and SS through the
-plan, the script and the gates. It found no wrong function either. The covering column says what ran, and where.
+plan, the script and the gates. It found no wrong function either. X1
+onwards come from a review of the eight-lane derivative's plan by a
+reviewer with no part in it. The covering column says what ran, and where.
 
 Plan review
 -----------
@@ -396,3 +398,143 @@ Second review
      - ECO 2 protects every spare tie net again and reports the count.
      - ECO 2 report, 52 of 52 tie nets protected, run 022
 
+Review of the eight-lane derivative
+-----------------------------------
+
+A reviewer with no part in the derivative's plan read the requirements, the
+whole specification against its section Eight-lane derivative, the
+derivative's locked limits beside the 4-lane ones, the interface document,
+the 4-lane release's run records, bench, RTL and flow, and the derivative's
+own files. The cases worked through the plan were a steady-state softmax and
+layer-norm row at 8 lanes with the added scalar register, mixed rows back to
+back, the GELU latency with the per-lane configuration copies and a commit
+between rows, scan shift through 32 chains with the spare flops on them,
+each reset alone in mid-traffic, the rule that keeps the released line exact
+(with the Makefile's ``released-check`` and ``signoff/released.md5``), and
+the outline, the pins, clock insertion, the middle-third straps and the
+stage budgets. No flow was run. The cases that hold are not listed. None of
+the fixes is made yet, so the covering column names what must cover each
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - ``make ci`` runs neither ``released-check`` nor
+       ``released-check-netlists``, although the Makefile gives the second
+       for CI, so the released line is checked only by ``make signoff``,
+       outside CI. Take a landing that adds an 8-lane branch to
+       ``rtl/nlu_norm_lane.sv`` and in passing renames a wire that the 4-lane
+       elaboration keeps. The function does not change, so the benches, the
+       equivalence check and the floorplan check pass in CI. The flattened
+       netlist carries RTL wire names (for example
+       ``g_lane[2].u_norm_lane.rstd_e_copy``), so the md5 of release 1.2's
+       netlist moves, and nothing reports it until the next ``make signoff``,
+       after any number of landings.
+     - serious
+     - CI runs ``released-check-netlists`` after its flow, which already
+       synthesizes release 1.2's netlist. ECO 1's reference synthesis adds
+       about a minute. The routed DEFs stay with ``make signoff``, and the
+       specification says which check runs where.
+     - CI's netlist comparison, seen to fail once on a copy with a renamed
+       wire, and ``released-check`` in ``make signoff``
+   * - X2
+     - The rule's list of inputs (``rtl/``, ``constraints/``, ``flow/``,
+       ``tools/``, the Makefile and its includes) leaves out inputs that move
+       the sums. The first line of release 1.2's synthesized netlist records
+       the synthesis tool's version and build, so a tool update moves its md5
+       with every listed file unchanged, and ``make signoff`` then fails with
+       nothing to revert. The layout tool and the flow installation's own
+       scripts and ASAP7 platform act on the DEFs in the same way. ECO 1's
+       reference netlist is synthesized through ``eco/eco1_rtl.patch``, which
+       is not listed. An 8-lane branch inside the context of one of its three
+       hunks in ``rtl/nlu_ahb_regs.sv`` makes that patch fail, since it is
+       applied without fuzz, for ECO 1 and for the derivative's sources alike,
+       and a refreshed patch is a change that the rule does not name.
+     - moderate
+     - The rule covers every file that the released line's builds read,
+       ``eco/`` included, and names the tool versions of the tools README
+       and the flow installation as inputs. ``released-check`` prints the
+       versions beside the sums, and a tool update gets a rebuild and a run
+       record of its own before any sum changes.
+     - ``released-check`` with its version lines in ``make signoff``, and the
+       run record of any tool update
+   * - X3
+     - No run record gives the two netlist sums of ``signoff/released.md5``.
+       The Makefile says they come from a rebuild in run 027, which
+       ``runs/`` does not hold, and run 023 lists only the three DEF sums.
+       The file was committed in de70755, after 99a0f50 had changed
+       ``rtl/merlin_nlu.sv`` and ``rtl/nlu_pkg.sv``, which both syntheses
+       read. Had that change moved ECO 1's reference netlist, the moved
+       netlist would now be the reference and ``released-check`` would pass
+       on it. The check has not been seen to fail either.
+     - moderate
+     - Both netlists are rebuilt in clean clones of release 1.2 (038eeab)
+       and release 1.3 (a806149). A run record gives their sums against
+       ``signoff/released.md5`` and shows ``released-check`` failing once on
+       a changed input, and the Makefile's comment names that run.
+     - that run record, and ``released-check`` in ``make signoff``
+   * - X4
+     - Neither CI nor ``make signoff`` includes the derivative. Every CI step
+       elaborates ``merlin_nlu`` with ``LANES`` at 4, and the unit benches
+       take the modules' defaults (the AHB slave's unit bench apart), so a
+       branch that only ``LANES`` at 8 takes is never compiled before it
+       lands. An 8-lane branch with a width mismatch passes CI, and so does a
+       bench edit inside the context of ``x8/x8_tb.patch`` (the scan vectors
+       and the instance), which then no longer applies. ``make signoff``
+       rebuilds and signs off releases 1.2, 1.3 and 1.4 only, so no run of
+       it can give SIGNOFF PASS at every level once ``merlin_nlu_x8`` is one.
+     - serious
+     - CI runs ``make x8-sources``, the derivative's configuration with lock,
+       design and bench, its flow through global placement with the
+       floorplan check and the early run, and its equivalence check.
+       ``make signoff`` builds the derivative to GDS and runs its
+       configuration and our checks. The derivative's section of the
+       specification says so and gives the time that CI gains against its
+       20 minutes.
+     - ``make ci`` with the derivative's steps, seen to fail on a copy in
+       which the bench patch does not apply, and ``make signoff`` with
+       ``merlin_nlu_x8``
+   * - X5
+     - Further stages are allowed where the derivative's placed paths call
+       for them, but the lane depths are constants of ``nlu_pkg``, which the
+       4-lane build reads. The sequencer derives the gap between a
+       layer-norm output pass and the softmax pass two after it from
+       ``NORM_LANE_STAGES`` less ``PROB_LANE_STAGES``, and the output port
+       sizes its last-beat tag lines from the same constants. With the gap as
+       planned, the first probability beat reaches the output FIFO in the
+       cycle after the layer-norm row's last beat. A seventh norm stage at 8
+       lanes with the constant left at 6 delays the layer-norm beats by one
+       cycle and not the gap, so both beats arrive in the same cycle and the
+       rows no longer leave in order. Raising the constant in the package
+       instead moves release 1.2's netlist.
+     - moderate
+     - The specification states that a stage added at 8 lanes comes with a
+       depth chosen by ``LANES``, which the lane, the sequencer's gap and
+       the output port's tag lines all read. It also keeps the GELU lane at
+       nine stages and the longest pipeline behind a credit within the
+       output FIFO's 16 entries.
+     - the derivative's mixed run (softmax after layer norm) and stalls
+       runs, and CI's comparison of release 1.2's netlist
+   * - X6
+     - The derivative's outline is fixed at its RTL freeze "(below)", but no
+       such section follows. The plan takes the outline from the synthesis
+       after the timing changes, and one of those changes is open (further
+       stages where the placed paths call for them), which needs placed runs
+       on an outline that is not yet fixed. No commit, synthesis or rounding
+       rule settles the die, and the ``die_area`` goal has nothing to join
+       the locked limits from.
+     - moderate
+     - A derivative RTL freeze subsection. Placed trials before the freeze
+       use the estimate's outline (a core of about 228 by 114 um). The
+       freeze commit's synthesis fixes the die on the 4-lane outline's grid
+       at 52%, stages found later must fit that outline, and the die area
+       then joins the locked limits.
+     - the derivative's RTL freeze record in ``runs/``, its floorplan check
+       (utilization) and the ``die_area`` goal in its limits
