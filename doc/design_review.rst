@@ -410,9 +410,9 @@ layer-norm row at 8 lanes with the added scalar register, mixed rows back to
 back, the GELU latency with the per-lane configuration copies and a commit
 between rows, scan shift through 32 chains with the spare flops on them,
 each reset alone in mid-traffic, the rule that keeps the released line exact
-(with the Makefile's ``released-check`` and ``signoff/released.md5``), and
-the outline, the pins, clock insertion, the middle-third straps and the
-stage budgets. No flow was run. The cases that hold are not listed. None of
+(with the Makefile's ``released-check``, ``signoff/released.md5`` and run
+027), and the outline, the pins, clock insertion, the middle-third straps
+and the stage budgets. No flow was run. The cases that hold are not listed. None of
 the fixes is made yet, so the covering column names what must cover each
 case.
 
@@ -428,10 +428,10 @@ case.
    * - X1
      - ``make ci`` runs neither ``released-check`` nor
        ``released-check-netlists``, although the Makefile gives the second
-       for CI, so the released line is checked only by ``make signoff``,
-       outside CI. Take a landing that adds an 8-lane branch to
-       ``rtl/nlu_norm_lane.sv`` and in passing renames a wire that the 4-lane
-       elaboration keeps. The function does not change, so the benches, the
+       for CI and run 027 says that CI runs it, so the released line is
+       checked only by ``make signoff``, outside CI. Take a landing that
+       adds an 8-lane branch to ``rtl/nlu_norm_lane.sv`` and in passing
+       renames a wire that the 4-lane elaboration keeps. The function does not change, so the benches, the
        equivalence check and the floorplan check pass in CI. The flattened
        netlist carries RTL wire names (for example
        ``g_lane[2].u_norm_lane.rstd_e_copy``), so the md5 of release 1.2's
@@ -442,8 +442,8 @@ case.
        synthesizes release 1.2's netlist. ECO 1's reference synthesis adds
        about a minute. The routed DEFs stay with ``make signoff``, and the
        specification says which check runs where.
-     - CI's netlist comparison, seen to fail once on a copy with a renamed
-       wire, and ``released-check`` in ``make signoff``
+     - ``released-check-netlists`` in ``make ci``, seen to fail there once,
+       and ``released-check`` in ``make signoff``
    * - X2
      - The rule's list of inputs (``rtl/``, ``constraints/``, ``flow/``,
        ``tools/``, the Makefile and its includes) leaves out inputs that move
@@ -466,21 +466,6 @@ case.
      - ``released-check`` with its version lines in ``make signoff``, and the
        run record of any tool update
    * - X3
-     - No run record gives the two netlist sums of ``signoff/released.md5``.
-       The Makefile says they come from a rebuild in run 027, which
-       ``runs/`` does not hold, and run 023 lists only the three DEF sums.
-       The file was committed in de70755, after 99a0f50 had changed
-       ``rtl/merlin_nlu.sv`` and ``rtl/nlu_pkg.sv``, which both syntheses
-       read. Had that change moved ECO 1's reference netlist, the moved
-       netlist would now be the reference and ``released-check`` would pass
-       on it. The check has not been seen to fail either.
-     - moderate
-     - Both netlists are rebuilt in clean clones of release 1.2 (038eeab)
-       and release 1.3 (a806149). A run record gives their sums against
-       ``signoff/released.md5`` and shows ``released-check`` failing once on
-       a changed input, and the Makefile's comment names that run.
-     - that run record, and ``released-check`` in ``make signoff``
-   * - X4
      - Neither CI nor ``make signoff`` includes the derivative. Every CI step
        elaborates ``merlin_nlu`` with ``LANES`` at 4, and the unit benches
        take the modules' defaults (the AHB slave's unit bench apart), so a
@@ -501,7 +486,7 @@ case.
      - ``make ci`` with the derivative's steps, seen to fail on a copy in
        which the bench patch does not apply, and ``make signoff`` with
        ``merlin_nlu_x8``
-   * - X5
+   * - X4
      - Further stages are allowed where the derivative's placed paths call
        for them, but the lane depths are constants of ``nlu_pkg``, which the
        4-lane build reads. The sequencer derives the gap between a
@@ -522,18 +507,21 @@ case.
        output FIFO's 16 entries.
      - the derivative's mixed run (softmax after layer norm) and stalls
        runs, and CI's comparison of release 1.2's netlist
-   * - X6
+   * - X5
      - The derivative's outline is fixed at its RTL freeze "(below)", but no
        such section follows. The plan takes the outline from the synthesis
        after the timing changes, and one of those changes is open (further
        stages where the placed paths call for them), which needs placed runs
        on an outline that is not yet fixed. No commit, synthesis or rounding
        rule settles the die, and the ``die_area`` goal has nothing to join
-       the locked limits from.
+       the locked limits from. The derivative's layout already sets a die of
+       237.60 by 118.80 um (d3d1482), about 6% more core area than the
+       plan's derivation of about 228 by 114 um, from a synthesis that the
+       plan does not name.
      - moderate
      - A derivative RTL freeze subsection. Placed trials before the freeze
-       use the estimate's outline (a core of about 228 by 114 um). The
-       freeze commit's synthesis fixes the die on the 4-lane outline's grid
+       run on an outline that their records call provisional. The freeze
+       commit's synthesis fixes the die on the 4-lane outline's grid
        at 52%, stages found later must fit that outline, and the die area
        then joins the locked limits.
      - the derivative's RTL freeze record in ``runs/``, its floorplan check
