@@ -1197,12 +1197,16 @@ Design and sources
 
 The released line needs release 1.2's base layers exactly, because releases
 1.3 and 1.4 are metal-only changes on them. Every file that release 1.2's
-build reads (``rtl/``, ``constraints/``, ``flow/``, ``tools/``, the
-Makefile and its includes) may change only if ``make`` still rebuilds
-release 1.2's synthesized netlist and routed DEF, ECO 1's reference
-netlist and the routed DEFs of releases 1.3 and 1.4 to the digit.
-``signoff/released.md5`` holds their md5 sums, and ``make signoff`` fails
-on a difference. The derivative's differences therefore live in its own
+build and the two ECOs read (``rtl/``, ``constraints/``, ``flow/``,
+``tools/``, ``eco/``, the Makefile and its includes) may change only if
+``make`` still rebuilds release 1.2's synthesized netlist and routed DEF,
+ECO 1's reference netlist and the routed DEFs of releases 1.3 and 1.4 to
+the digit. ``signoff/released.md5`` holds their md5 sums, ``make signoff``
+fails on a difference, and CI compares the two netlists. The sums also
+depend on the tools' versions, the flow scripts and the kit's platform
+files, which the project does not hold. A new version of any of them
+needs the released line rebuilt and compared before it is used, and
+``tools/README.rst`` gives the versions that the sums were made with. The derivative's differences therefore live in its own
 top, its own flow files, and RTL branches that only the 8-lane elaboration
 takes. A chain count, an outline, strap widths, pin bands or spare flops on
 the chains are settings of the derivative, never edits of the 4-lane
@@ -1229,7 +1233,9 @@ bands instead of 49. Three changes answer this, each in a branch that only
   spare (281 and 145 cycles against 300 and 160).
 * Further stages only where the derivative's placed paths call for them.
   The GELU pipeline cannot deepen, because its latency must stay exactly
-  11.
+  11. The sequencer and the output port read the lane depths from
+  ``nlu_pkg``, so a stage added at 8 lanes changes the depth that they
+  use there, computed from ``LANES``, and never the 4-lane constant.
 
 The 4-lane stage budgets stand: about 730 ps of logic between distant
 registers and about 780 ps within a lane (Budgets). The SLVT cap of 35%
