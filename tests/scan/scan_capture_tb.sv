@@ -1,6 +1,11 @@
 // Scan capture of the ERROR.TABLE flop on a stitched netlist, with the chain state made by the design itself
 `timescale 1ns / 1ps
 
+// design under test, the 4-lane block unless the command line names another top
+`ifndef TOP_MODULE
+`define TOP_MODULE merlin_nlu
+`endif
+
 module scan_capture_tb;
 
   // chain table and probe flop written by scripts/scan_shift.py
@@ -64,7 +69,7 @@ module scan_capture_tb;
   wire ahb_hresp;
   wire [CHAINS-1:0] scan_out;
 
-  merlin_nlu dut (
+  `TOP_MODULE dut (
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),

@@ -1,6 +1,11 @@
 // Scan shift through every chain of a stitched netlist
 `timescale 1ns / 1ps
 
+// design under test, the 4-lane block unless the command line names another top
+`ifndef TOP_MODULE
+`define TOP_MODULE merlin_nlu
+`endif
+
 module scan_shift_tb;
 
   // chain table written by scripts/scan_shift.py
@@ -35,7 +40,7 @@ module scan_shift_tb;
 
   // Functional inputs are held at rest, and the resets are inactive. With
   // test_mode high the flops see the reset pins straight.
-  merlin_nlu dut (
+  `TOP_MODULE dut (
     .clk(clk),
     .rst_n(1'b1),
     .hclk(hclk),

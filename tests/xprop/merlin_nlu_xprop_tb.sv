@@ -1,15 +1,20 @@
 // Four-state run from all X: the control outputs must be known once the resets have acted
 `timescale 1ns / 1ps
 
+// design under test, the 4-lane block unless the command line names another top
+`ifndef TOP_MODULE
+`define TOP_MODULE merlin_nlu
+`endif
+
 module merlin_nlu_xprop_tb #(
   // 1: ahb_hready is tied to ahb_hreadyout, as for a slave alone on its bus
-  parameter bit LONE_SLAVE = 1'b0
+  parameter bit LONE_SLAVE = 1'b0,
+  parameter int SCAN_CHAINS = 24
 );
 
   localparam realtime CLK_PERIOD = 1.0ns;
   localparam realtime HCLK_PERIOD = 2.5ns;
   localparam int RESET_CYCLES = 8;
-  localparam int SCAN_CHAINS = 24;
   localparam realtime WATCHDOG = 20us;
 
   // registers
@@ -56,7 +61,7 @@ module merlin_nlu_xprop_tb #(
   wire ahb_hresp;
   wire [SCAN_CHAINS-1:0] scan_out;
 
-  merlin_nlu dut (
+  `TOP_MODULE dut (
     .clk(clk),
     .rst_n(rst_n),
     .hclk(hclk),
