@@ -4,7 +4,8 @@
 The chains are traced again in the netlist, from each scan_in port through buffers and inverters, and
 must match the description flop by flop, inversions included. Two kinds of flop may stay off the chains,
 and each is listed by name: unused spare flops, whose inputs all hang on a tie cell and whose output is
-open, and the reset synchronizers, whose data comes from a reset port or from another such flop.
+open, and the reset synchronizers, whose data comes from a reset port or from another such flop. Where
+the flow stitches the spare flops too (--spares-on-chains), only the reset synchronizers may.
 """
 
 import argparse
@@ -182,6 +183,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist written from the layout database")
     parser.add_argument("--chains", required=True, help="scan chain description of the same database")
     parser.add_argument("--report", required=True, help="report to write")
+    parser.add_argument("--spares-on-chains", action="store_true",
+                        help="spare flops are stitched into the chains, so an unused one off the chains is a fault")
+    parser.add_argument("--reset-synchronizer-flops", type=int, metavar="COUNT",
+                        help="the number of reset synchronizer flops that must stand off the chains")
     args = parser.parse_args()
 
     lines = []
@@ -235,13 +240,19 @@ def main():
                     resets.add(name)
                     grown = True
 
-        off_chain = [name for name in flops if name not in on_chain and name not in spares and name not in resets]
+        excused = set(resets) if args.spares_on_chains else set(resets) | set(spares)
+        off_chain = [name for name in flops if name not in on_chain and name not in excused]
         clock_gates = sum(1 for cell, _ in instances.values() if CLOCK_GATE.match(cell))
         lines.append(f"flops: {len(flops)}, on the chains: {len(on_chain)}")
-        lines.append(f"unused spare flops, off the chains: {len(spares)}")
+        if args.spares_on_chains:
+            lines.append(f"unused spare flops, off the chains and not allowed there: {len(spares)}")
+        else:
+            lines.append(f"unused spare flops, off the chains: {len(spares)}")
         lines.extend(f"  {name}" for name in spares)
         lines.append(f"reset synchronizer flops, off the chains: {len(resets)}")
         lines.extend(f"  {name}" for name in sorted(resets))
+        if args.reset_synchronizer_flops is not None and len(resets) != args.reset_synchronizer_flops:
+            failures.append(f"{len(resets)} reset synchronizer flops off the chains, {args.reset_synchronizer_flops} expected")
         lines.append(f"clock gates, not flops: {clock_gates}")
         for name in off_chain:
             failures.append(f"{name} ({instances[name][0]}) is on no chain")

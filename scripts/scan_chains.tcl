@@ -65,7 +65,7 @@ if {![llength $ports]} {
 }
 
 set out [open $::env(CHAINS_FILE) w]
-puts $out "# Scan chains of merlin_nlu, traced from [file tail $::env(CHAINS_DB)]"
+puts $out "# Scan chains of [$block getName], traced from [file tail $::env(CHAINS_DB)]"
 puts $out "# chain: index, scan input, scan output, clock, flops, inversions from scan input to scan output"
 puts $out "# flop: position from the scan input, instance, cell, inversions from scan input to state and from state to scan output"
 set on_chain {}
