@@ -11,6 +11,11 @@ CHECKS_RESULTS ?= $(CHECKS_FLOW)/results/asap7/merlin_nlu/base
 CHECKS_REPORTS ?= $(CHECKS_FLOW)/reports/asap7/merlin_nlu/base
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 
+# the design under test, its top module and the number of scan chains that the four-state bench connects
+CHECKS_TOP ?= merlin_nlu
+CHECKS_SCAN_CHAINS ?= 24
+TOP_DEFINE = +define+TOP_MODULE=$(CHECKS_TOP)
+
 # The latest layout database of the flow, routed once there is one
 LAYOUT_STAGES := 6_final 5_route 4_cts 3_place
 LAYOUT_DB ?= $(firstword $(wildcard $(LAYOUT_STAGES:%=$(CHECKS_RESULTS)/%.odb)) $(CHECKS_RESULTS)/3_place.odb)
@@ -26,7 +31,7 @@ checks: full-scan scan-shift xprop clock-report vt-share netlist-benches
 	$(MAKE) xprop XPROP_NETLIST=$(LAYOUT_NETLIST)
 
 # netlist of the layout database
-LAYOUT_NETLIST := $(CHECKS_BUILD)/layout/merlin_nlu.v
+LAYOUT_NETLIST := $(CHECKS_BUILD)/layout/$(CHECKS_TOP).v
 
 layout-netlist: $(LAYOUT_NETLIST)
 
@@ -46,7 +51,7 @@ $(CELL_LIST): scripts/cell_models.py
 
 # The chain description of the layout database: every chain traced from its scan_in pin, in shift order,
 # with each flop's inversions. It is one of the hand-off views as well.
-SCAN_CHAINS ?= $(CHECKS_BUILD)/scan/chains/merlin_nlu_scan_chains.txt
+SCAN_CHAINS ?= $(CHECKS_BUILD)/scan/chains/$(CHECKS_TOP)_scan_chains.txt
 
 $(SCAN_CHAINS): FORCE_CHECKS
 	mkdir -p $(@D)
@@ -57,16 +62,19 @@ $(SCAN_CHAINS): FORCE_CHECKS
 
 # Full scan: every flop of the layout netlist on a chain of the description, but unused spare flops and
 # the reset synchronizers. FULL_SCAN_MISS names flops that are known to be off the chains, and the check
-# must then fail on exactly those.
+# must then fail on exactly those. FULL_SCAN_OPTIONS go to the check as they are.
 FULL_SCAN_MISS ?=
+FULL_SCAN_OPTIONS ?=
 FULL_SCAN_REPORT := $(CHECKS_BUILD)/scan/full_scan.txt
 
 full-scan: $(LAYOUT_NETLIST) $(SCAN_CHAINS)
 	mkdir -p $(dir $(FULL_SCAN_REPORT))
 ifeq ($(strip $(FULL_SCAN_MISS)),)
-	python3 scripts/check_full_scan.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(FULL_SCAN_REPORT)
+	python3 scripts/check_full_scan.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(FULL_SCAN_REPORT) \
+		$(FULL_SCAN_OPTIONS)
 else
-	! python3 scripts/check_full_scan.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(FULL_SCAN_REPORT)
+	! python3 scripts/check_full_scan.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(FULL_SCAN_REPORT) \
+		$(FULL_SCAN_OPTIONS)
 	sed -n 's/^FAIL \([^ ]*\) .* is on no chain$$/\1/p' $(FULL_SCAN_REPORT) | sort > $(FULL_SCAN_REPORT).missed
 	echo $(FULL_SCAN_MISS) | tr ' ' '\n' | sort | cmp - $(FULL_SCAN_REPORT).missed
 	test $$(grep -c "^FAIL" $(FULL_SCAN_REPORT)) -eq $(words $(FULL_SCAN_MISS))
@@ -87,7 +95,7 @@ scan-shift: $(SCAN_NETLIST) $(CELL_LIST) $(SCAN_CHAINS_TARGET)
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR) \
 		$(if $(strip $(SCAN_PROBE_NET)),--probe-qn-net $(strip $(SCAN_PROBE_NET)))
 	$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
-		+incdir+$(SCAN_DIR) --top scan_shift_tb > $(SCAN_DIR)/scan_shift.log 2>&1 || (grep -v "^pass" $(SCAN_DIR)/scan_shift.log | tail -30; false)
+		+incdir+$(SCAN_DIR) $(TOP_DEFINE) --top scan_shift_tb > $(SCAN_DIR)/scan_shift.log 2>&1 || (grep -v "^pass" $(SCAN_DIR)/scan_shift.log | tail -30; false)
 	grep "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
 
 # Capture of the ERROR.TABLE flop, named by SCAN_PROBE_NET, with the state of the fabric clock's chains made
@@ -102,7 +110,7 @@ scan-capture: $(SCAN_NETLIST) $(CELL_LIST) $(SCAN_CHAINS_TARGET)
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_CAPTURE_DIR) \
 		--probe-qn-net $(strip $(SCAN_PROBE_NET))
 	$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(SCAN_NETLIST) tests/scan/scan_capture_tb.sv \
-		+incdir+$(SCAN_CAPTURE_DIR) --top scan_capture_tb > $(SCAN_CAPTURE_DIR)/scan_capture.log 2>&1 || \
+		+incdir+$(SCAN_CAPTURE_DIR) $(TOP_DEFINE) --top scan_capture_tb > $(SCAN_CAPTURE_DIR)/scan_capture.log 2>&1 || \
 		(grep -v "^pass" $(SCAN_CAPTURE_DIR)/scan_capture.log | tail -30; false)
 	grep "^SCAN CAPTURE PASS" $(SCAN_CAPTURE_DIR)/scan_capture.log
 
@@ -132,6 +140,7 @@ xprop-bus xprop-lone: xprop-%: $(XPROP_NEEDS)
 	test -n "$(strip $(XPROP_RTL))"
 	test -z "$(XPROP_NETLIST)" || test -f $(XPROP_NETLIST)
 	$(POPPY_SIM) $(XPROP_SOURCES) tests/xprop/merlin_nlu_xprop_tb.sv --top merlin_nlu_xprop_tb $(XPROP_PARAMETERS_$*) \
+		$(TOP_DEFINE) -G SCAN_CHAINS=$(CHECKS_SCAN_CHAINS) \
 		> $(XPROP_DIR)/$(XPROP_NAME)_$*.log 2>&1 || (head -40 $(XPROP_DIR)/$(XPROP_NAME)_$*.log; false)
 	grep "^XPROP PASS" $(XPROP_DIR)/$(XPROP_NAME)_$*.log
 
