@@ -235,3 +235,4 @@ include eco/eco2.mk
 # the eight-lane derivative
 include x8/sources.mk
 include x8/flow.mk
+include x8/checks.mk
