@@ -2,3 +2,26 @@
 
 # synthesis: the same script and settings with the derivative's top
 X8_SYNTH_CMD = SYNTH_TOP=merlin_nlu_x8 $(SYNTH_CMD)
+
+# Equivalence of the derivative's placed netlist with its RTL, as tools/equivalence.mk does for the 4-lane
+# block: eqcheck in the real path of the job folder, every input one level down.
+X8_EQ_DIR ?= $(CURDIR)/build/x8/eqcheck
+X8_EQ_RTL ?= $(X8_RTL)
+
+.PHONY: x8-equivalence x8-equivalence-job
+
+x8-equivalence: x8-place
+	$(MAKE) x8-equivalence-job
+
+x8-equivalence-job:
+	rm -rf $(X8_EQ_DIR)
+	mkdir -p $(X8_EQ_DIR)/in
+	cp $(X8_RESULTS)/3_place.odb $(X8_EQ_DIR)/in/layout.odb
+	cp -r $(X8)/synth/stages $(X8_EQ_DIR)/in/stages
+	$(GATESYN) ref --top merlin_nlu_x8 $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+		--findings $(X8_EQ_DIR)/in/reference.findings -o $(X8_EQ_DIR)/in/reference.v $(X8_EQ_RTL) \
+		> $(X8_EQ_DIR)/reference.log 2>&1 || (tail -20 $(X8_EQ_DIR)/reference.log; false)
+	cd $(X8_EQ_DIR) && $(LAYPNR) -exit $(CURDIR)/tools/equivalence/netlist.tcl > netlist.log 2>&1 || (tail -20 netlist.log; false)
+	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|_top: 'merlin_nlu'|_top: 'merlin_nlu_x8'|" tools/equivalence/placed.yaml > $(X8_EQ_DIR)/job.yaml
+	cd $$(realpath $(X8_EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+		status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
