@@ -41,6 +41,11 @@ module merlin_nlu
   localparam int WORD = LANES * 16;
   localparam int CREDIT_BITS = $clog2(OUT_FIFO_DEPTH + 1);
 
+  // The eight-lane block is wider and every broadcast net has twice the loads,
+  // so its lanes keep their own copies of the configuration, and the scalar
+  // unit registers its operands and its result.
+  localparam bit EIGHT_LANES = (LANES == 8);
+
   // chains are stitched after synthesis
   assign scan_out = '0;
 
@@ -372,7 +377,9 @@ module merlin_nlu
   );
 
   // scalar unit
-  nlu_scalar u_scalar (
+  nlu_scalar #(
+    .EXTRA_STAGES(EIGHT_LANES)
+  ) u_scalar (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -442,7 +449,9 @@ module merlin_nlu
   logic [LANES*8-1:0] gelu_y;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    nlu_exp_lane u_exp_lane (
+    nlu_exp_lane #(
+      .CONFIG_COPY(EIGHT_LANES)
+    ) u_exp_lane (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
@@ -466,7 +475,9 @@ module merlin_nlu
       .out_p(prob_p[8*lane +: 8])
     );
 
-    nlu_norm_lane u_norm_lane (
+    nlu_norm_lane #(
+      .CONFIG_COPY(EIGHT_LANES)
+    ) u_norm_lane (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
@@ -482,7 +493,9 @@ module merlin_nlu
       .out_y(norm_y[8*lane +: 8])
     );
 
-    nlu_gelu_lane u_gelu_lane (
+    nlu_gelu_lane #(
+      .CONFIG_COPY(EIGHT_LANES)
+    ) u_gelu_lane (
       .clk(clk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),

@@ -3,7 +3,9 @@
 // second-order polynomial for 2^-f, and the result is shifted right by z with
 // rounding half up, giving exp(x - max) as UINT16. Every stage has its own
 // clock gate opened by that stage's valid bit.
-module nlu_exp_lane (
+module nlu_exp_lane #(
+  parameter bit CONFIG_COPY = 1'b0
+) (
   input logic clk,
   input logic rst_n,
   input logic scan_en,
@@ -49,6 +51,21 @@ module nlu_exp_lane (
     row_max_copy <= row_max;
   end
 
+  // scale, a local copy at eight lanes
+  logic [15:0] scale;
+
+  if (CONFIG_COPY) begin : g_config_copy
+    (* keep *) logic [15:0] scale_copy;
+
+    always_ff @(posedge clk) begin
+      scale_copy <= sm_scale;
+    end
+
+    assign scale = scale_copy;
+  end else begin : g_config
+    assign scale = sm_scale;
+  end
+
   // 1: distance below the row max, never negative
   logic [15:0] distance;
   logic [15:0] distance_1;
@@ -68,8 +85,8 @@ module nlu_exp_lane (
   logic [11:0] fraction_3;
 
   always_ff @(posedge stage_clk[1]) begin
-    scaled_low_2 <= distance_1 * sm_scale[7:0];
-    scaled_high_2 <= distance_1 * sm_scale[15:8];
+    scaled_low_2 <= distance_1 * scale[7:0];
+    scaled_high_2 <= distance_1 * scale[15:8];
   end
 
   assign scaled = 32'(scaled_low_2) + {scaled_high_2, 8'b0};

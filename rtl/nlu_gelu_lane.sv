@@ -3,7 +3,9 @@
 // that gain times the programmed output scale is rounded half up and saturated
 // to INT8. The pipeline never stalls, and every stage has its own clock gate
 // opened by that stage's valid bit.
-module nlu_gelu_lane (
+module nlu_gelu_lane #(
+  parameter bit CONFIG_COPY = 1'b0
+) (
   input logic clk,
   input logic rst_n,
   input logic scan_en,
@@ -45,6 +47,44 @@ module nlu_gelu_lane (
     );
   end
 
+  // configuration fields, local copies at eight lanes
+  logic [14:0] clip;
+  logic [15:0] erf_c;
+  logic [15:0] one;
+  logic [15:0] mult;
+  logic [5:0] shift;
+
+  // The copies load a cycle after the active set. A commit is applied only
+  // while no beat is in flight, and the first beat after it reaches the lane
+  // at least two cycles later, so no beat meets a stale copy.
+  if (CONFIG_COPY) begin : g_config_copy
+    (* keep *) logic [14:0] clip_copy;
+    (* keep *) logic [15:0] erf_c_copy;
+    (* keep *) logic [15:0] one_copy;
+    (* keep *) logic [15:0] mult_copy;
+    (* keep *) logic [5:0] shift_copy;
+
+    always_ff @(posedge clk) begin
+      clip_copy <= gelu_clip;
+      erf_c_copy <= gelu_c;
+      one_copy <= gelu_one;
+      mult_copy <= gelu_mult;
+      shift_copy <= gelu_shift;
+    end
+
+    assign clip = clip_copy;
+    assign erf_c = erf_c_copy;
+    assign one = one_copy;
+    assign mult = mult_copy;
+    assign shift = shift_copy;
+  end else begin : g_config
+    assign clip = gelu_clip;
+    assign erf_c = gelu_c;
+    assign one = gelu_one;
+    assign mult = gelu_mult;
+    assign shift = gelu_shift;
+  end
+
   // 1: distance below the clip point, clip - min(|x|, clip)
   logic signed [15:0] below_positive;
   logic signed [15:0] below_negative;
@@ -52,8 +92,8 @@ module nlu_gelu_lane (
   logic [14:0] distance_1;
   logic signed [15:0] x_1;
 
-  assign below_positive = $signed({1'b0, gelu_clip}) - in_x;
-  assign below_negative = $signed({1'b0, gelu_clip}) + in_x;
+  assign below_positive = $signed({1'b0, clip}) - in_x;
+  assign below_negative = $signed({1'b0, clip}) + in_x;
   assign below = in_x[15] ? below_negative : below_positive;
 
   always_ff @(posedge stage_clk[0]) begin
@@ -83,8 +123,8 @@ module nlu_gelu_lane (
   logic signed [17:0] gain_4;
   logic signed [15:0] x_4;
 
-  assign erf = $signed({2'b00, gelu_c}) - $signed({3'b000, square_3});
-  assign gain = x_3[15] ? $signed({2'b00, gelu_one}) - erf : $signed({2'b00, gelu_one}) + erf;
+  assign erf = $signed({2'b00, erf_c}) - $signed({3'b000, square_3});
+  assign gain = x_3[15] ? $signed({2'b00, one}) - erf : $signed({2'b00, one}) + erf;
 
   always_ff @(posedge stage_clk[3]) begin
     x_4 <= x_3;
@@ -111,8 +151,8 @@ module nlu_gelu_lane (
   logic signed [50:0] product_8;
 
   always_ff @(posedge stage_clk[6]) begin
-    product_low_7 <= scaled_6 * $signed({1'b0, gelu_mult[7:0]});
-    product_high_7 <= scaled_6 * $signed({1'b0, gelu_mult[15:8]});
+    product_low_7 <= scaled_6 * $signed({1'b0, mult[7:0]});
+    product_high_7 <= scaled_6 * $signed({1'b0, mult[15:8]});
   end
 
   always_ff @(posedge stage_clk[7]) begin
@@ -127,7 +167,7 @@ module nlu_gelu_lane (
   logic saturate_high;
   logic saturate_low;
 
-  assign shifted = $signed({product_8, 1'b0}) >>> gelu_shift;
+  assign shifted = $signed({product_8, 1'b0}) >>> shift;
   assign rounded = (shifted + 52'sd1) >>> 1;
   assign saturate_high = !rounded[51] && (rounded[50:7] != '0);
   assign saturate_low = rounded[51] && (rounded[50:7] != '1);

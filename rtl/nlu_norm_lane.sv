@@ -3,7 +3,9 @@
 // gamma, shifted by the programmed output shift and added to beta, with
 // rounding half up and saturation at both steps. Every stage has its own clock
 // gate opened by that stage's valid bit.
-module nlu_norm_lane (
+module nlu_norm_lane #(
+  parameter bit CONFIG_COPY = 1'b0
+) (
   input logic clk,
   input logic rst_n,
   input logic scan_en,
@@ -55,6 +57,21 @@ module nlu_norm_lane (
     mean_copy <= mean;
     rstd_y_copy <= rstd_y;
     rstd_e_copy <= rstd_e;
+  end
+
+  // output shift, a local copy at eight lanes
+  logic [3:0] shift;
+
+  if (CONFIG_COPY) begin : g_config_copy
+    (* keep *) logic [3:0] shift_copy;
+
+    always_ff @(posedge clk) begin
+      shift_copy <= ln_shift;
+    end
+
+    assign shift = shift_copy;
+  end else begin : g_config
+    assign shift = ln_shift;
   end
 
   // gamma and beta ride along
@@ -131,7 +148,7 @@ module nlu_norm_lane (
   logic signed [25:0] biased;
   logic signed [24:0] result;
 
-  assign weighted_shifted = $signed({weighted_5, 1'b0}) >>> ln_shift;
+  assign weighted_shifted = $signed({weighted_5, 1'b0}) >>> shift;
   assign biased = 26'(weighted_shifted) + 26'sd1 + (26'(beta_5) <<< 1);
   assign result = 25'(biased >>> 1);
 

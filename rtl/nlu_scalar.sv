@@ -4,7 +4,14 @@
 // of two stages. The second stage adds a rounding offset and, where a product
 // is wider than the multiplier, the previous result, so wide products are
 // formed exactly in two halves.
-module nlu_scalar (
+//
+// With EXTRA_STAGES the steps are decoded a cycle ahead, the operands are
+// registered in front of the multiplier, and y, the mean and the response are
+// taken from the result register. Each dependent step then waits a cycle
+// longer, so the schedule has its own table.
+module nlu_scalar #(
+  parameter bit EXTRA_STAGES = 1'b0
+) (
   input logic clk,
   input logic rst_n,
   input logic scan_en,
@@ -28,6 +35,7 @@ module nlu_scalar (
   localparam logic KIND_RECIP = 1'b0;
   localparam int SUM_WIDTH = 78;
   localparam int RESULT_WIDTH = 60;
+  localparam int STEP_BITS = EXTRA_STAGES ? 6 : 5;
 
   typedef enum logic [2:0] {
     A_S1,
@@ -74,7 +82,7 @@ module nlu_scalar (
 
   // request
   logic busy;
-  logic [4:0] step;
+  logic [STEP_BITS-1:0] step;
   logic accept;
   logic request_clk;
   logic kind;
@@ -104,12 +112,29 @@ module nlu_scalar (
   end
 
   // step sequence
+  logic decode_busy;
+  logic decode_kind;
+  logic [STEP_BITS-1:0] decode_step;
+  logic decoded_issue;
+  logic decoded_finish;
+  logic decoded_to_y;
+  logic decoded_to_mean;
+  operand_a_t decoded_operand_a;
+  operand_b_t decoded_operand_b;
+  logic decoded_negate;
+  addend_t decoded_addend;
+  offset_t decoded_offset;
+  shift_t decoded_shift;
+  logic decoded_clamp_half;
+  logic decoded_normalize_sum;
+  logic decoded_seed_recip;
+  logic decoded_normalize_exponent;
+  logic decoded_normalize_mantissa;
+  logic decoded_seed_rsqrt;
   logic issue;
   logic issue_finish;
   logic issue_to_y;
   logic issue_to_mean;
-  operand_a_t issue_operand_a;
-  operand_b_t issue_operand_b;
   logic issue_negate;
   addend_t issue_addend;
   offset_t issue_offset;
@@ -122,137 +147,319 @@ module nlu_scalar (
   logic seed_rsqrt;
   logic finish;
 
-  always_comb begin
-    issue = 1'b0;
-    issue_finish = 1'b0;
-    issue_to_y = 1'b0;
-    issue_to_mean = 1'b0;
-    issue_operand_a = A_Y;
-    issue_operand_b = B_Y;
-    issue_negate = 1'b0;
-    issue_addend = ADD_NONE;
-    issue_offset = OFFSET_ZERO;
-    issue_shift = SHIFT_0;
-    issue_clamp_half = 1'b0;
-    normalize_sum = 1'b0;
-    seed_recip = 1'b0;
-    normalize_exponent = 1'b0;
-    normalize_mantissa = 1'b0;
-    seed_rsqrt = 1'b0;
-    if (busy && kind == KIND_RECIP) begin
-      case (step)
-        // sum to k and mantissa M, then the seed
-        5'd0: normalize_sum = 1'b1;
-        5'd1: seed_recip = 1'b1;
-        // q = rhu(2^32 - M y, 16)
-        5'd2, 5'd6: begin
-          issue = 1'b1;
-          issue_operand_a = A_MANTISSA;
-          issue_operand_b = B_Y;
-          issue_negate = 1'b1;
-          issue_offset = OFFSET_RECIP;
-          issue_shift = SHIFT_16;
-        end
-        // y = min(rhu(y q, 15), 0xFFFF)
-        5'd4, 5'd8: begin
-          issue = 1'b1;
-          issue_finish = (step == 5'd8);
-          issue_to_y = 1'b1;
-          issue_operand_a = A_Y;
-          issue_operand_b = B_RESULT;
-          issue_offset = OFFSET_BIT_14;
-          issue_shift = SHIFT_15;
-        end
-        default: ;
-      endcase
-    end else if (busy) begin
-      case (step)
-        // mean = rhu(S1 r, 24), saturated
-        5'd0: begin
-          issue = 1'b1;
-          issue_to_mean = 1'b1;
-          issue_operand_a = A_S1;
-          issue_operand_b = B_RECIP;
-          issue_offset = OFFSET_BIT_23;
-          issue_shift = SHIFT_24;
-        end
-        // v = n S2 - S1 S1, with S2 in two halves
-        5'd1: begin
-          issue = 1'b1;
-          issue_operand_a = A_S2_HIGH;
-          issue_operand_b = B_LENGTH;
-        end
-        5'd2: begin
-          issue = 1'b1;
-          issue_operand_a = A_S2_LOW;
-          issue_operand_b = B_LENGTH;
-          issue_addend = ADD_RESULT_27;
-        end
-        5'd3: begin
-          issue = 1'b1;
-          issue_operand_a = A_S1;
-          issue_operand_b = B_S1;
-          issue_negate = 1'b1;
-          issue_addend = ADD_RESULT;
-          issue_offset = OFFSET_TWO;
-        end
-        // var_n = rhu(v r, 24), then var_q = rhu(var_n r, 16), each in two halves
-        5'd5, 5'd8: begin
-          issue = 1'b1;
-          issue_operand_a = A_RESULT_HIGH;
-          issue_operand_b = B_RECIP;
-        end
-        5'd6: begin
-          issue = 1'b1;
-          issue_operand_a = A_RESULT_LOW;
-          issue_operand_b = B_RECIP;
-          issue_addend = ADD_RESULT_26;
-          issue_offset = OFFSET_BIT_23;
-          issue_shift = SHIFT_24;
-        end
-        5'd9: begin
-          issue = 1'b1;
-          issue_operand_a = A_RESULT_LOW;
-          issue_operand_b = B_RECIP;
-          issue_addend = ADD_RESULT_26;
-          issue_offset = OFFSET_BIT_15;
-          issue_shift = SHIFT_16;
-        end
-        // e and mantissa of var_q, then the seed
-        5'd11: normalize_exponent = 1'b1;
-        5'd12: normalize_mantissa = 1'b1;
-        5'd13: seed_rsqrt = 1'b1;
-        // s = rhu(y y, 15)
-        5'd14, 5'd20: begin
-          issue = 1'b1;
-          issue_operand_a = A_Y;
-          issue_operand_b = B_Y;
-          issue_offset = OFFSET_BIT_14;
-          issue_shift = SHIFT_15;
-        end
-        // u = 3 * 32768 - rhu(m s, 14)
-        5'd16, 5'd22: begin
-          issue = 1'b1;
-          issue_operand_a = A_MANTISSA;
-          issue_operand_b = B_RESULT;
-          issue_negate = 1'b1;
-          issue_offset = OFFSET_RSQRT;
-          issue_shift = SHIFT_14;
-        end
-        // y = min(rhu(y u, 16), 32768)
-        5'd18, 5'd24: begin
-          issue = 1'b1;
-          issue_finish = (step == 5'd24);
-          issue_to_y = 1'b1;
-          issue_operand_a = A_Y;
-          issue_operand_b = B_RESULT;
-          issue_offset = OFFSET_BIT_15;
-          issue_shift = SHIFT_16;
-          issue_clamp_half = 1'b1;
-        end
-        default: ;
-      endcase
+  // What each step issues. The early table runs the same operations, spaced
+  // so that every operand sits in a register a cycle before its step, and
+  // starts the layer-norm steps at 1 because the request registers load on
+  // the accepting edge.
+  if (EXTRA_STAGES) begin : g_early_schedule
+    always_comb begin
+      decoded_issue = 1'b0;
+      decoded_finish = 1'b0;
+      decoded_to_y = 1'b0;
+      decoded_to_mean = 1'b0;
+      decoded_operand_a = A_Y;
+      decoded_operand_b = B_Y;
+      decoded_negate = 1'b0;
+      decoded_addend = ADD_NONE;
+      decoded_offset = OFFSET_ZERO;
+      decoded_shift = SHIFT_0;
+      decoded_clamp_half = 1'b0;
+      decoded_normalize_sum = 1'b0;
+      decoded_seed_recip = 1'b0;
+      decoded_normalize_exponent = 1'b0;
+      decoded_normalize_mantissa = 1'b0;
+      decoded_seed_rsqrt = 1'b0;
+      if (decode_busy && decode_kind == KIND_RECIP) begin
+        case (decode_step)
+          // sum to k and mantissa M, then the seed
+          6'd0: decoded_normalize_sum = 1'b1;
+          6'd1: decoded_seed_recip = 1'b1;
+          // q = rhu(2^32 - M y, 16)
+          6'd3, 6'd10: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_MANTISSA;
+            decoded_operand_b = B_Y;
+            decoded_negate = 1'b1;
+            decoded_offset = OFFSET_RECIP;
+            decoded_shift = SHIFT_16;
+          end
+          // y = min(rhu(y q, 15), 0xFFFF)
+          6'd6, 6'd13: begin
+            decoded_issue = 1'b1;
+            decoded_finish = (decode_step == 6'd13);
+            decoded_to_y = 1'b1;
+            decoded_operand_a = A_Y;
+            decoded_operand_b = B_RESULT;
+            decoded_offset = OFFSET_BIT_14;
+            decoded_shift = SHIFT_15;
+          end
+          default: ;
+        endcase
+      end else if (decode_busy) begin
+        case (decode_step)
+          // mean = rhu(S1 r, 24), saturated
+          6'd1: begin
+            decoded_issue = 1'b1;
+            decoded_to_mean = 1'b1;
+            decoded_operand_a = A_S1;
+            decoded_operand_b = B_RECIP;
+            decoded_offset = OFFSET_BIT_23;
+            decoded_shift = SHIFT_24;
+          end
+          // v = n S2 - S1 S1, with S2 in two halves
+          6'd2: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_S2_HIGH;
+            decoded_operand_b = B_LENGTH;
+          end
+          6'd3: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_S2_LOW;
+            decoded_operand_b = B_LENGTH;
+            decoded_addend = ADD_RESULT_27;
+          end
+          6'd4: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_S1;
+            decoded_operand_b = B_S1;
+            decoded_negate = 1'b1;
+            decoded_addend = ADD_RESULT;
+            decoded_offset = OFFSET_TWO;
+          end
+          // var_n = rhu(v r, 24), then var_q = rhu(var_n r, 16), each in two halves
+          6'd7, 6'd11: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_RESULT_HIGH;
+            decoded_operand_b = B_RECIP;
+          end
+          6'd8: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_RESULT_LOW;
+            decoded_operand_b = B_RECIP;
+            decoded_addend = ADD_RESULT_26;
+            decoded_offset = OFFSET_BIT_23;
+            decoded_shift = SHIFT_24;
+          end
+          6'd12: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_RESULT_LOW;
+            decoded_operand_b = B_RECIP;
+            decoded_addend = ADD_RESULT_26;
+            decoded_offset = OFFSET_BIT_15;
+            decoded_shift = SHIFT_16;
+          end
+          // e and mantissa of var_q, then the seed
+          6'd14: decoded_normalize_exponent = 1'b1;
+          6'd15: decoded_normalize_mantissa = 1'b1;
+          6'd16: decoded_seed_rsqrt = 1'b1;
+          // s = rhu(y y, 15)
+          6'd18, 6'd28: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_Y;
+            decoded_operand_b = B_Y;
+            decoded_offset = OFFSET_BIT_14;
+            decoded_shift = SHIFT_15;
+          end
+          // u = 3 * 32768 - rhu(m s, 14)
+          6'd21, 6'd31: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_MANTISSA;
+            decoded_operand_b = B_RESULT;
+            decoded_negate = 1'b1;
+            decoded_offset = OFFSET_RSQRT;
+            decoded_shift = SHIFT_14;
+          end
+          // y = min(rhu(y u, 16), 32768)
+          6'd24, 6'd34: begin
+            decoded_issue = 1'b1;
+            decoded_finish = (decode_step == 6'd34);
+            decoded_to_y = 1'b1;
+            decoded_operand_a = A_Y;
+            decoded_operand_b = B_RESULT;
+            decoded_offset = OFFSET_BIT_15;
+            decoded_shift = SHIFT_16;
+            decoded_clamp_half = 1'b1;
+          end
+          default: ;
+        endcase
+      end
     end
+  end else begin : g_schedule
+    always_comb begin
+      decoded_issue = 1'b0;
+      decoded_finish = 1'b0;
+      decoded_to_y = 1'b0;
+      decoded_to_mean = 1'b0;
+      decoded_operand_a = A_Y;
+      decoded_operand_b = B_Y;
+      decoded_negate = 1'b0;
+      decoded_addend = ADD_NONE;
+      decoded_offset = OFFSET_ZERO;
+      decoded_shift = SHIFT_0;
+      decoded_clamp_half = 1'b0;
+      decoded_normalize_sum = 1'b0;
+      decoded_seed_recip = 1'b0;
+      decoded_normalize_exponent = 1'b0;
+      decoded_normalize_mantissa = 1'b0;
+      decoded_seed_rsqrt = 1'b0;
+      if (decode_busy && decode_kind == KIND_RECIP) begin
+        case (decode_step)
+          // sum to k and mantissa M, then the seed
+          5'd0: decoded_normalize_sum = 1'b1;
+          5'd1: decoded_seed_recip = 1'b1;
+          // q = rhu(2^32 - M y, 16)
+          5'd2, 5'd6: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_MANTISSA;
+            decoded_operand_b = B_Y;
+            decoded_negate = 1'b1;
+            decoded_offset = OFFSET_RECIP;
+            decoded_shift = SHIFT_16;
+          end
+          // y = min(rhu(y q, 15), 0xFFFF)
+          5'd4, 5'd8: begin
+            decoded_issue = 1'b1;
+            decoded_finish = (decode_step == 5'd8);
+            decoded_to_y = 1'b1;
+            decoded_operand_a = A_Y;
+            decoded_operand_b = B_RESULT;
+            decoded_offset = OFFSET_BIT_14;
+            decoded_shift = SHIFT_15;
+          end
+          default: ;
+        endcase
+      end else if (decode_busy) begin
+        case (decode_step)
+          // mean = rhu(S1 r, 24), saturated
+          5'd0: begin
+            decoded_issue = 1'b1;
+            decoded_to_mean = 1'b1;
+            decoded_operand_a = A_S1;
+            decoded_operand_b = B_RECIP;
+            decoded_offset = OFFSET_BIT_23;
+            decoded_shift = SHIFT_24;
+          end
+          // v = n S2 - S1 S1, with S2 in two halves
+          5'd1: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_S2_HIGH;
+            decoded_operand_b = B_LENGTH;
+          end
+          5'd2: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_S2_LOW;
+            decoded_operand_b = B_LENGTH;
+            decoded_addend = ADD_RESULT_27;
+          end
+          5'd3: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_S1;
+            decoded_operand_b = B_S1;
+            decoded_negate = 1'b1;
+            decoded_addend = ADD_RESULT;
+            decoded_offset = OFFSET_TWO;
+          end
+          // var_n = rhu(v r, 24), then var_q = rhu(var_n r, 16), each in two halves
+          5'd5, 5'd8: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_RESULT_HIGH;
+            decoded_operand_b = B_RECIP;
+          end
+          5'd6: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_RESULT_LOW;
+            decoded_operand_b = B_RECIP;
+            decoded_addend = ADD_RESULT_26;
+            decoded_offset = OFFSET_BIT_23;
+            decoded_shift = SHIFT_24;
+          end
+          5'd9: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_RESULT_LOW;
+            decoded_operand_b = B_RECIP;
+            decoded_addend = ADD_RESULT_26;
+            decoded_offset = OFFSET_BIT_15;
+            decoded_shift = SHIFT_16;
+          end
+          // e and mantissa of var_q, then the seed
+          5'd11: decoded_normalize_exponent = 1'b1;
+          5'd12: decoded_normalize_mantissa = 1'b1;
+          5'd13: decoded_seed_rsqrt = 1'b1;
+          // s = rhu(y y, 15)
+          5'd14, 5'd20: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_Y;
+            decoded_operand_b = B_Y;
+            decoded_offset = OFFSET_BIT_14;
+            decoded_shift = SHIFT_15;
+          end
+          // u = 3 * 32768 - rhu(m s, 14)
+          5'd16, 5'd22: begin
+            decoded_issue = 1'b1;
+            decoded_operand_a = A_MANTISSA;
+            decoded_operand_b = B_RESULT;
+            decoded_negate = 1'b1;
+            decoded_offset = OFFSET_RSQRT;
+            decoded_shift = SHIFT_14;
+          end
+          // y = min(rhu(y u, 16), 32768)
+          5'd18, 5'd24: begin
+            decoded_issue = 1'b1;
+            decoded_finish = (decode_step == 5'd24);
+            decoded_to_y = 1'b1;
+            decoded_operand_a = A_Y;
+            decoded_operand_b = B_RESULT;
+            decoded_offset = OFFSET_BIT_15;
+            decoded_shift = SHIFT_16;
+            decoded_clamp_half = 1'b1;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // The early decode looks at the step after this edge, and its outputs are
+  // registered, so the multiplier's controls come straight from flops.
+  if (EXTRA_STAGES) begin : g_early_decode
+    assign decode_busy = rst_n && (accept || (busy && !finish));
+    assign decode_kind = accept ? req_kind : kind;
+    assign decode_step = accept ? '0 : ((busy && !finish) ? step + 1'b1 : step);
+
+    always_ff @(posedge clk) begin
+      issue <= decoded_issue;
+      issue_finish <= decoded_finish;
+      issue_to_y <= decoded_to_y;
+      issue_to_mean <= decoded_to_mean;
+      issue_negate <= decoded_negate;
+      issue_addend <= decoded_addend;
+      issue_offset <= decoded_offset;
+      issue_shift <= decoded_shift;
+      issue_clamp_half <= decoded_clamp_half;
+      normalize_sum <= decoded_normalize_sum;
+      seed_recip <= decoded_seed_recip;
+      normalize_exponent <= decoded_normalize_exponent;
+      normalize_mantissa <= decoded_normalize_mantissa;
+      seed_rsqrt <= decoded_seed_rsqrt;
+    end
+  end else begin : g_decode
+    assign decode_busy = busy;
+    assign decode_kind = kind;
+    assign decode_step = step;
+    assign issue = decoded_issue;
+    assign issue_finish = decoded_finish;
+    assign issue_to_y = decoded_to_y;
+    assign issue_to_mean = decoded_to_mean;
+    assign issue_negate = decoded_negate;
+    assign issue_addend = decoded_addend;
+    assign issue_offset = decoded_offset;
+    assign issue_shift = decoded_shift;
+    assign issue_clamp_half = decoded_clamp_half;
+    assign normalize_sum = decoded_normalize_sum;
+    assign seed_recip = decoded_seed_recip;
+    assign normalize_exponent = decoded_normalize_exponent;
+    assign normalize_mantissa = decoded_normalize_mantissa;
+    assign seed_rsqrt = decoded_seed_rsqrt;
   end
 
   // multiplier first stage: two half products
@@ -263,26 +470,60 @@ module nlu_scalar (
   logic signed [27:0] operand_a;
   logic signed [27:0] operand_b;
 
-  always_comb begin
-    case (issue_operand_a)
-      A_S1: operand_a = 28'(s1);
-      A_S2_HIGH: operand_a = 28'(s2[40:27]);
-      A_S2_LOW: operand_a = {1'b0, s2[26:0]};
-      A_RESULT_HIGH: operand_a = 28'(result[51:26]);
-      A_RESULT_LOW: operand_a = 28'(result[25:0]);
-      A_MANTISSA: operand_a = 28'(mantissa);
-      default: operand_a = 28'(y);
-    endcase
-  end
+  // operands, registered in front of the multiplier with the early decode
+  if (EXTRA_STAGES) begin : g_operand_register
+    logic operand_clk;
 
-  always_comb begin
-    case (issue_operand_b)
-      B_RECIP: operand_b = 28'(recip);
-      B_LENGTH: operand_b = 28'(length);
-      B_S1: operand_b = 28'(s1);
-      B_RESULT: operand_b = 28'(result[16:0]);
-      default: operand_b = 28'(y);
-    endcase
+    nlu_clock_gate u_operand_gate (
+      .clk(clk),
+      .enable(decoded_issue || !rst_n),
+      .scan_en(scan_en),
+      .gated_clk(operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      case (decoded_operand_a)
+        A_S1: operand_a <= 28'(s1);
+        A_S2_HIGH: operand_a <= 28'(s2[40:27]);
+        A_S2_LOW: operand_a <= {1'b0, s2[26:0]};
+        A_RESULT_HIGH: operand_a <= 28'(result[51:26]);
+        A_RESULT_LOW: operand_a <= 28'(result[25:0]);
+        A_MANTISSA: operand_a <= 28'(mantissa);
+        default: operand_a <= 28'(y);
+      endcase
+    end
+
+    always_ff @(posedge operand_clk) begin
+      case (decoded_operand_b)
+        B_RECIP: operand_b <= 28'(recip);
+        B_LENGTH: operand_b <= 28'(length);
+        B_S1: operand_b <= 28'(s1);
+        B_RESULT: operand_b <= 28'(result[16:0]);
+        default: operand_b <= 28'(y);
+      endcase
+    end
+  end else begin : g_operand_select
+    always_comb begin
+      case (decoded_operand_a)
+        A_S1: operand_a = 28'(s1);
+        A_S2_HIGH: operand_a = 28'(s2[40:27]);
+        A_S2_LOW: operand_a = {1'b0, s2[26:0]};
+        A_RESULT_HIGH: operand_a = 28'(result[51:26]);
+        A_RESULT_LOW: operand_a = 28'(result[25:0]);
+        A_MANTISSA: operand_a = 28'(mantissa);
+        default: operand_a = 28'(y);
+      endcase
+    end
+
+    always_comb begin
+      case (decoded_operand_b)
+        B_RECIP: operand_b = 28'(recip);
+        B_LENGTH: operand_b = 28'(length);
+        B_S1: operand_b = 28'(s1);
+        B_RESULT: operand_b = 28'(result[16:0]);
+        default: operand_b = 28'(y);
+      endcase
+    end
   end
 
   logic multiply_valid;
@@ -390,24 +631,63 @@ module nlu_scalar (
     result <= field;
   end
 
+  // source of y, the mean and the response
+  logic [RESULT_WIDTH-1:0] product;
+  logic product_valid;
+  logic product_finish;
+  logic product_to_y;
+  logic product_to_mean;
+  logic product_clamp_half;
+
+  // With the extra stages they load from the result register a cycle later,
+  // so the broadcast values start at a flop.
+  if (EXTRA_STAGES) begin : g_result_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        product_valid <= 1'b0;
+        product_finish <= 1'b0;
+        product_to_y <= 1'b0;
+        product_to_mean <= 1'b0;
+      end else begin
+        product_valid <= multiply_valid;
+        product_finish <= multiply_finish;
+        product_to_y <= multiply_to_y;
+        product_to_mean <= multiply_to_mean;
+      end
+    end
+
+    always_ff @(posedge result_clk) begin
+      product_clamp_half <= multiply_clamp_half;
+    end
+
+    assign product = result;
+  end else begin : g_sum
+    assign product = field;
+    assign product_valid = multiply_valid;
+    assign product_finish = multiply_finish;
+    assign product_to_y = multiply_to_y;
+    assign product_to_mean = multiply_to_mean;
+    assign product_clamp_half = multiply_clamp_half;
+  end
+
   // mean, held until the response
   logic signed [15:0] mean_held;
   logic mean_clk;
 
   nlu_clock_gate u_mean_gate (
     .clk(clk),
-    .enable((multiply_valid && multiply_to_mean) || !rst_n),
+    .enable((product_valid && product_to_mean) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(mean_clk)
   );
 
   always_ff @(posedge mean_clk) begin
-    if (!field[RESULT_WIDTH-1] && field[RESULT_WIDTH-2:15] != '0) begin
+    if (!product[RESULT_WIDTH-1] && product[RESULT_WIDTH-2:15] != '0) begin
       mean_held <= 16'sh7fff;
-    end else if (field[RESULT_WIDTH-1] && field[RESULT_WIDTH-2:15] != '1) begin
+    end else if (product[RESULT_WIDTH-1] && product[RESULT_WIDTH-2:15] != '1) begin
       mean_held <= 16'sh8000;
     end else begin
-      mean_held <= field[15:0];
+      mean_held <= product[15:0];
     end
   end
 
@@ -418,8 +698,8 @@ module nlu_scalar (
   logic [15:0] y_next;
   logic y_clk;
 
-  assign y_limit = multiply_clamp_half ? 16'd32768 : 16'hffff;
-  assign y_update = (field[RESULT_WIDTH-1:16] != '0 || field[15:0] > y_limit) ? y_limit : field[15:0];
+  assign y_limit = product_clamp_half ? 16'd32768 : 16'hffff;
+  assign y_update = (product[RESULT_WIDTH-1:16] != '0 || product[15:0] > y_limit) ? y_limit : product[15:0];
 
   // The mantissa of var_q is at least 2^14, so the seed index is 0..47. The
   // table is padded to 64 entries, so that a mantissa left by reset still
@@ -440,7 +720,7 @@ module nlu_scalar (
 
   nlu_clock_gate u_y_gate (
     .clk(clk),
-    .enable(seed_recip || seed_rsqrt || (multiply_valid && multiply_to_y) || !rst_n),
+    .enable(seed_recip || seed_rsqrt || (product_valid && product_to_y) || !rst_n),
     .scan_en(scan_en),
     .gated_clk(y_clk)
   );
@@ -508,7 +788,7 @@ module nlu_scalar (
   end
 
   // control and response
-  assign finish = multiply_valid && multiply_finish;
+  assign finish = product_valid && product_finish;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,8 +1,12 @@
 // Scalar unit against the reference model's vectors
-module tb_scalar;
+module tb_scalar #(
+  parameter bit EXTRA_STAGES = 1'b0
+);
 
-  localparam int RECIP_LATENCY_LIMIT = 14;
-  localparam int LAYERNORM_LATENCY_LIMIT = 40;
+  // The eight-lane schedule spaces every dependent step a cycle further, and
+  // its limits are exactly its own latencies.
+  localparam int RECIP_LATENCY_LIMIT = EXTRA_STAGES ? 16 : 14;
+  localparam int LAYERNORM_LATENCY_LIMIT = EXTRA_STAGES ? 37 : 40;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -24,7 +28,9 @@ module tb_scalar;
 
   always #5 clk = !clk;
 
-  nlu_scalar dut (
+  nlu_scalar #(
+    .EXTRA_STAGES(EXTRA_STAGES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),

@@ -27,9 +27,9 @@ UNIT_TREES := 16_8_1_1 16_8_2_0 16_8_3_1 16_4_1_0 16_4_2_1 16_4_3_1 17_5_2_1 16_
 
 UNIT_MODULES := nlu_gelu_lane nlu_exp_lane nlu_prob_lane nlu_norm_lane nlu_scalar nlu_max_tree nlu_add_tree
 
-.PHONY: unit unit-lint unit-scalar $(UNIT_LANES:%=unit-%) $(UNIT_TREES:%=unit-tree-%)
+.PHONY: unit unit-lint unit-scalar unit-scalar-x8 $(UNIT_LANES:%=unit-%) $(UNIT_TREES:%=unit-tree-%)
 
-unit: $(UNIT_LANES:%=unit-%) unit-scalar $(UNIT_TREES:%=unit-tree-%)
+unit: $(UNIT_LANES:%=unit-%) unit-scalar unit-scalar-x8 $(UNIT_TREES:%=unit-tree-%)
 
 $(UNIT_VECTORS)/done: $(UNIT_DIR)/gen_vectors.py $(UNIT_ROOT)/model/nlu_model.py $(UNIT_ROOT)/model/nlu_tables.py
 	$(PYTHON) $(UNIT_DIR)/gen_vectors.py --seed $(UNIT_SEED) --count $(UNIT_COUNT) $(UNIT_VECTORS)
@@ -43,6 +43,11 @@ unit-scalar: $(UNIT_VECTORS)/done
 	$(UNIT_COMPILE) --top-module tb_scalar -Mdir $(UNIT_BUILD)/scalar -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_scalar.sv $(UNIT_DIR)/tb_scalar.sv
 	$(UNIT_BUILD)/scalar/tb $(UNIT_RUN) +vectors=$(UNIT_VECTORS)/scalar.vec
 
+# the scalar unit with the eight-lane operand and result stages
+unit-scalar-x8: $(UNIT_VECTORS)/done
+	$(UNIT_COMPILE) --top-module tb_scalar -GEXTRA_STAGES=1 -Mdir $(UNIT_BUILD)/scalar_x8 -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_scalar.sv $(UNIT_DIR)/tb_scalar.sv
+	$(UNIT_BUILD)/scalar_x8/tb $(UNIT_RUN) +vectors=$(UNIT_VECTORS)/scalar.vec
+
 $(UNIT_TREES:%=unit-tree-%): unit-tree-%:
 	$(UNIT_COMPILE) --top-module tb_trees $(addprefix -G,$(join WIDTH= LEAVES= LEVELS_PER_STAGE= SIGNED=,$(subst _, ,$*))) \
 	  -Mdir $(UNIT_BUILD)/tree_$* -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_max_tree.sv $(UNIT_RTL)/nlu_add_tree.sv $(UNIT_DIR)/tb_trees.sv
@@ -55,4 +60,8 @@ unit-lint:
 	for module in $(UNIT_MODULES); do \
 	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $$module \
 	    $(UNIT_DIR)/lint.vlt $(UNIT_PACKAGES) $(UNIT_RTL)/$$module.sv || exit 1; \
+	done
+	for setting in nlu_scalar:EXTRA_STAGES nlu_gelu_lane:CONFIG_COPY nlu_exp_lane:CONFIG_COPY nlu_norm_lane:CONFIG_COPY; do \
+	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $${setting%%:*} -G$${setting#*:}=1 \
+	    $(UNIT_DIR)/lint.vlt $(UNIT_PACKAGES) $(UNIT_RTL)/$${setting%%:*}.sv || exit 1; \
 	done
