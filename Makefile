@@ -155,22 +155,47 @@ early: place
 
 ci-flow: check-floorplan early
 
-# The test command of CI: the model's tables, the unit benches, sign-off of the sources and the bench of
-# release 1.2 and of ECO 1, whose patches must apply, the configuration of ECO 2, which has ECO 1's sources, the flow through placement with its checks,
-# equivalence of the placed netlist, scan shift and the four-state run
+# The test command of CI: the model's tables and the cases, then the two designs side by side, each in a log of
+# its own that is printed when both are done.
+# 4 lanes: the unit benches, sign-off of the sources and the bench of release 1.2 and of ECO 1, whose patches
+# must apply, the configuration of ECO 2, the released line's netlists, the flow through placement with its
+# checks, equivalence of the placed netlist, scan shift and the four-state run.
+# 8 lanes: sign-off of the derivative's sources and bench with coverage and mutants, its flow through
+# placement with the floorplan check and the early sign-off run, and equivalence of its placed netlist.
+CI_LOGS := $(CURDIR)/build/ci
+
+.PHONY: ci-x4 ci-x8
+
 ci: tools-check
 	python3 model/gen_tables.py --check
 	rm -rf build/cases
 	python3 tests/gen_cases.py --out build/cases
 	diff -r -x README.rst build/cases tests/cases
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) ci-x4 > $(CI_LOGS)/x4.log 2>&1 & x4=$$!; \
+	$(MAKE) ci-x8 > $(CI_LOGS)/x8.log 2>&1 & x8=$$!; \
+	wait $$x4; x4_status=$$?; \
+	wait $$x8; x8_status=$$?; \
+	for part in x4 x8; do echo "==== $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	echo "4 lanes: exit $$x4_status, 8 lanes: exit $$x8_status"; \
+	test $$x4_status = 0 -a $$x8_status = 0
+
+ci-x4:
 	mkdir -p build/unit build/unit-fabric
 	$(MAKE) -j 4 unit unit-fabric UNIT_BUILD=$(CURDIR)/build/unit FABRIC_BUILD=$(CURDIR)/build/unit-fabric
 	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) eco1-sources
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 --only lock,design,bench --out build/signoff/ci-eco1
 	signoff validate signoff/merlin_nlu_eco2.toml
+	$(MAKE) released-check-netlists
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
+
+ci-x8:
+	$(MAKE) x8-sources
+	signoff run signoff/merlin_nlu_x8.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8
+	$(MAKE) x8-check-floorplan x8-early x8-equivalence
 
 # The released line: release 1.2's synthesized netlist and routed DEF, ECO 1's reference netlist and the
 # routed DEFs of releases 1.3 and 1.4, which make must rebuild to the digit. The DEF sums are run 023's, and
@@ -186,14 +211,15 @@ released-check:
 released-check-netlists: synth eco1-synth
 	grep " build/.*/synth/" $(RELEASED_SUMS) | md5sum -c -
 
-# Sign-off from a clean checkout: every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, then
-# for release 1.2, ECO 1 and ECO 2 the sign-off command and the project's own checks, which run even when the
-# command fails
+# Sign-off from a clean checkout: every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, and the
+# eight-lane derivative to GDS; then the released line's md5 sums, and for release 1.2, ECO 1, ECO 2 and the
+# derivative the sign-off command and the project's own checks, which run even when the command fails
 signoff:
-	rm -rf $(BUILD) $(ECO1) $(ECO2)
+	rm -rf $(BUILD) $(ECO1) $(ECO2) $(X8) $(X8_CHECKS)
 	$(MAKE) gds
 	$(MAKE) eco1
 	$(MAKE) eco2
+	$(MAKE) x8-gds
 	status=0; \
 	$(MAKE) released-check || status=1; \
 	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu || status=1; \
@@ -202,6 +228,9 @@ signoff:
 	$(MAKE) eco1-checks || status=1; \
 	signoff run signoff/merlin_nlu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco2 || status=1; \
 	$(MAKE) eco2-checks || status=1; \
+	signoff run signoff/merlin_nlu_x8.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_x8 || status=1; \
+	$(MAKE) x8-checks x8-check-floorplan || status=1; \
+	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8 POWER_DIR=$(X8_CHECKS)/power || status=1; \
 	exit $$status
 
 # Hold buffers by class at each corner, and the endpoints of each timing exception, on the routed layout
