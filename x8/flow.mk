@@ -88,8 +88,8 @@ x8-gds: x8-finish
 x8-defs: x8-place
 
 # The floorplan check with the derivative's outline, its spare flops on the chains and its lanes in their bands
-X8_DIE := 0 0 237.60 118.80
-X8_CORE := 1.08 1.08 236.52 117.72
+X8_DIE := 0 0 239.76 119.88
+X8_CORE := 1.08 1.08 238.68 118.80
 
 x8-check-floorplan: x8-place
 	python3 scripts/check_floorplan.py --floorplan $(X8_RESULTS)/2_1_floorplan.def --placed $(X8_RESULTS)/3_place.def \

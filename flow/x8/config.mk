@@ -21,10 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# The outline gives the derivative's first synthesis 52% utilization with the width twice the height,
-# on the 4-lane outline's grid (width a multiple of 2.16 um, height a multiple of 1.08 um).
-export DIE_AREA = 0 0 237.60 118.80
-export CORE_AREA = 1.08 1.08 236.52 117.72
+# The outline gives the RTL with its 8-lane timing changes 52% utilization with the width twice the
+# height, on the 4-lane outline's grid (width a multiple of 2.16 um, height a multiple of 1.08 um).
+export DIE_AREA = 0 0 239.76 119.88
+export CORE_AREA = 1.08 1.08 238.68 118.80
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl

@@ -73,16 +73,23 @@ foreach inst [array names backward] {
   set cone($inst) [expr {([info exists cone($inst)] ? $cone($inst) : 0) | $backward($inst)}]
 }
 
-# one region a band, over the core's width, between half channels
+# One region a band, over the core's width, between half channels. A band need not end on a row, so
+# each region is trimmed to whole rows.
 set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set half_channel [expr {round(2.16 * $dbu)}]
 set half_middle [expr {round(3.24 * $dbu)}]
+proc on_row {y direction} {
+  upvar core core row_height row_height
+  set rows [expr {double($y - [$core yMin]) / $row_height}]
+  expr {[$core yMin] + $row_height * int($direction eq "up" ? ceil($rows) : floor($rows))}
+}
 set regions {}
 set area 0
 for {set lane 0} {$lane < 8} {incr lane} {
   set region [odb::dbRegion_create $block lane_$lane]
-  set y0 [expr {max([$core yMin], round($lane * $band)) + ($lane == 4 ? $half_middle : $half_channel)}]
-  set y1 [expr {min([$core yMax], round(($lane + 1) * $band)) - ($lane == 3 ? $half_middle : $half_channel)}]
+  set y0 [on_row [expr {max([$core yMin], round($lane * $band)) + ($lane == 4 ? $half_middle : $half_channel)}] up]
+  set y1 [on_row [expr {min([$core yMax], round(($lane + 1) * $band)) - ($lane == 3 ? $half_middle : $half_channel)}] down]
   odb::dbBox_create $region [$core xMin] $y0 [$core xMax] $y1
   lappend regions $region
   set area [expr {$area + double($y1 - $y0) * [$core dx]}]
