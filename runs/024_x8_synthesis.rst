@@ -46,22 +46,17 @@ requirements' estimate of 52,000, which was made for 8 lanes, and about half
 of the 156,000 that sign-off's size check allows.
 
 On 040e689 all 20 worst endpoints are bits of the scalar unit's product
-register, as in run 001. The path selects the multiplier's operand by the
+register (``u_nlu.u_scalar.multiply_low``), as in run 001, and the worst
+starts at the step counter (``u_scalar.step[1]``) at -196 ps in the
+synthesis timing report. The path selects the multiplier's operand by the
 step counter, through nets of 33 and 29 loads, and reaches the first full
-adder only at 610 ps::
-
-    Note: [FLOW-046] the latest path runs from u_nlu.u_scalar.step[1]$_DFFE_PP_/QN to u_nlu.u_scalar.multiply_low[41]$_DFF_P_/D
-    Endpoint u_nlu.u_scalar.multiply_low[41]$_DFF_P_/D, slack -196.1072
-       75.3539   379.2465 v     33    24.0067    63.1917  _136972_/C -> Y (OR3x4_ASAP7_75t_SL) _066965_
-       86.3090   503.4356 ^     29    21.0973   105.5884  _136974_/A -> Y (BUFx3_ASAP7_75t_R) _066967_
+adder only at 610 ps.
 
 On 5775412 the estimate's worst path is inside an exponential lane, from a
-configuration copy to the scaled product. The synthesis report's own timing,
-with longer wires and no repair, still ranks the scalar unit's new result
-register first (-172 ps)::
-
-    Note: [FLOW-046] the latest path runs from u_nlu.g_lane[4].u_exp_lane.g_config_copy.scale_copy[4]$_DFF_P_/QN to u_nlu.g_lane[4].u_exp_lane.scaled_low_2[23]$_DFF_P_/D
-    Endpoint u_nlu.u_scalar.result[45]$_DFF_P_/D, slack -172.3285
+configuration copy (``g_lane[4].u_exp_lane.g_config_copy.scale_copy``) to
+the scaled product (``scaled_low_2``). The synthesis timing report, with
+longer wires and no repair, still ranks the scalar unit's new result
+register (``u_scalar.result``) first, at -172 ps.
 
 The estimate moves by tens of picoseconds between netlists that hardly
 differ: the same synthesis of ``rtl/`` at 040e689 without ECO 1's patch gave
