@@ -267,6 +267,36 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,105
      - SIGNOFF PASS for releases 1.2, 1.3 and 1.4, release bars on 1.4; releases 1.2 and 1.3 to the digit
+   * - 024
+     - 040e689, 5775412
+     - synthesis, eight-lane derivative, before and after its timing changes
+     - -173, -74 (estimates)
+     -
+     -
+     -
+     -
+     - 13,444, 13,571
+     - 79,194 and 79,591 cells; outline 239.76 by 119.88 um (52.1%) from the second
+   * - 025
+     - 3336627
+     - placement, eight-lane derivative, lanes in their bands
+     - +17.4 (before repair -107.5)
+     - 0
+     -
+     -
+     -
+     - 12,821
+     - 84,628 cells; floorplan check 34 of 34, early sign-off and equivalence pass
+   * - 026
+     - 3336627
+     - GDS, eight-lane derivative; slack, electrical, power and IR checked
+     - +15.6
+     - 0
+     - +15.7
+     - 6 tracks (M6)
+     - 0
+     - 13,582
+     - 92,632 cells, 7,024 hold buffers; clk insertion 311.1 ps, skew 68.4 ps; IR 1.12%
    * - 027
      - f970da2, de70755
      - GDS, ECO 1 and ECO 2 of the released line, from an empty build folder
