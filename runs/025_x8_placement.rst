@@ -42,6 +42,12 @@ repair, and "placed" its last, both as the flow's log gives them.
      - +17.4
      - 0
      - 99.8 to 99.9%
+   * - 5, spare clusters in the channels
+     - 5775412, 239.76 by 119.88 um
+     - -111.8
+     - +17.0
+     - 0
+     - 99.8 to 99.9%
 
 Lane bands
 ----------
@@ -75,7 +81,7 @@ that now reach all eight bands, and repair recovered it in full. The GELU
 products, the norm lanes' weighted sums and the scalar unit's result
 register led the failing endpoints before repair.
 
-Densities after step 4 by strip, in percent of the rows:
+Densities after step 5 by strip, in percent of the rows:
 
 .. list-table::
    :header-rows: 1
@@ -87,28 +93,28 @@ Densities after step 4 by strip, in percent of the rows:
    * - Lane regions (eight)
      - 49 to 56
      - 52 to 60
-     - 54 to 62
+     - 54 to 61
    * - Channels between bands (seven)
-     - 45 to 57
-     - 41 to 59
-     - 35 to 49
+     - 46 to 56
+     - 41 to 58
+     - 36 to 48
    * - Channels at the core's edges
-     - 37 and 38
-     - 14 and 32
-     - 33 and 36
+     - 36 and 40
+     - 14 and 34
+     - 32 and 37
 
-Placement utilization is 54.3%, with the scan flops, repair buffers and
+Placement utilization is 54.2%, with the scan flops, repair buffers and
 861 spare cells.
 
 Timing at placement
 -------------------
 
 Placed WNS is +17 to +19 ps in every step, so no path needs an RTL change
-at placement. Our own timing of the step 4 database (slow corner,
+at placement. Our own timing of the step 5 database (slow corner,
 placement parasitics) reads::
 
-    before repair (3_4_place_resized): WNS -113.8 ps, TNS -13.4 ns, 499 failing endpoints
-    after repair (3_place):            WNS  +19.3 ps, TNS 0, 0 failing endpoints
+    before repair (3_4_place_resized): WNS -117.9 ps, TNS -13.4 ns, 499 failing endpoints
+    after repair (3_place):            WNS  +17.3 ps, TNS 0, 0 failing endpoints
 
 The failing endpoints before repair, by register:
 
@@ -124,34 +130,38 @@ The failing endpoints before repair, by register:
    * - ``g_lane[*].u_gelu_lane.scaled_high_5``, ``scaled_low_5``, ``scaled_6``
      - 54
    * - ``g_lane[*].u_norm_lane.weighted_5``, ``product_low_2``, ``product_high_2``
-     - 58
+     - 57
    * - ``g_lane[*].u_exp_lane.curve_5``, ``scaled_low_2``
      - 40
    * - ``u_row_stats`` square and max trees
      - 33
    * - others
-     - 71
+     - 72
 
-After repair the worst endpoints are the row statistics' squares (+19.3
-ps), norm lane 2's output (+21.1 ps), a GELU product (+22.7 ps) and a
-probability lane product (+24.5 ps). Repair resized 31,000 cells, most of
-them to another threshold voltage, and the SLVT share at placement is 10.7%.
-Hold at placement is left to the clock tree step (-13 ps, on scan inputs).
+After repair the worst endpoints are a GELU lane's scaled product (+17.3
+ps), a norm lane's weighted sum (+17.4 ps) and an exponential lane's
+underflow flag (+17.6 ps). Repair resized 16,132 cells, most of them to
+another threshold voltage, and the SLVT share at placement is 9.4%. Hold at
+placement is left to the clock tree step (-12 ps, on scan inputs).
 
 Scan and spares
 ---------------
 
-The spare cells are placed before the chains are stitched: 76 clusters
-(an 8 by 8 grid whose rows are the lane bands, and 12 more in the tiles with
-most lane cells), 861 cells with 101 spare flops. The flops are stitched
-into the chains of their clock with the rest: 32 chains, 30 on ``clk``
-with 12,595 flops (at most 421 a chain) and 2 on ``hclk`` with 653 flops.
-Only the four reset synchronizer flops stay off the chains.
+The spare cells are placed before the chains are stitched: 76 clusters (an
+8 by 8 grid whose rows follow the lane bands, and 12 more in the tiles with
+most lane cells), 861 cells with 101 spare flops. Up to step 4 each cluster
+was put at the centre of its tile, inside a lane region, and legalization
+pushed its cells into the nearest channel. From step 5 the clusters stand
+in the channel at the south edge of their band, across the band line, and
+legalization keeps them within 1.8 um of it. The flops are stitched into
+the chains of their clock with the rest: 32 chains, 30 on ``clk`` with
+12,595 flops (at most 421 a chain) and 2 on ``hclk`` with 653 flops. Only
+the four reset synchronizer flops stay off the chains.
 
 Checks at placement
 -------------------
 
-``make x8-check-floorplan`` passed 34 of 34 items on step 4, with the
+``make x8-check-floorplan`` passed 34 of 34 items on steps 4 and 5, with the
 derivative's outline, its spare flops required on the chains and every
 instance named after a lane required inside its band::
 
@@ -165,19 +175,18 @@ The same script with its default options still passes 33 of 33 on the
 added.
 
 The early sign-off run on the placed DEF (``make x8-early``) passed its
-five checks::
+five checks on steps 4 and 5::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 14 s
-    PASS  exceptions   3 of 3 items passed, 318 s
-    PASS  constrained  19 of 19 items passed, 318 s
-    PASS  sdc          23 of 23 items passed, 318 s
+    PASS  placement    2 of 2 items passed, 15 s
+    PASS  exceptions   3 of 3 items passed, 300 s
+    PASS  constrained  19 of 19 items passed, 300 s
+    PASS  sdc          23 of 23 items passed, 300 s
     figures: timed_endpoints=55082 exceptions=11 excepted_endpoints=7302 max_delays_ns=1
     SIGNOFF PARTIAL merlin_nlu_x8 (not signed off)
 
 The equivalence check (``make x8-equivalence``) proved the placed netlist
-equal to the derivative's RTL with ``scan_en`` at 0, on step 3 and on step
-4.
+equal to the derivative's RTL with ``scan_en`` at 0, on steps 3, 4 and 5.
 
 Power grid
 ----------
@@ -193,4 +202,4 @@ Not checked
 -----------
 
 Step 1's database was overwritten by step 3, so its SLVT share and worst
-paths were not kept. The placement seed was not varied.
+paths were not kept, and the same holds for step 4 after step 5. The placement seed was not varied.

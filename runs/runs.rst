@@ -278,25 +278,25 @@ One line for each run that decided something. Slack figures are for
      - 13,444, 13,571
      - 79,194 and 79,591 cells; outline 239.76 by 119.88 um (52.1%) from the second
    * - 025
-     - 3336627
+     - 3336627 and after
      - placement, eight-lane derivative, lanes in their bands
-     - +17.4 (before repair -107.5)
+     - +17.0 (before repair -111.8)
      - 0
      -
      -
      -
-     - 12,821
-     - 84,628 cells; floorplan check 34 of 34, early sign-off and equivalence pass
+     - 12,795
+     - 84,586 cells; floorplan check 34 of 34, early sign-off and equivalence pass
    * - 026
-     - 3336627
+     - after 52ffe0e
      - GDS, eight-lane derivative; slack, electrical, power and IR checked
-     - +15.6
+     - +21.1
      - 0
-     - +15.7
+     - +15.5
      - 6 tracks (M6)
      - 0
-     - 13,582
-     - 92,632 cells, 7,024 hold buffers; clk insertion 311.1 ps, skew 68.4 ps; IR 1.12%
+     - 13,544
+     - 92,068 cells, 6,415 hold buffers; clk insertion 313.6 ps, skew 65.8 ps; IR 1.11%
    * - 027
      - f970da2, de70755
      - GDS, ECO 1 and ECO 2 of the released line, from an empty build folder

@@ -1,13 +1,16 @@
 # Spare cells of the eight-lane derivative, placed before the scan chains are stitched
 #
 # As in the 4-lane block, clusters of spare gates and a spare scan flop on clk are spread over the core,
-# here one cluster in each tile of an 8 by 8 grid, whose rows are the lane bands, and a second one in
+# here one cluster in each tile of an 8 by 8 grid, whose rows follow the lane bands, and a second one in
 # each of the twelve tiles that hold most of the lanes' cells. A tile that holds hclk registers also gets
 # a spare flop on hclk. Gate inputs and the flops' D pins are tied low through one tie cell a cluster,
 # and gate outputs are left open. The spare flops take scan_en on SE and are stitched into the chains
 # of their clock with the other flops, so that an ECO that uses one leaves the chains as they are.
 # The gates and tie cells are kept out of repair here; the flops must stay free until the clock tree is
-# built (flow/cts_repair.tcl holds them after it). Detailed placement legalizes the clusters where they stand.
+# built (flow/cts_repair.tcl holds them after it).
+#
+# The lane regions take no other cells, so each cluster stands in the channel at the south edge of its
+# band, across the band line, where detailed placement legalizes it.
 
 source flow/scan.tcl
 
@@ -67,12 +70,13 @@ proc spare_inst {master name x y} {
 set clock_nets [dict create clk [[$::block findBTerm clk] getNet] hclk [[$::block findBTerm hclk] getNet]]
 set scan_enable [[$::block findBTerm scan_en] getNet]
 set row_height [[$::db findMaster $flop_master] getHeight]
+set band [expr {[[$::block getDieArea] dy] / 8.0}]
 set count 0
 foreach cluster $clusters {
   lassign $cluster column row second
   set name spare_${column}_${row}_$second
   set x [expr {int([$::core xMin] + ($column + 0.3 + 0.4 * $second) * $::tile_width)}]
-  set y [expr {int([$::core yMin] + ($row + 0.5) * $::tile_height) / $row_height * $row_height}]
+  set y [expr {max([$::core yMin], int($row * $band) / $row_height * $row_height - $row_height)}]
 
   set tie [spare_inst $tie_master ${name}_tie $x $y]
   set low [odb::dbNet_create $::block ${name}_low]
