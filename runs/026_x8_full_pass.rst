@@ -109,15 +109,19 @@ with 548,556 um of wire.
 
 All 6 edges lie in the gcells just over the pin edge of a west-facing
 memory (row buffer A at x 35.4 um, gamma and beta at x 187 um), in bands 1
-and 5.
-Those memories block M1 to M4, so every wire that crosses a memory group
-goes over it on M6, and at the pin edge it meets the memory's own pin
+and 5. Those memories block M1 to M4, so every wire that crosses a memory
+group goes over it on M6, and at the pin edge it meets the memory's own pin
 wires on M4. The crossing wires belong to lane units that lie on both sides
-of a group: the GELU lanes on both sides of the row buffers, and
-probability lane 1 on both sides of gamma and the exponential buffer. In
-the 4-lane block the lanes were free to stay clear of the groups. Keeping
-each GELU lane of bands 1, 2, 5 and 6 on one side of the row buffers would
-change the plan's order of units in those bands, so we leave it for a
+of a group, many of them scan links between two flops of one unit: the GELU
+lanes on both sides of the row buffers, and the exponential and probability
+lanes on both sides of gamma, beta and the exponential buffer. In the
+4-lane block the lanes were free to stay clear of the groups.
+
+The plan puts the GELU lanes west of the row buffers, but in bands 1, 2, 5
+and 6 a lane region west of them has about 275 um2 of rows besides the
+channel in front of the memory pins, against 522 um2 of cells in a GELU
+lane, so a GELU lane there can keep to one side only east of the row
+buffers. That changes the plan's order of units, so we leave it for a
 reviewed change of the plan.
 
 Cells
