@@ -71,8 +71,8 @@ channel between two bands is 4.32 um high, 6.48 um at mid-height for the
 scalar unit and the row statistics, and 2.16 um at the core's north and
 south edges. The regions cover 68% of the core. Each holds the instances
 named after its lane and the unnamed cells whose cones reach that lane's
-registers alone, about 8,700 instances a lane. The 367 cells shared between
-lanes are left free.
+registers alone, about 8,700 instances a lane. The 367 cells common to
+several lanes are left free.
 
 With the regions, 99.8% or more of every lane's cells lie in its band, and
 the mean height of each lane is within 0.6 um of its band's centre. WNS

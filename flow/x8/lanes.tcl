@@ -7,7 +7,7 @@
 #
 # The placer keeps every other cell out of a region, so the regions stop short of the band edges. The
 # channels between them take the other units (the ports, row statistics, scalar unit, sequencer and
-# slave), the cells shared between lanes, and the buffers of repair and of the clock tree. Each channel
+# slave), the cells common to several lanes, and the buffers of repair and of the clock tree. Each channel
 # is 4.32 um high, and the one at mid-height, where the scalar unit and the row statistics sit, 6.48 um.
 
 set block [ord::get_db_block]
@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # Unnamed cells take the lanes of the registers in their cones, forward and backward. Clock pins are
-# not followed, so a clock gate shared between lanes does not join them.
+# not followed, so a clock gate that feeds several lanes does not join them.
 proc spread {direction seeds} {
   upvar mask named
   array set reach {}
@@ -101,16 +101,16 @@ foreach inst $lanes {
   [lindex $regions $lane] addInst $inst
   lset count $lane [expr {[lindex $count $lane] + 1}]
 }
-set shared 0
+set common 0
 foreach inst [array names cone] {
   set lanes_reached $cone($inst)
   if {$lanes_reached & ($lanes_reached - 1)} {
-    incr shared
+    incr common
     continue
   }
   set lane [expr {int(log($lanes_reached) / log(2) + 0.5)}]
   [lindex $regions $lane] addInst $inst
   lset count $lane [expr {[lindex $count $lane] + 1}]
 }
-puts [format "Lane bands: %s instances in bands 0 to 7, %d cells shared between lanes left free, regions %.0f%% of the core" \
-  [join $count {, }] $shared [expr {100.0 * $area / [$core dx] / [$core dy]}]]
+puts [format "Lane bands: %s instances in bands 0 to 7, %d cells common to several lanes left free, regions %.0f%% of the core" \
+  [join $count {, }] $common [expr {100.0 * $area / [$core dx] / [$core dy]}]]
