@@ -100,11 +100,14 @@ floorplan step measured::
     Floorplan: cell and memory area 14575.1 um2 with 13147 scan twins, die 0 0 239.76 119.88, core 1.08 1.08 238.68 118.80, utilization 52.1%
 
 The derivative's outline is therefore 239.76 by 119.88 um (28,742 um2), with
-a core of 237.60 by 117.72 um. The plan's estimate was about 228 by 114 um.
-It scaled the synthesis area by the 4-lane ratio of floorplan area to
-synthesis area, but that ratio has the memories in the synthesis area and
-not in the floorplan area, so it shrank their share too, and the plan's core
-came out 7% small. The outline is fixed at the derivative's RTL freeze.
+a core of 237.60 by 117.72 um. It is provisional, and so are the runs on it,
+until the derivative's RTL freeze, whose synthesis fixes the die by the same
+rule: the grid step whose utilization at the floorplan is nearest to 52%.
+
+The plan's estimate was about 228 by 114 um. It scaled the synthesis area
+by the 4-lane ratio of floorplan area to synthesis area, but that ratio has
+the memories in the synthesis area and not in the floorplan area, so it
+shrank their share too, and the plan's core came out 7% small.
 
 Not checked
 -----------

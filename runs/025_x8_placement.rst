@@ -7,7 +7,8 @@ they are and adds its own outline, lane bands and spare cells
 (``make x8-place``). The scan flops, clock gates, 5% OCV and the clock
 uncertainty are in, and the clocks are ideal. Slack figures are for ``clk``
 at SS. "Before repair" is the first row of the placement stage's setup
-repair, and "placed" its last, both as the flow's log gives them.
+repair, and "placed" its last, both as the flow's log gives them. The
+outline is provisional until the derivative's RTL freeze (run 024).
 
 .. list-table::
    :header-rows: 1
