@@ -1227,10 +1227,12 @@ bands instead of 49. Three changes answer this, each in a branch that only
   again in every lane, beside its multipliers. They change only between
   rows, because a commit is applied once every accepted row has left, so
   the copies add no latency to the data.
-* The scalar multiplier's result gets a register of its own before it is
-  broadcast. The extra cycle comes out of the softmax and layer-norm
-  turnaround, where the 8-lane copy of run 001 had 19 and 15 cycles to
-  spare (281 and 145 cycles against 300 and 160).
+* The scalar unit registers its multiplier's result before it is
+  broadcast, registers both multiplier operands, and decodes each step of
+  its schedule a cycle ahead. A reciprocal then takes 16 cycles instead of
+  10 and an inverse root 37 instead of 26. The extra cycles come out of
+  the softmax and layer-norm turnaround, where the 8-lane copy of run 001
+  had 19 and 15 cycles to spare (281 and 145 cycles against 300 and 160).
 * Further stages only where the derivative's placed paths call for them.
   The GELU pipeline cannot deepen, because its latency must stay exactly
   11. The sequencer and the output port read the lane depths from
@@ -1244,17 +1246,17 @@ stands too.
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-The first synthesis of the derivative's top, before the timing changes,
-gave 79,844 cells, 12,357 registers and 13,497 um2 of cells without scan
-flops. At 4 lanes the same synthesis gives 8,974 um2, against 7,470 um2
-that the floorplan counts with scan flops, because the synthesis figure
-includes its own estimate of repair. Scaled alike, the derivative has
-about 11,240 um2 of cells, and with the 2,247 um2 of memories a core at
-52% needs (11,240 + 2,247) / 0.52 = 25,940 um2, about 228 by 114 um with
-the width twice the height. The derivative's own synthesis after the
-timing changes fixes the outline at its RTL freeze (below), measured as
-the 4-lane plan measures utilization, and its die area then joins the
-derivative's locked limits.
+Synthesis at 8 lanes, with the timing changes, gives 79,591 cells, 13,151
+registers and 13,571 um2, of which 2,202 um2 is the memories as their
+Liberty view gives them (run 024). The outline is derived as the 4-lane
+one is: the floorplan step counts the cells with their scan flops, 12,328
+um2, and the memories' drawn area, 2,247 um2, and the core is sized for
+52% of it with the width twice the height. On the 4-lane grid (the width a
+multiple of 2.16 um, the height of 1.08 um, a margin of 1.08 um) that
+gives a die of 239.76 by 119.88 um and a core of 237.60 by 117.72 um, at
+52.1%. The next step down is at 53.1%. An early estimate of 228 by 114 um
+scaled the 4-lane area with the memories inside it and came out about 7%
+small. The outline is fixed at the derivative's RTL freeze (below).
 
 The planned cell count stays the requirements' 52,000, which was made for
 the planned 8 lanes, so the limits keep ``cells`` at 104,000 and sign-off's
@@ -1300,8 +1302,9 @@ Clock tree
 The targets are the 4-lane block's: at most 350 ps of insertion and 80 ps
 of skew at SS, counted over every clock pin, memories included. The
 longest Manhattan path from the clock pin at the middle of the south edge
-to a corner grows from about 196 to about 228 um, so we expect about 30 ps
-more insertion than the 4-lane block's 265 ps. The memory request gates
+to a corner grows from about 196 to about 240 um, so we expected about 30
+ps more insertion than the 4-lane block's 265 ps. The first full pass
+measured 313.6 ps, 49 ps more, with 65.8 ps of skew (run 026). The memory request gates
 keep their own leaf drivers, and our clock report measures every pin.
 
 Scan
@@ -1327,13 +1330,36 @@ Throughput at 8 lanes
      - Plan
    * - Softmax row
      - 300
-     - 128 + L1 + R + 128 + T, about 283 with the scalar register
+     - 128 + L1 + R + 128 + T, 287 with the scalar unit's stages
    * - Layer-norm row
      - 160
-     - about 146 with the scalar register
+     - 151 with the scalar unit's stages
    * - GELU row
      - 128
      - 128, one beat a cycle
    * - GELU latency
      - 12
      - exactly 11: input register, nine lane stages, output register
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 5775412, the content of ``rtl/``
+and ``rtl/x8/`` that runs 025 and 026 laid out, with placed timing at SS
+of +17 ps on ``clk`` (run 025). Its outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die width
+     - Die height
+     - Die area
+     - Core
+   * - 239.76 um
+     - 119.88 um
+     - 28,742.43 um2
+     - 237.60 by 117.72 um, 52.1% at the floorplan
+
+The die area is to join the derivative's locked limits as a goal. From now
+on an RTL change of the derivative needs a reason from a report, a review
+or a failing test, recorded in ``runs/``, and the outline stays.
