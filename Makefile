@@ -204,11 +204,14 @@ RELEASED_SUMS := signoff/released.md5
 
 .PHONY: released-check released-check-netlists
 
+# Each file's first line names the version of the tool that wrote it, which the sums depend on as well.
 released-check:
+	for file in $$(awk '{ print $$2 }' $(RELEASED_SUMS)); do if test -f $$file; then echo "$$file: $$(head -1 $$file)"; fi; done
 	md5sum -c $(RELEASED_SUMS)
 
 # the two netlists alone, for CI, which routes nothing
 released-check-netlists: synth eco1-synth
+	for file in $$(awk '/ build\/.*\/synth\// { print $$2 }' $(RELEASED_SUMS)); do echo "$$file: $$(head -1 $$file)"; done
 	grep " build/.*/synth/" $(RELEASED_SUMS) | md5sum -c -
 
 # Sign-off from a clean checkout: every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, and the
