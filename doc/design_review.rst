@@ -412,9 +412,12 @@ between rows, scan shift through 32 chains with the spare flops on them,
 each reset alone in mid-traffic, the rule that keeps the released line exact
 (with the Makefile's ``released-check``, ``signoff/released.md5`` and run
 027), and the outline, the pins, clock insertion, the middle-third straps
-and the stage budgets. No flow was run. The cases that hold are not listed. None of
-the fixes is made yet, so the covering column names what must cover each
-case.
+and the stage budgets. No flow was run. The cases that hold are not listed.
+Every fix below has since been made, and the covering column says what ran.
+
+The review of the derivative in the architecture plan, before this one,
+found five faults, D1 to D5, which the plan already answers. They stand
+first in the table, in our words, with what covers each in this project.
 
 .. list-table::
    :header-rows: 1
@@ -425,6 +428,55 @@ case.
      - Severity
      - Fix
      - Covered by
+   * - D1
+     - About 12,400 flops at 8 lanes cannot fit the 4-lane block's 24
+       chains. With 2 chains for the 628 ``hclk`` flops, 22 ``clk`` chains
+       would hold about 537 flops each, over the limit of 500.
+     - serious
+     - The derivative's top sets its own chain count, 32, by parameter,
+       and the extra pin pairs go on the south edge.
+     - run 026: 30 ``clk`` chains of at most 421 flops and 2 ``hclk``
+       chains, the floorplan check (chains at most 450) in CI, and the
+       full-scan check and scan shift through all 32 chains in ``make
+       x8-checks``
+   * - D2
+     - With 8 lanes chosen by a define that defaults to 4, the chip's
+       model of ``merlin_nlu`` would run 4 lanes with a GELU latency of 12
+       against the 8-lane silicon's 11.
+     - serious
+     - The derivative is its own module, ``merlin_nlu_x8``, in one file
+       outside the 4-lane file list, with its lane and chain counts by
+       parameter. No define.
+     - the derivative's bench, which instantiates ``merlin_nlu_x8``, reads
+       8 lanes from ``ID`` and holds the GELU latency to exactly 11, in CI;
+       the fresh read of its views comes with its first release
+   * - D3
+     - A cell ceiling raised for the derivative would admit a synthesis far
+       beyond the requirements' estimate, which was made for 8 lanes.
+     - moderate
+     - The derivative's limits keep ``cells`` at 104,000.
+     - sign-off's size check in the derivative's whole run (run 028), and
+       the count against the 52,000 estimate in the README
+   * - D4
+     - The known 8-lane miss of run 001, about 118 ps in the scalar
+       multiplier and in configuration fields that fan out to every lane,
+       had no planned fix.
+     - moderate
+     - Configuration copies in every lane and registers around the scalar
+       multiplier, in 8-lane branches only.
+     - commit 5775412; placed WNS +17.0 ps at SS (run 025), routed +21.1
+       ps (run 026); the bench's 287, 151 and 128 cycles a row and latency
+       11
+   * - D5
+     - The rule that keeps release 1.2 exact covered only ``rtl/``, while
+       the derivative's settings would sit in flow files that release 1.2
+       reads too.
+     - moderate
+     - The rule covers every file that the released line reads, the
+       derivative keeps its settings in files of its own, and ``make
+       signoff`` compares the released line's md5 sums.
+     - ``make released-check`` in ``make signoff``, seen to fail on a
+       changed placement setting and an RTL constant (run 027)
    * - X1
      - ``make ci`` runs neither ``released-check`` nor
        ``released-check-netlists``, although the Makefile gives the second
@@ -442,8 +494,9 @@ case.
        synthesizes release 1.2's netlist. ECO 1's reference synthesis adds
        about a minute. The routed DEFs stay with ``make signoff``, and the
        specification says which check runs where.
-     - ``released-check-netlists`` in ``make ci``, seen to fail there once,
-       and ``released-check`` in ``make signoff``
+     - ``released-check-netlists`` in ``make ci`` (commit d7b1850), seen
+       to fail on a changed RTL constant (run 027), and ``released-check``
+       in ``make signoff``
    * - X2
      - The rule's list of inputs (``rtl/``, ``constraints/``, ``flow/``,
        ``tools/``, the Makefile and its includes) leaves out inputs that move
@@ -463,8 +516,8 @@ case.
        and the flow installation as inputs. ``released-check`` prints the
        versions beside the sums, and a tool update gets a rebuild and a run
        record of its own before any sum changes.
-     - ``released-check`` with its version lines in ``make signoff``, and the
-       run record of any tool update
+     - the specification's list of inputs, ``released-check`` with each
+       file's version line (commit 0bd8665), and the tools README
    * - X3
      - Neither CI nor ``make signoff`` includes the derivative. Every CI step
        elaborates ``merlin_nlu`` with ``LANES`` at 4, and the unit benches
@@ -483,9 +536,10 @@ case.
        configuration and our checks. The derivative's section of the
        specification says so and gives the time that CI gains against its
        20 minutes.
-     - ``make ci`` with the derivative's steps, seen to fail on a copy in
-       which the bench patch does not apply, and ``make signoff`` with
-       ``merlin_nlu_x8``
+     - ``make ci`` with the derivative's part (commit d7b1850, 20.7
+       minutes for both parts on a clean clone), whose ``x8-sources`` stopped
+       on a bench copy with the scan vectors' line changed (run 028), and
+       ``make signoff`` with ``merlin_nlu_x8``
    * - X4
      - Further stages are allowed where the derivative's placed paths call
        for them, but the lane depths are constants of ``nlu_pkg``, which the
@@ -505,8 +559,9 @@ case.
        the output port's tag lines all read. It also keeps the GELU lane at
        nine stages and the longest pipeline behind a credit within the
        output FIFO's 16 entries.
-     - the derivative's mixed run (softmax after layer norm) and stalls
-       runs, and CI's comparison of release 1.2's netlist
+     - the specification's rule; the derivative adds no lane stage
+       (commit 5775412), and its mixed and stalls runs and CI's comparison
+       of release 1.2's netlist pass
    * - X5
      - The derivative's outline is fixed at its RTL freeze "(below)", but no
        such section follows. The plan takes the outline from the synthesis
@@ -524,5 +579,7 @@ case.
        commit's synthesis fixes the die on the 4-lane outline's grid
        at 52%, stages found later must fit that outline, and the die area
        then joins the locked limits.
-     - the derivative's RTL freeze record in ``runs/``, its floorplan check
-       (utilization) and the ``die_area`` goal in its limits
+     - the specification's section on the derivative's RTL freeze
+       (commit 5775412, 239.76 by 119.88 um), runs 024 to 026, and the
+       floorplan check's utilization in CI; the ``die_area`` goal is still
+       to join the derivative's limits
