@@ -1,5 +1,7 @@
 // GELU lane against the reference model's vectors
-module tb_gelu_lane;
+module tb_gelu_lane #(
+  parameter bit CONFIG_COPY = 1'b0
+);
 
   localparam int STAGES = nlu_pkg::GELU_LANE_STAGES;
 
@@ -17,7 +19,9 @@ module tb_gelu_lane;
 
   always #5 clk = !clk;
 
-  nlu_gelu_lane dut (
+  nlu_gelu_lane #(
+    .CONFIG_COPY(CONFIG_COPY)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),

@@ -1,5 +1,7 @@
 // Layer-norm lane against the reference model's vectors
-module tb_norm_lane;
+module tb_norm_lane #(
+  parameter bit CONFIG_COPY = 1'b0
+);
 
   localparam int STAGES = nlu_pkg::NORM_LANE_STAGES;
 
@@ -18,7 +20,9 @@ module tb_norm_lane;
 
   always #5 clk = !clk;
 
-  nlu_norm_lane dut (
+  nlu_norm_lane #(
+    .CONFIG_COPY(CONFIG_COPY)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),

@@ -27,9 +27,12 @@ UNIT_TREES := 16_8_1_1 16_8_2_0 16_8_3_1 16_4_1_0 16_4_2_1 16_4_3_1 17_5_2_1 16_
 
 UNIT_MODULES := nlu_gelu_lane nlu_exp_lane nlu_prob_lane nlu_norm_lane nlu_scalar nlu_max_tree nlu_add_tree
 
-.PHONY: unit unit-lint unit-scalar unit-scalar-x8 $(UNIT_LANES:%=unit-%) $(UNIT_TREES:%=unit-tree-%)
+# lanes whose eight-lane settings differ, and those settings
+UNIT_LANES_X8 := gelu exp norm
 
-unit: $(UNIT_LANES:%=unit-%) unit-scalar unit-scalar-x8 $(UNIT_TREES:%=unit-tree-%)
+.PHONY: unit unit-lint unit-scalar unit-scalar-x8 $(UNIT_LANES:%=unit-%) $(UNIT_LANES_X8:%=unit-%-x8) $(UNIT_TREES:%=unit-tree-%)
+
+unit: $(UNIT_LANES:%=unit-%) $(UNIT_LANES_X8:%=unit-%-x8) unit-scalar unit-scalar-x8 $(UNIT_TREES:%=unit-tree-%)
 
 $(UNIT_VECTORS)/done: $(UNIT_DIR)/gen_vectors.py $(UNIT_ROOT)/model/nlu_model.py $(UNIT_ROOT)/model/nlu_tables.py
 	$(PYTHON) $(UNIT_DIR)/gen_vectors.py --seed $(UNIT_SEED) --count $(UNIT_COUNT) $(UNIT_VECTORS)
@@ -38,6 +41,13 @@ $(UNIT_VECTORS)/done: $(UNIT_DIR)/gen_vectors.py $(UNIT_ROOT)/model/nlu_model.py
 $(UNIT_LANES:%=unit-%): unit-%: $(UNIT_VECTORS)/done
 	$(UNIT_COMPILE) --top-module tb_$*_lane -Mdir $(UNIT_BUILD)/$* -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_$*_lane.sv $(UNIT_DIR)/tb_$*_lane.sv
 	$(UNIT_BUILD)/$*/tb $(UNIT_RUN) +vectors=$(UNIT_VECTORS)/$*.vec
+
+unit-gelu-x8 unit-norm-x8: UNIT_X8_SETTINGS := -GCONFIG_COPY=1
+unit-exp-x8: UNIT_X8_SETTINGS := -GCONFIG_COPY=1 -GFOUR_SLICES=1
+
+$(UNIT_LANES_X8:%=unit-%-x8): unit-%-x8: $(UNIT_VECTORS)/done
+	$(UNIT_COMPILE) --top-module tb_$*_lane $(UNIT_X8_SETTINGS) -Mdir $(UNIT_BUILD)/$*_x8 -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_$*_lane.sv $(UNIT_DIR)/tb_$*_lane.sv
+	$(UNIT_BUILD)/$*_x8/tb $(UNIT_RUN) +vectors=$(UNIT_VECTORS)/$*.vec
 
 unit-scalar: $(UNIT_VECTORS)/done
 	$(UNIT_COMPILE) --top-module tb_scalar -Mdir $(UNIT_BUILD)/scalar -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_scalar.sv $(UNIT_DIR)/tb_scalar.sv
@@ -61,7 +71,7 @@ unit-lint:
 	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $$module \
 	    $(UNIT_DIR)/lint.vlt $(UNIT_PACKAGES) $(UNIT_RTL)/$$module.sv || exit 1; \
 	done
-	for setting in nlu_scalar:EXTRA_STAGES nlu_gelu_lane:CONFIG_COPY nlu_exp_lane:CONFIG_COPY nlu_norm_lane:CONFIG_COPY; do \
+	for setting in nlu_scalar:EXTRA_STAGES nlu_gelu_lane:CONFIG_COPY nlu_exp_lane:CONFIG_COPY nlu_exp_lane:FOUR_SLICES nlu_norm_lane:CONFIG_COPY; do \
 	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $${setting%%:*} -G$${setting#*:}=1 \
 	    $(UNIT_DIR)/lint.vlt $(UNIT_PACKAGES) $(UNIT_RTL)/$${setting%%:*}.sv || exit 1; \
 	done
