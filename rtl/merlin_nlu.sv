@@ -450,8 +450,7 @@ module merlin_nlu
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     nlu_exp_lane #(
-      .CONFIG_COPY(EIGHT_LANES),
-      .FOUR_SLICES(EIGHT_LANES)
+      .CONFIG_COPY(EIGHT_LANES)
     ) u_exp_lane (
       .clk(clk),
       .rst_n(core_rst_n),

@@ -4,8 +4,7 @@
 // rounding half up, giving exp(x - max) as UINT16. Every stage has its own
 // clock gate opened by that stage's valid bit.
 module nlu_exp_lane #(
-  parameter bit CONFIG_COPY = 1'b0,
-  parameter bit FOUR_SLICES = 1'b0
+  parameter bit CONFIG_COPY = 1'b0
 ) (
   input logic clk,
   input logic rst_n,
@@ -85,26 +84,12 @@ module nlu_exp_lane #(
   logic [3:0] shift_3;
   logic [11:0] fraction_3;
 
-  // With four slices the scale is taken four bits at a time, which moves part
-  // of the multiplier's adds into the third stage.
-  if (FOUR_SLICES) begin : g_four_slices
-    logic [19:0] slice_2 [4];
-
-    always_ff @(posedge stage_clk[1]) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        slice_2[slice] <= distance_1 * scale[4*slice +: 4];
-      end
-    end
-
-    assign scaled = 32'(slice_2[0]) + {8'b0, slice_2[1], 4'b0} + {4'b0, slice_2[2], 8'b0} + {slice_2[3], 12'b0};
-  end else begin : g_two_slices
-    always_ff @(posedge stage_clk[1]) begin
-      scaled_low_2 <= distance_1 * scale[7:0];
-      scaled_high_2 <= distance_1 * scale[15:8];
-    end
-
-    assign scaled = 32'(scaled_low_2) + {scaled_high_2, 8'b0};
+  always_ff @(posedge stage_clk[1]) begin
+    scaled_low_2 <= distance_1 * scale[7:0];
+    scaled_high_2 <= distance_1 * scale[15:8];
   end
+
+  assign scaled = 32'(scaled_low_2) + {scaled_high_2, 8'b0};
 
   always_ff @(posedge stage_clk[2]) begin
     underflow_3 <= scaled[31:20] != '0;

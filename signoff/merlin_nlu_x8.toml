@@ -115,3 +115,10 @@ plusargs = ["+test=resets"]
 top = "merlin_nlu_tb"
 files = ["build/x8/src/tb/merlin_nlu_tb.sv", "tb/merlin_nlu_memory_clocks.sv"]
 plusargs = ["+test=workload", "+test=softmax", "+test=layernorm", "+test=mixed", "+test=ahb", "+test=resets"]
+
+# At 8 lanes the lanes keep their own copies of the configuration. A checker bound into every lane holds
+# them to the active set whenever a beat is inside, on the runs that commit and reset during traffic.
+[[extra_bench]]
+top = "merlin_nlu_tb"
+files = ["build/x8/src/tb/merlin_nlu_tb.sv", "tests/x8/config_copies.sv"]
+plusargs = ["+test=commit", "+test=resets"]
