@@ -1078,3 +1078,176 @@ The equivalence tool proves ECO 2's routed netlist equal to ECO 1's with
 ``scan_en`` at 0 (run 022). With ``scan_en`` left free, the same job found
 the difference at the ``TABLE`` flop and ``held_reg[133]``, the two flops
 whose scan input changed.
+
+Eight-lane derivative
+---------------------
+
+The derivative ``merlin_nlu_x8`` runs release 1.4's bench in the copy that
+``make x8-sources`` builds under ``build/x8/src``. That copy carries ECO 1's
+bench patch and one of its own, which changes only the instance's module
+name and the width of the scan vectors. The bench reads 8 lanes from ``ID``
+and then holds the GELU latency to exactly 11. The RTL differs from the
+4-lane block only in branches that ``LANES`` at 8 selects (the
+specification, section Timing at 8 lanes), so every check above applies as
+it stands, and the new branches are covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Branch at 8 lanes
+     - Checked by
+   * - GELU, norm and exponential lanes keep their own copies of the
+       configuration fields (``CONFIG_COPY``)
+     - the bench, the copy checker below, and the lane unit benches at that
+       setting (``make unit-gelu-x8``, ``unit-exp-x8`` and ``unit-norm-x8``)
+   * - the exponential lane multiplies by the scale in four slices of four
+       bits (``FOUR_SLICES``)
+     - the bench, and ``make unit-exp-x8``, bit-exact on 9,943 results
+   * - the scalar unit decodes each step a cycle ahead, registers its
+       operands and takes y, the mean and the response from the result
+       register, with a schedule of its own (``EXTRA_STAGES``)
+     - the bench, and ``make unit-scalar-x8``, bit-exact on 6,172 responses,
+       with the latency held to 16 cycles for a reciprocal and 37 for a
+       layer-norm root (10 and 26 at 4 lanes)
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+A commit is applied only while no beat is in flight, and the copies load
+one cycle after the active set. The first beat after a commit must
+therefore reach its lane later than that. We check it with
+``tests/x8/config_copies.sv``, a checker bound into every GELU, norm and
+exponential lane. It fails the run when a copy differs from the field of
+the active set while a beat enters the lane or is inside it, and it prints
+the shortest distance seen from a change of the active set to the next beat
+that enters. Sign-off runs it as a third extra bench, on the commit and
+resets runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Nearest beat after a change, commit run
+     - Resets run
+   * - GELU
+     - 2 cycles
+     - 2 cycles
+   * - exponential
+     - 18 cycles
+     - 18 cycles
+   * - norm
+     - 57 cycles
+     - 57 cycles
+
+Two cycles is the earliest that the input port allows. It reopens one
+cycle after the commit is applied and takes a waiting beat at once, and
+the beat spends a cycle in the arrival register. The copies had loaded one
+cycle before that beat, so they have one cycle in hand. In a copy of the
+RTL with the GELU copies held back three cycles, the commit run failed with
+160 errors. With two cycles it passed, as it should.
+
+Runs and figures
+~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/merlin_nlu_x8.toml -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/x8-function`` on the
+sources of commit d3375eb (then a working tree), where all five groups
+pass. The earlier copy of the top at 8 lanes is the one of run 001, before
+the branches above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Goal
+     - Derivative
+     - Copy of run 001
+   * - ``FIGURE softmax_row_cycles``
+     - 300
+     - 287
+     - 281
+   * - ``FIGURE layernorm_row_cycles``
+     - 160
+     - 151
+     - 145
+   * - ``FIGURE gelu_row_cycles``
+     - 128
+     - 128
+     - 128
+   * - ``FIGURE gelu_latency_cycles``
+     - 12, and exactly 11 in the bench
+     - 11
+     - 11
+
+Both buffered rows take 6 cycles more than the copy did. A softmax row
+waits for one reciprocal, which now takes 6 cycles more. A layer-norm row
+shares the 11 extra cycles of its root with the other buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench at 8 lanes
+     - Runs
+     - Result
+   * - bench
+     - all eleven
+     - pass
+   * - assertions (``tb/merlin_nlu_assertions.sv``)
+     - resets
+     - pass
+   * - memory clocks (``tb/merlin_nlu_memory_clocks.sv``)
+     - workload, softmax, layernorm, mixed, ahb, resets
+     - pass
+   * - configuration copies (``tests/x8/config_copies.sv``)
+     - commit, resets
+     - pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With the extra benches
+     - Bench alone
+   * - lines covered
+     - 99.8% (970 of 972)
+     - 99.8%
+   * - branches covered
+     - 99.2% (394 of 397)
+     - 99.2%
+   * - mutants caught
+     - 30 of 30
+     - 28 of 30
+   * - control mutants caught
+     - 20 of 20
+     - 20 of 20
+   * - survivors
+     - none
+     - 10, 14
+
+The two lines and three branches left out are the scalar unit's negative
+saturation of the mean, which the 4-lane block leaves out too, and the
+high-half selects of gamma and beta. At 8 lanes a beat is the whole word,
+so the high half is never selected. Mutants 10 and 14 break the reset rule
+of a clock gate, in an exponential lane and in the row statistics, and the
+assertions catch both. The release bars read the bench
+alone, 28 of 30 and 20 of 20, above the 26 and 14 they ask for.
+
+The mutant check simulates a flattened copy of the RTL, in which the lane
+modules no longer exist. The copy checker then binds to nothing, so its
+check counts in the coverage runs and the runs above, not against mutants.
+No mutant of this draw fell in the copies.
+
+In the team's four-state simulator all eleven runs pass on the 8-lane RTL
+with the copy checker bound in, the resets run passes with the assertions,
+and the six memory-clock runs pass. All eleven also pass from all X on a
+netlist of commit d3dc403's sources made with the project's synthesis
+script and the derivative's top, with the same figures. The 4-lane bench
+(``--out build/signoff/x4-bench``, commit d3dc403) still gives 537, 273,
+256 and 12, and the 4-lane and ECO 1 reference netlists keep their md5
+sums.
+
+Not run at 8 lanes: sign-off's gate-level, equivalence, crossing and
+structure checks on the derivative's own synthesized and routed netlists,
+the scan shift and capture runs through its 32 chains, and placed timing.
+They wait for the derivative's layout flow.
