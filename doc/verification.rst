@@ -1181,8 +1181,8 @@ the branches above.
      - 11
 
 Both buffered rows take 6 cycles more than the copy did. A softmax row
-waits for one reciprocal, which now takes 6 cycles more. A layer-norm row
-shares the 11 extra cycles of its root with the other buffer.
+waits for one reciprocal, which now takes 6 cycles more. A layer-norm root
+takes 11 cycles more, and the two row buffers spread that over two rows.
 
 .. list-table::
    :header-rows: 1
