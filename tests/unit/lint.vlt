@@ -9,6 +9,3 @@ lint_off -rule UNUSEDPARAM -file "*/nlu_tables_pkg.sv"
 
 // the trees export their depth for the modules that instantiate them
 lint_off -rule UNUSEDPARAM -file "*/nlu_*_tree.sv" -match "*'STAGES'*"
-
-// with four slices of the scale the exponential lane's two product halves are not built
-lint_off -rule UNUSEDSIGNAL -file "*/nlu_exp_lane.sv" -match "*'scaled_*_2'*"

@@ -1,7 +1,6 @@
 // Exponential lane against the reference model's vectors
 module tb_exp_lane #(
-  parameter bit CONFIG_COPY = 1'b0,
-  parameter bit FOUR_SLICES = 1'b0
+  parameter bit CONFIG_COPY = 1'b0
 );
 
   localparam int STAGES = nlu_pkg::EXP_LANE_STAGES;
@@ -18,8 +17,7 @@ module tb_exp_lane #(
   always #5 clk = !clk;
 
   nlu_exp_lane #(
-    .CONFIG_COPY(CONFIG_COPY),
-    .FOUR_SLICES(FOUR_SLICES)
+    .CONFIG_COPY(CONFIG_COPY)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),

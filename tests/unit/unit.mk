@@ -42,8 +42,7 @@ $(UNIT_LANES:%=unit-%): unit-%: $(UNIT_VECTORS)/done
 	$(UNIT_COMPILE) --top-module tb_$*_lane -Mdir $(UNIT_BUILD)/$* -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_$*_lane.sv $(UNIT_DIR)/tb_$*_lane.sv
 	$(UNIT_BUILD)/$*/tb $(UNIT_RUN) +vectors=$(UNIT_VECTORS)/$*.vec
 
-unit-gelu-x8 unit-norm-x8: UNIT_X8_SETTINGS := -GCONFIG_COPY=1
-unit-exp-x8: UNIT_X8_SETTINGS := -GCONFIG_COPY=1 -GFOUR_SLICES=1
+$(UNIT_LANES_X8:%=unit-%-x8): UNIT_X8_SETTINGS := -GCONFIG_COPY=1
 
 $(UNIT_LANES_X8:%=unit-%-x8): unit-%-x8: $(UNIT_VECTORS)/done
 	$(UNIT_COMPILE) --top-module tb_$*_lane $(UNIT_X8_SETTINGS) -Mdir $(UNIT_BUILD)/$*_x8 -o tb $(UNIT_PACKAGES) $(UNIT_RTL)/nlu_$*_lane.sv $(UNIT_DIR)/tb_$*_lane.sv
@@ -71,7 +70,7 @@ unit-lint:
 	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $$module \
 	    $(UNIT_DIR)/lint.vlt $(UNIT_PACKAGES) $(UNIT_RTL)/$$module.sv || exit 1; \
 	done
-	for setting in nlu_scalar:EXTRA_STAGES nlu_gelu_lane:CONFIG_COPY nlu_exp_lane:CONFIG_COPY nlu_exp_lane:FOUR_SLICES nlu_norm_lane:CONFIG_COPY; do \
+	for setting in nlu_scalar:EXTRA_STAGES nlu_gelu_lane:CONFIG_COPY nlu_exp_lane:CONFIG_COPY nlu_norm_lane:CONFIG_COPY; do \
 	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $${setting%%:*} -G$${setting#*:}=1 \
 	    $(UNIT_DIR)/lint.vlt $(UNIT_PACKAGES) $(UNIT_RTL)/$${setting%%:*}.sv || exit 1; \
 	done
