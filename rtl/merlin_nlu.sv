@@ -53,14 +53,18 @@ module merlin_nlu
   logic core_rst_n;
   logic fabric_rst_n;
 
-  nlu_reset_sync u_core_reset_sync (
+  nlu_reset_sync #(
+    .CELL_BYPASS(EIGHT_LANES)
+  ) u_core_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );
 
-  nlu_reset_sync u_fabric_reset_sync (
+  nlu_reset_sync #(
+    .CELL_BYPASS(EIGHT_LANES)
+  ) u_fabric_reset_sync (
     .clk(hclk),
     .rst_n_in(hrst_n),
     .test_mode(test_mode),
