@@ -118,12 +118,14 @@ scan-capture: $(SCAN_NETLIST) $(CELL_LIST) $(SCAN_CHAINS_TARGET)
 # ahb_hready from an interconnect and one with it tied to ahb_hreadyout
 XPROP_NETLIST ?=
 XPROP_RTL ?= $(RTL_FILES)
+# kit cell models that the RTL instantiates, in the RTL runs
+XPROP_CELLS ?= $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_DIR := $(CHECKS_BUILD)/xprop
 XPROP_PARAMETERS_lone := -G LONE_SLAVE=1
 
 ifeq ($(XPROP_NETLIST),)
 XPROP_NAME := rtl
-XPROP_SOURCES = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v models/fakeregfile_128x64.v $(XPROP_RTL)
+XPROP_SOURCES = $(XPROP_CELLS) models/fakeregfile_128x64.v $(XPROP_RTL)
 XPROP_NEEDS :=
 else
 XPROP_NAME := netlist
