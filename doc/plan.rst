@@ -1363,3 +1363,9 @@ of +17 ps on ``clk`` (run 025). Its outline is fixed with it:
 The die area is to join the derivative's locked limits as a goal. From now
 on an RTL change of the derivative needs a reason from a report, a review
 or a failing test, recorded in ``runs/``, and the outline stays.
+
+One change has been made since. At 8 lanes synthesis folded each reset's
+test bypass into a gate with a redundant term, which left the raw reset
+live behind the synchronizer in functional mode, and the crossing check
+failed (run 028). Commit cdda0c4 builds the bypass of kit cells at 8
+lanes only, so ``test_mode`` closes the gate that the raw reset passes.
