@@ -1101,9 +1101,6 @@ it stands, and the new branches are covered as follows.
        configuration fields (``CONFIG_COPY``)
      - the bench, the copy checker below, and the lane unit benches at that
        setting (``make unit-gelu-x8``, ``unit-exp-x8`` and ``unit-norm-x8``)
-   * - the exponential lane multiplies by the scale in four slices of four
-       bits (``FOUR_SLICES``)
-     - the bench, and ``make unit-exp-x8``, bit-exact on 9,943 results
    * - the scalar unit decodes each step a cycle ahead, registers its
        operands and takes y, the mean and the response from the result
        register, with a schedule of its own (``EXTRA_STAGES``)
@@ -1150,11 +1147,14 @@ RTL with the GELU copies held back three cycles, the commit run failed with
 Runs and figures
 ~~~~~~~~~~~~~~~~
 
-The figures come from ``signoff run signoff/merlin_nlu_x8.toml -j 4 --only
-lock,design,bench,coverage,mutants --out build/signoff/x8-function`` on the
-sources of commit d3375eb (then a working tree), where all five groups
-pass. The earlier copy of the top at 8 lanes is the one of run 001, before
-the branches above.
+The figures come from ``signoff run -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/x8-function`` on
+commit 564c506, whose RTL is the derivative's frozen RTL of commit 5775412.
+All five groups pass. The checkout held other work in progress at the time,
+so the run read an export of that commit under ``build/x8-rtl/head``,
+through a copy of ``signoff/merlin_nlu_x8.toml`` and of the design
+description that differ only in those paths. The earlier copy of the top at
+8 lanes is the one of run 001, before the branches above.
 
 .. list-table::
    :header-rows: 1
@@ -1238,14 +1238,14 @@ modules no longer exist. The copy checker then binds to nothing, so its
 check counts in the coverage runs and the runs above, not against mutants.
 No mutant of this draw fell in the copies.
 
-In the team's four-state simulator all eleven runs pass on the 8-lane RTL
-with the copy checker bound in, the resets run passes with the assertions,
-and the six memory-clock runs pass. All eleven also pass from all X on a
-netlist of commit d3dc403's sources made with the project's synthesis
-script and the derivative's top, with the same figures. The 4-lane bench
-(``--out build/signoff/x4-bench``, commit d3dc403) still gives 537, 273,
-256 and 12, and the 4-lane and ECO 1 reference netlists keep their md5
-sums.
+In the team's four-state simulator, on the same export, all eleven runs
+pass on the 8-lane RTL with the copy checker bound in, the resets run
+passes with the assertions, and the six memory-clock runs pass. All eleven
+also pass from all X on a netlist of the same sources made with the
+project's synthesis script and the derivative's top, with the same
+figures. The 4-lane bench (``--out build/signoff/x4-bench``) still gives
+537, 273, 256 and 12, and the 4-lane and ECO 1 reference netlists of
+commit 564c506 keep their md5 sums.
 
 Not run at 8 lanes: sign-off's gate-level, equivalence, crossing and
 structure checks on the derivative's own synthesized and routed netlists,
