@@ -307,3 +307,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,105
      - the five md5 sums of the released line recorded and matched on both commits; the check fails on a changed placement setting and on a changed RTL constant
+   * - 028
+     - 6d5a4cb, on run 026's layout
+     - GDS, eight-lane derivative; whole sign-off
+     - +21.1
+     - 0
+     - +15.5
+     - 6 tracks (M6)
+     - 0
+     - 13,544
+     - SIGNOFF FAIL, 27 checks pass; crossings fail on a redundant reset term (fixed in cdda0c4), record missing
