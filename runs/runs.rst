@@ -308,7 +308,7 @@ One line for each run that decided something. Slack figures are for
      - 8,105
      - the five md5 sums of the released line recorded and matched on both commits; the check fails on a changed placement setting and on a changed RTL constant
    * - 028
-     - 6d5a4cb, on run 026's layout
+     - 0b222b3, run 026's layout
      - GDS, eight-lane derivative; whole sign-off
      - +21.1
      - 0
