@@ -15,7 +15,8 @@ which puts the ``TABLE`` flop on a scan chain, by another reviewer with no
 part in it. It traced chain 18 through the ECO netlist against the chain
 description, and worked shift, capture, functional mode, both resets with
 ``test_mode`` high, and the two new links' slack at FF and SS through the
-plan, the script and the gates. It found no wrong function either. X1
+plan, the script and the gates. It found no wrong function either. S22
+comes from the eight-lane derivative's first whole sign-off run. X1
 onwards come from a review of the eight-lane derivative's plan by a
 reviewer with no part in it. The covering column says what ran, and where.
 
@@ -397,6 +398,17 @@ Second review
      - minor
      - ECO 2 protects every spare tie net again and reports the count.
      - ECO 2 report, 52 of 52 tie nets protected, run 022
+   * - S22
+     - The derivative's whole sign-off run found ``rst_n`` at 590 clock-gate
+       enables and flops in functional mode. At 8 lanes synthesis had
+       folded each reset's test bypass into an OA222 with a redundant
+       consensus term, which keeps an arc from the raw reset open with
+       ``test_mode`` held at 0.
+     - moderate
+     - At 8 lanes the bypass is built of kit cells, so the raw reset passes
+       a single NAND with ``test_mode`` (commit cdda0c4). The 4-lane
+       netlist is unchanged.
+     - the crossing check, 9 of 9, in run 029; run 028 failed it
 
 Review of the eight-lane derivative
 -----------------------------------
