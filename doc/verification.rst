@@ -1107,6 +1107,10 @@ it stands, and the new branches are covered as follows.
      - the bench, and ``make unit-scalar-x8``, bit-exact on 6,172 responses,
        with the latency held to 16 cycles for a reciprocal and 37 for a
        layer-norm root (10 and 26 at 4 lanes)
+   * - each reset's scan bypass is built of kit cells (``CELL_BYPASS``)
+     - the bench, whose resets run takes both resets through the bypass in
+       scan test, and the four-state runs below, which use the kit's cell
+       models
 
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
@@ -1149,12 +1153,13 @@ Runs and figures
 
 The figures come from ``signoff run -j 4 --only
 lock,design,bench,coverage,mutants --out build/signoff/x8-function`` on
-commit 564c506, whose RTL is the derivative's frozen RTL of commit 5775412.
-All five groups pass. The checkout held other work in progress at the time,
-so the run read an export of that commit under ``build/x8-rtl/head``,
-through a copy of ``signoff/merlin_nlu_x8.toml`` and of the design
-description that differ only in those paths. The earlier copy of the top at
-8 lanes is the one of run 001, before the branches above.
+commit 66870e6, whose RTL is the derivative's frozen RTL of commit 5775412
+with the reset bypass of commit cdda0c4. All five groups pass. Other work
+was in progress in the checkout, so the run read an export of that commit
+under ``build/x8-rtl/head``, through copies of ``signoff/merlin_nlu_x8.toml``
+and of the design description that differ only in those paths. The
+earlier copy of the top at 8 lanes is the one of run 001, before the
+branches above.
 
 .. list-table::
    :header-rows: 1
@@ -1210,28 +1215,39 @@ takes 11 cycles more, and the two row buffers spread that over two rows.
      - With the extra benches
      - Bench alone
    * - lines covered
-     - 99.8% (970 of 972)
+     - 99.8% (969 of 971)
      - 99.8%
    * - branches covered
-     - 99.2% (394 of 397)
+     - 99.2% (392 of 395)
      - 99.2%
    * - mutants caught
-     - 30 of 30
-     - 28 of 30
+     - 29 of 30
+     - 27 of 30
    * - control mutants caught
      - 20 of 20
      - 20 of 20
    * - survivors
-     - none
-     - 10, 14
+     - 3
+     - 3, 10, 14
 
 The two lines and three branches left out are the scalar unit's negative
 saturation of the mean, which the 4-lane block leaves out too, and the
 high-half selects of gamma and beta. At 8 lanes a beat is the whole word,
 so the high half is never selected. Mutants 10 and 14 break the reset rule
 of a clock gate, in an exponential lane and in the row statistics, and the
-assertions catch both. The release bars read the bench
-alone, 28 of 30 and 20 of 20, above the 26 and 14 they ask for.
+assertions catch both. The release bars read the bench alone, 27 of 30 and
+20 of 20, against the 26 and 14 they ask for.
+
+Mutant 3 takes the core reset away from the exponential sum's done flag
+(``sum_valid``). The flag can then differ only on the first edge of a core
+reset. Its inputs are cleared on that edge, so it is clear from the second
+one, and the sequencer, its only reader, is in reset itself during both. A
+reset of the interface document's minimum of 8 cycles (section Resets)
+ends long after that, so we know of no legal sequence that shows the
+mutant, and we add no test for it. On the sources before commit cdda0c4
+sign-off proved the same mutant equivalent and drew another in its place.
+Now the reset reaches the logic through the kit cells of the bypass, which
+the proof cuts out, and the mutant stays a survivor.
 
 The mutant check simulates a flattened copy of the RTL, in which the lane
 modules no longer exist. The copy checker then binds to nothing, so its
