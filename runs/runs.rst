@@ -317,3 +317,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,544
      - SIGNOFF FAIL, 27 checks pass; crossings fail on a redundant reset term (fixed in cdda0c4), record missing
+   * - 030
+     - 66870e6 (run 029's derivative)
+     - GDS, eight-lane derivative with the reset fix; whole sign-off, own checks
+     - +26.0
+     - 0
+     - +15.4
+     - 21 tracks (M6)
+     - 0
+     - 13,502
+     - 27 checks pass, record missing (no --record); crossings pass; clk insertion 317.9 ps, skew 72.1 ps; 91,726 cells, 5,955 hold buffers
