@@ -327,3 +327,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,502
      - 27 checks pass, record missing (no --record); crossings pass; clk insertion 317.9 ps, skew 72.1 ps; 91,726 cells, 5,955 hold buffers
+   * - 029
+     - 6846f86
+     - GDS of releases 1.2, 1.3, 1.4 and the derivative; whole sign-off of all four, own checks (make signoff, clean clone)
+     - +26.0 (derivative)
+     - 0
+     - +15.4 (derivative)
+     - 21 tracks (M6, derivative)
+     - 0
+     - 13,502 (derivative)
+     - SIGNOFF PASS for all four configurations with --record; released line to the digit; 154 minutes
