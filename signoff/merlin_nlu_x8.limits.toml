@@ -93,3 +93,9 @@ max = 128
 [[goal]]
 figure = "bench_gelu_latency_cycles"
 max = 12
+
+# outline fixed at the derivative's RTL freeze: 239.76 by 119.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 28742
+max = 28743
