@@ -122,3 +122,11 @@ plusargs = ["+test=workload", "+test=softmax", "+test=layernorm", "+test=mixed",
 top = "merlin_nlu_tb"
 files = ["build/x8/src/tb/merlin_nlu_tb.sv", "tests/x8/config_copies.sv"]
 plusargs = ["+test=commit", "+test=resets"]
+
+# Core resets swept over the end of pass one of a softmax row, functional and in scan test, with a checker
+# bound into the exponential sum that holds its done flag clear after every edge in reset. The mutant check's
+# flattened copy has no exponential sum to bind to, so there the bench checks the ports only.
+[[extra_bench]]
+top = "nlu_sum_reset_tb"
+files = ["tests/x8/sum_reset_tb.sv"]
+plusargs = ["+reset=functional", "+reset=scan"]
