@@ -1,12 +1,14 @@
 # Hand-off views of the routed block
 
 # One corner a session, so that each model is timed and labelled with its own corner's libraries
-# alone. VIEWS_BLOCK=1 writes the views that have no corner instead of the model.
+# alone. VIEWS_BLOCK=1 writes the views that have no corner instead of the model. VIEWS_NAME names
+# the views and the model's cell, and it must be the database's block name.
 set corner $::env(VIEWS_CORNER)
 if {$corner ni {SS TT FF}} {
   error "VIEWS_CORNER is '$corner', not SS, TT or FF"
 }
 set out $::env(VIEWS_DIR)
+set design [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "merlin_nlu"}]
 set platform $::env(PLATFORM_DIR)
 set block_views [expr {[info exists ::env(VIEWS_BLOCK)] && $::env(VIEWS_BLOCK) eq "1"}]
 set estimate [expr {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE) eq "1"}]
@@ -25,6 +27,9 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $::env(VIEWS_DB)
 set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  error "$::env(VIEWS_DB) holds the block [$block getName], not $design"
+}
 set dbu [$block getDbUnitsPerMicron]
 
 set routed 0
@@ -38,7 +43,7 @@ foreach net [$block getNets] {
 if {!$routed && !$estimate} {
   error "$::env(VIEWS_DB) has no routed net; set VIEWS_ESTIMATE=1 for early views from placement estimates"
 }
-set spef $out/merlin_nlu_$corner.spef
+set spef $out/${design}_$corner.spef
 
 if {$block_views} {
   # The mode constraints find their port references from the clock arrival with these parasitics.
@@ -52,7 +57,7 @@ if {$block_views} {
   # pin placement, for the top's floorplan
   # It is written before the M8 supply pins below join the session's database, since those are for
   # the abstract alone.
-  write_pin_placement $out/merlin_nlu_pins.tcl
+  write_pin_placement $out/${design}_pins.tcl
 
   # LEF abstract
   # Every layer that the block uses is blocked over the whole die, with two exceptions. M7 over the
@@ -96,8 +101,8 @@ if {$block_views} {
     }
   }
 
-  write_abstract_lef -bloat_occupied_layers $out/merlin_nlu.lef.tmp
-  set handle [open $out/merlin_nlu.lef.tmp]
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef.tmp
+  set handle [open $out/$design.lef.tmp]
   set lef [read $handle]
   close $handle
 
@@ -137,10 +142,10 @@ if {$block_views} {
       error "the abstract has no single $layer obstruction to open"
     }
   }
-  set handle [open $out/merlin_nlu.lef w]
+  set handle [open $out/$design.lef w]
   puts -nonewline $handle $lef
   close $handle
-  file delete $out/merlin_nlu.lef.tmp
+  file delete $out/$design.lef.tmp
 
   # netlist without fill, tap and decap cells
   set physical {}
@@ -157,7 +162,7 @@ if {$block_views} {
       }
     }
   }
-  write_verilog -remove_cells $physical $out/merlin_nlu.v
+  write_verilog -remove_cells $physical $out/$design.v
 
   # SDC of each mode, with the port budgets taken from this layout's mean clock arrival
   set ::clock_tree_built 1
@@ -165,7 +170,7 @@ if {$block_views} {
     read_sdc -mode $mode constraints/$mode.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
-    write_sdc -mode $mode $out/merlin_nlu_$mode.sdc
+    write_sdc -mode $mode $out/${design}_$mode.sdc
   }
 } else {
   read_sdc constraints/views.sdc
@@ -182,5 +187,5 @@ if {$block_views} {
     estimate_parasitics -placement
   }
 
-  write_timing_model -library_name merlin_nlu_$corner -cell_name merlin_nlu $out/merlin_nlu_$corner.lib
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 }

@@ -187,6 +187,8 @@ def main():
                         help="spare flops are stitched into the chains, so an unused one off the chains is a fault")
     parser.add_argument("--reset-synchronizer-flops", type=int, metavar="COUNT",
                         help="the number of reset synchronizer flops that must stand off the chains")
+    parser.add_argument("--chain-count", type=int, metavar="COUNT",
+                        help="the number of chains that the description and the netlist must both hold")
     args = parser.parse_args()
 
     lines = []
@@ -195,6 +197,11 @@ def main():
         instances, aliases = read_netlist(args.netlist)
         described = read_description(args.chains)
         traced, drivers = trace_chains(instances, aliases)
+
+        if args.chain_count is not None:
+            lines.append(f"chains: {len(described)} described, {len(traced)} in the netlist, {args.chain_count} expected")
+            if not len(described) == len(traced) == args.chain_count:
+                failures.append(f"{len(described)} chains described and {len(traced)} traced, {args.chain_count} expected")
 
         # the description against the netlist, chain by chain
         if sorted(chain[1] for chain in described) != sorted(traced):

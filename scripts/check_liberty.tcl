@@ -3,7 +3,8 @@
 set corner $::env(VIEWS_CORNER)
 set view_file $::env(CHECK_LIBERTY)
 set platform $::env(PLATFORM_DIR)
-set spef $::env(VIEWS_DIR)/merlin_nlu_$corner.spef
+set design [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "merlin_nlu"}]
+set spef $::env(VIEWS_DIR)/${design}_$corner.spef
 set estimate [expr {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE) eq "1"}]
 set tolerance 10.0
 

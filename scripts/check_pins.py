@@ -5,13 +5,13 @@ import argparse
 import re
 import sys
 
-BANDS = 8
 IN_BITS = 16
 OUT_BITS = 8
 EDGE_TOLERANCE = 0.5
 SAME_TRACK = 0.001
 SUPPLY_LAYERS = {"M8", "M9"}
 BLOCKED_LAYERS = [f"M{index}" for index in range(1, 10)]
+GDS_M7 = 70
 
 
 class Report:
@@ -29,7 +29,7 @@ class Report:
 
 def read_lef(path):
     """Size, pins (direction, use, shapes by layer) and obstructions of the one macro in a LEF."""
-    macro = {"size": None, "pins": {}, "obstructions": []}
+    macro = {"name": None, "size": None, "pins": {}, "obstructions": []}
     section = pin = layer = None
     with open(path) as text:
         for number, line in enumerate(text, 1):
@@ -39,6 +39,7 @@ def read_lef(path):
             keyword = words[0]
             if keyword == "MACRO":
                 section = "macro"
+                macro["name"] = words[1]
             elif keyword == "SIZE" and section == "macro":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif keyword == "PIN" and section == "macro":
@@ -112,16 +113,20 @@ def covered(boxes, area):
     return True, None
 
 
-def pin_plan(name, positions, width, height, report):
+def pin_plan(name, positions, width, height, plan, report):
     """Sides, layers, lane bands and tracks of one file's signal pins, given as name: (layer, (x, y))."""
-    band = height / BANDS
+    lanes = plan.lanes
+    band = height / lanes
     wrong_side = []
     wrong_layer = []
     wrong_band = []
     data_y = {}
+    scan_sides = {}
     for pin, (layer, (x, y)) in sorted(positions.items()):
         side = ("west" if abs(x) < EDGE_TOLERANCE else "east" if abs(x - width) < EDGE_TOLERANCE
                 else "south" if abs(y) < EDGE_TOLERANCE else "north" if abs(y - height) < EDGE_TOLERANCE else "inside")
+        if pin.startswith("scan_in[") or pin.startswith("scan_out["):
+            scan_sides[pin] = side
         expected = "west" if pin.startswith("in_") else "east" if pin.startswith("out_") else "south"
         if side != expected:
             wrong_side.append(f"{pin} ({side})")
@@ -134,7 +139,7 @@ def pin_plan(name, positions, width, height, report):
             if not lane * band <= y < (lane + 1) * band:
                 wrong_band.append(f"{pin} (y {y:.3f})")
             data_y[(match.group(1), lane, bit)] = y
-        elif expected != "south" and abs(y - BANDS / 2 * band) > band / 4:
+        elif expected != "south" and abs(y - lanes / 2 * band) > band / 4:
             wrong_band.append(f"{pin} (y {y:.3f})")
 
     report.check(f"{name} pin sides", not wrong_side, "in_* west, out_* east, all others south, none north" if not wrong_side else f"wrong: {wrong_side[:8]}")
@@ -147,17 +152,63 @@ def pin_plan(name, positions, width, height, report):
     out_lanes = {lane for kind, lane, _ in data_y if kind == "out"}
     in_count = sum(1 for key in data_y if key[0] == "in")
     out_count = sum(1 for key in data_y if key[0] == "out")
-    report.check(f"{name} lanes", in_lanes == out_lanes == set(range(BANDS)) and in_count == BANDS * IN_BITS and out_count == BANDS * OUT_BITS,
+    report.check(f"{name} lanes", in_lanes == out_lanes == set(range(lanes)) and in_count == lanes * IN_BITS and out_count == lanes * OUT_BITS,
                  f"{in_count} in_data and {out_count} out_data bits in lanes {sorted(in_lanes)} and {sorted(out_lanes)} "
-                 f"(plan: {BANDS} lanes of {IN_BITS} and {OUT_BITS})")
-    off_track = [f"out_data[{lane * OUT_BITS + bit}]" for kind, lane, bit in sorted(data_y) if kind == "out"
-                 and abs(data_y.get(("in", lane, bit), float("inf")) - data_y[(kind, lane, bit)]) > SAME_TRACK]
-    report.check(f"{name} lane tracks", not off_track, f"out_data[{OUT_BITS}i+j] level with in_data[{IN_BITS}i+j] for j below {OUT_BITS}"
-                 if not off_track else f"{len(off_track)} bits off: {off_track[:8]}")
+                 f"(plan: {lanes} lanes of {IN_BITS} and {OUT_BITS})")
+    if plan.band_rule == "track":
+        off_track = [f"out_data[{lane * OUT_BITS + bit}]" for kind, lane, bit in sorted(data_y) if kind == "out"
+                     and abs(data_y.get(("in", lane, bit), float("inf")) - data_y[(kind, lane, bit)]) > SAME_TRACK]
+        report.check(f"{name} lane tracks", not off_track, f"out_data[{OUT_BITS}i+j] level with in_data[{IN_BITS}i+j] for j below {OUT_BITS}"
+                     if not off_track else f"{len(off_track)} bits off: {off_track[:8]}")
+    else:
+        report.note(f"{name}: output bits held to their lane's band only, not to their input bit's track")
+
+    # Chain i's scan_in and scan_out are a pair, and every pair is on the south edge.
+    if plan.scan_chains is not None:
+        indices = {kind: sorted(int(pin[len(kind) + 1:-1]) for pin in scan_sides if pin.startswith(kind + "["))
+                   for kind in ("scan_in", "scan_out")}
+        expected = list(range(plan.scan_chains))
+        off_south = sorted(pin for pin, side in scan_sides.items() if side != "south")
+        paired = indices["scan_in"] == indices["scan_out"] == expected
+        if paired and not off_south:
+            detail = f"scan_in[i] and scan_out[i] for i from 0 to {plan.scan_chains - 1}, all on the south edge"
+        elif not paired:
+            detail = f"{len(indices['scan_in'])} scan_in and {len(indices['scan_out'])} scan_out pins, {plan.scan_chains} pairs expected"
+        else:
+            detail = f"off the south edge: {off_south[:8]}"
+        report.check(f"{name} scan pairs", paired and not off_south, detail)
 
     pitches = sorted({round(data_y[("in", lane, bit + 1)] - data_y[("in", lane, bit)], 3)
                       for kind, lane, bit in data_y if kind == "in" and ("in", lane, bit + 1) in data_y})
     report.note(f"{name}: pitch of the data bits within a lane {pitches} um")
+
+
+def gds_middle(path, macro, report):
+    """M7 shapes of the GDS over the middle third of the outline, pins, routing and straps alike."""
+    # Imported here, so that a check without a GDS runs where KLayout's module is missing.
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [macro["name"]]:
+        report.check("GDS middle third M7", False, f"{path} has the top cells {tops}, not {macro['name']}")
+        return
+    top = layout.top_cells()[0]
+    width, height = macro["size"]
+    middle = klayout.db.DBox(width / 3, 0, 2 * width / 3, height).to_itype(layout.dbu)
+    total = 0
+    inside = 0
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer != GDS_M7:
+            continue
+        total += klayout.db.Region(top.begin_shapes_rec(index)).count()
+        inside += (klayout.db.Region(top.begin_shapes_rec_overlapping(index, middle)) & klayout.db.Region(middle)).count()
+    outline = top.dbbox()
+    report.note(f"GDS {macro['name']}: {outline.width():.3f} x {outline.height():.3f} um, {total} M7 shapes (layer {GDS_M7})")
+    report.check("GDS middle third M7", total > 0 and inside == 0,
+                 f"{inside} of {total} M7 shapes over x {width / 3:.2f} to {2 * width / 3:.2f} um" if total
+                 else f"no shape on layer {GDS_M7} at all, so the layer can't be judged")
 
 
 def main():
@@ -165,6 +216,11 @@ def main():
     parser.add_argument("--lef", required=True, help="the block's LEF abstract")
     parser.add_argument("--pins", required=True, help="the pin placement file")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--lanes", type=int, default=8, help="lanes of the stream, one pin band each (default 8)")
+    parser.add_argument("--band-rule", choices=("track", "band"), default="track",
+                        help="track: each output bit level with its input bit (default); band: output bits within their lane's band")
+    parser.add_argument("--scan-chains", type=int, help="number of scan_in and scan_out pairs that the south edge must hold")
+    parser.add_argument("--gds", help="the block's GDS, whose M7 must hold no shape over the middle third")
     arguments = parser.parse_args()
 
     macro = read_lef(arguments.lef)
@@ -203,8 +259,8 @@ def main():
     report.check("files agree", not disagree, f"layer and centre of {len(file_positions)} signal pins equal in both files"
                  if not disagree else f"{len(disagree)} differ: {disagree[:4]}")
 
-    pin_plan("abstract", lef_positions, width, height, report)
-    pin_plan("pin file", file_positions, width, height, report)
+    pin_plan("abstract", lef_positions, width, height, arguments, report)
+    pin_plan("pin file", file_positions, width, height, arguments, report)
 
     # supplies on M8 and M9 only, and the pin file's supply location on one of the abstract's straps
     supply_wrong = []
@@ -249,6 +305,9 @@ def main():
     report.check("obstructions", not open_layers and not blocked_pins,
                  "M1 to M9 blocked over the die apart from pins and M7's middle third, supply pins on M8 and M9 unblocked"
                  if not open_layers and not blocked_pins else f"open: {open_layers[:4]}, blocked supply pins: {sorted(set(blocked_pins))[:4]}")
+
+    if arguments.gds:
+        gds_middle(arguments.gds, macro, report)
 
     report.lines.append(f"{len([line for line in report.lines if line.startswith('PASS')])} passed, {report.failed} failed")
     text = "\n".join(report.lines)

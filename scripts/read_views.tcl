@@ -7,6 +7,7 @@ if {$mode ni {block top}} {
   error "READ_VIEWS_MODE is '$mode', not block or top"
 }
 set views $::env(VIEWS_DIR)
+set design [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "merlin_nlu"}]
 set platform $::env(PLATFORM_DIR)
 set corners {SS TT FF}
 
@@ -35,7 +36,7 @@ if {$mode eq "block"} {
   }
   read_lef $platform/lef/fakeregfile_128x64.lef
 }
-read_lef $views/merlin_nlu.lef
+read_lef $views/$design.lef
 
 # Liberty of each corner
 # The memory has a typical view only, so every corner reads it.
@@ -49,13 +50,13 @@ foreach corner $corners {
     }
     read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
   }
-  read_liberty -corner $corner $views/merlin_nlu_$corner.lib
+  read_liberty -corner $corner $views/${design}_$corner.lib
 }
 
 # the block's pins in the abstract, by name, with their direction
-set macro [[ord::get_db] findMaster merlin_nlu]
+set macro [[ord::get_db] findMaster $design]
 if {$macro eq "NULL"} {
-  check "abstract" 0 "no macro merlin_nlu in $views/merlin_nlu.lef"
+  check "abstract" 0 "no macro $design in $views/$design.lef"
   finish
 }
 set lef_pins {}
@@ -67,10 +68,10 @@ foreach mterm [$macro getMTerms] {
 
 # Each corner's model has the abstract's pins with their directions.
 foreach corner $corners {
-  set cell [lindex [get_lib_cells merlin_nlu_$corner/merlin_nlu] 0]
+  set cell [lindex [get_lib_cells ${design}_$corner/$design] 0]
   set problems {}
   if {$cell eq ""} {
-    lappend problems "no cell merlin_nlu in library merlin_nlu_$corner"
+    lappend problems "no cell $design in library ${design}_$corner"
   } else {
     dict for {name direction} $lef_pins {
       set port [$cell find_liberty_port $name]
@@ -80,7 +81,7 @@ foreach corner $corners {
         lappend problems "$name [sta::liberty_port_direction $port], $direction in the abstract"
       }
     }
-    foreach pin [get_lib_pins merlin_nlu_$corner/merlin_nlu/*] {
+    foreach pin [get_lib_pins ${design}_$corner/$design/*] {
       set name [get_property $pin name]
       if {![dict exists $lef_pins $name] && ![$pin is_bus] && ![$pin is_pwr_gnd]} {
         lappend problems "$name not in the abstract"
@@ -92,8 +93,8 @@ foreach corner $corners {
 }
 
 if {$mode eq "block"} {
-  read_verilog $views/merlin_nlu.v
-  if {[catch {link_design merlin_nlu} message]} {
+  read_verilog $views/$design.v
+  if {[catch {link_design $design} message]} {
     check "link" 0 "the hand-off netlist does not link: $message"
     finish
   }
@@ -160,7 +161,7 @@ if {$mode eq "block"} {
   # test_mode at 0, and an input that drives nothing has no arc.
   set static_inputs {scan_en test_mode}
   foreach corner $corners {
-    set cell [lindex [get_lib_cells merlin_nlu_$corner/merlin_nlu] 0]
+    set cell [lindex [get_lib_cells ${design}_$corner/$design] 0]
     set roles {}
     foreach arc_set [$cell timing_arc_sets] {
       set from [[$arc_set from] name]
@@ -210,17 +211,17 @@ dict for {name direction} $lef_pins {
 }
 set top_file $::env(READ_VIEWS_TOP)
 set handle [open $top_file w]
-puts $handle "module merlin_nlu_top ([join [dict keys $buses] {, }]);"
+puts $handle "module ${design}_top ([join [dict keys $buses] {, }]);"
 dict for {name bits} $buses {
   set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
   puts $handle "  [dict get $bus_direction $name] $range$name;"
 }
-puts $handle "  merlin_nlu u_nlu ([join [lmap name [dict keys $buses] { string cat ".$name\($name\)" }] {, }]);"
+puts $handle "  $design u_nlu ([join [lmap name [dict keys $buses] { string cat ".$name\($name\)" }] {, }]);"
 puts $handle "endmodule"
 close $handle
 
 read_verilog $top_file
-if {[catch {link_design merlin_nlu_top} message]} {
+if {[catch {link_design ${design}_top} message]} {
   check "link" 0 "the top does not link: $message"
   finish
 }
@@ -231,7 +232,7 @@ foreach iterm [$inst getITerms] {
     incr connected
   }
 }
-check "link" [expr {$connected == [dict size $lef_pins]}] "merlin_nlu_top holds u_nlu as [[$inst getMaster] getName], $connected of [dict size $lef_pins] signal pins connected"
+check "link" [expr {$connected == [dict size $lef_pins]}] "${design}_top holds u_nlu as [[$inst getMaster] getName], $connected of [dict size $lef_pins] signal pins connected"
 
 # The top times through the model at every corner, and each corner takes its own model, so the
 # clock to output falls from SS to FF.

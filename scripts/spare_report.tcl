@@ -40,10 +40,16 @@ foreach inst [$block getInsts] {
 }
 
 # A spare is used once an input other than its clock leaves the tie net, or its output drives a net.
+# Where the flow stitches the spare flops into the chains (SPARE_STITCHED=1), a flop's SI, SE and
+# output belong to its chain, so only its D pin tells a use.
+set stitched [expr {[info exists ::env(SPARE_STITCHED)] && $::env(SPARE_STITCHED) eq "1"}]
+
 proc spare_used {inst} {
+  set chained [expr {$::stitched && [$inst findITerm SI] ne "NULL"}]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] eq "CLK"} continue
+    if {$chained && ([$mterm getName] in {SI SE} || [$mterm getIoType] eq "OUTPUT")} continue
     set net [$iterm getNet]
     if {[$mterm getIoType] eq "INPUT" && $net ne "NULL" && ![regexp {(^|[./])spare_[^./]*_low$} [$net getName]]} {
       return 1
