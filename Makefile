@@ -232,7 +232,7 @@ signoff:
 	signoff run signoff/merlin_nlu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco2 || status=1; \
 	$(MAKE) eco2-checks || status=1; \
 	signoff run signoff/merlin_nlu_x8.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_x8 || status=1; \
-	$(MAKE) x8-checks x8-check-floorplan || status=1; \
+	$(MAKE) x8-checks x8-check-floorplan x8-views x8-check-liberty x8-check-views x8-netlist-benches || status=1; \
 	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8 POWER_DIR=$(X8_CHECKS)/power || status=1; \
 	exit $$status
 
@@ -268,3 +268,4 @@ include eco/eco2.mk
 include x8/sources.mk
 include x8/flow.mk
 include x8/checks.mk
+include x8/views.mk
