@@ -538,3 +538,156 @@ the state to the scan output. To load value v into a flop, the bit that
 reaches it is v XOR its first inversion, and a flop holding v shows v XOR
 its second inversion at the scan output. For example, release 1.4's
 ``TABLE`` flop is flop 74 of chain 18 with inversions 1 and 0.
+
+Eight-lane derivative
+---------------------
+
+``merlin_nlu_x8`` is the same block at 8 lanes, built as a macro of its own
+with its own module name, so its views and the chip model carry that name
+and a library can hold it beside release 1.4. It streams 8 elements a cycle
+and meets the specification's 8-lane throughput (287, 151 and 128 cycles a
+row on the workload) with a GELU latency of exactly 11 cycles, one less than
+release 1.4, so the chip's residual stream must be delayed by 11 cycles for
+it. ``ID`` reads 0x4E4C_5508. Ports, registers, programming, stream and bus
+budgets and the reset rules are those of the 4-lane block, apart from the
+scan ports. The derivative is not released yet. The figures below are those
+of run 030, its whole sign-off run, and run 029 built the same routed layout
+to the digit, so a figure from either is that of one layout. They will be
+replaced by those of its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Width
+     - 239.76 um
+     - 030
+   * - Height
+     - 119.88 um
+     - 030
+   * - Column of four copies in R0
+     - 239.76 by 479.52 um, channels aside
+     - 030
+   * - Middle third without M7
+     - x from 79.92 to 159.84 um, about 1,250 tracks at 0.064 um
+     - 033
+   * - Lane band
+     - 14.985 um, eight bands, lane 0 at the south
+     - 033
+
+The edges, layers and pin order are the 4-lane block's (Outline and pins
+above), scaled to the new height. Lane i's data pins sit in band i on both
+edges at a pitch of 0.576 um, with bit b of its output on the track of bit
+b of its input, so the top still routes each lane straight across. The
+stream control pins sit on the line between bands 3 and 4, at y = 59.94 um.
+The south edge holds 156 pins, 16 more than release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``in_valid``, ``in_ready``, ``in_data[127:0]``, ``in_last``,
+       ``in_mode[1:0]``
+     - M4
+   * - East
+     - ``out_valid``, ``out_ready``, ``out_data[63:0]``, ``out_last``
+     - M4
+   * - South
+     - ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hrst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``
+     - M5
+
+The derivative has 32 scan chains, 30 on ``clk`` and 2 on ``hclk`` (chains
+14 and 26), with at most 422 flops a chain (run 030). Each ``scan_in[i]``
+sits beside its ``scan_out[i]``, half of the pairs in each outer third of
+the south edge. The 101 spare flops are stitched into the chains of their
+clock, so every flop but the four reset synchronizer flops is on a chain,
+and a metal-only change that uses a spare flop leaves the chain description
+valid. The description, ``merlin_nlu_x8_scan_chains.txt``, has the format
+given under Scan.
+
+The power on the workload at TT, from run 030, is an estimate, because the
+memories have a typical view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Logic, clock tree and their leakage (clock tree 4.3 mW)
+     - 16.9 mW
+   * - Eight memories, the model's own figure
+     - 8.2 mW
+   * - Eight memories, 2.5 mW each as the specification counts them
+     - 20.0 mW
+   * - Sign-off's ``power_mw``, the sum
+     - 45.1 mW
+
+The ``clk`` insertion counts every flop and memory clock pin, as for the
+4-lane block. The top balances each copy's ``clk`` pin as a sink with this
+internal delay, and it must not reuse release 1.4's figure, which is 53 ps
+shorter at SS. The latest pins are lane 7's exponential-lane flops at the
+north edge, and the earliest are the gamma and beta read clocks. Sign-off's
+own figures over the registers are 263.2 ps of latency and 46.0 ps of skew
+at SS (run 030).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` earliest
+     - ``clk`` skew
+     - ``hclk`` insertion
+     - ``hclk`` skew
+     - Run
+   * - SS
+     - 317.9 ps
+     - 245.8 ps
+     - 72.1 ps
+     - 218.0 ps
+     - 33.8 ps
+     - 030
+   * - TT
+     - 230.6 ps
+     - 175.9 ps
+     - 54.7 ps
+     - 167.6 ps
+     - 35.5 ps
+     - 029
+   * - FF
+     - 182.3 ps
+     - 138.0 ps
+     - 44.3 ps
+     - 139.2 ps
+     - 36.6 ps
+     - 029
+
+The block's static drop from its M9 pins to the cells is 1.07% of the
+supply at worst (run 030), 7.48 mV on ``VSS`` and 7.42 mV on ``VDD`` at
+0.7 V (run 029), with each memory at its model's power plus 2.5 mW. The
+drops of the two levels add, so the top's grid may drop at most 1.93% to
+these pins if the 3% is shared out that way. The figure is an estimate for
+the same reason as the power.
+
+The reset rules of section Resets hold unchanged. Each reset must be held
+low for at least 8 cycles of its own clock with that clock running (8 ns
+for ``rst_n``, 20 ns for ``hrst_n``). At power-up, after scan test and with
+any reset of the bus master or interconnect, both resets must be low
+together for at least 8 ``hclk`` cycles. ``test_mode`` takes both reset pins
+past their synchronizers, as in the 4-lane block.
+
+``make x8-views`` writes the derivative's views from its routed database
+into ``build/x8/views``, one corner a session, with every file named
+``merlin_nlu_x8`` in place of ``merlin_nlu``. ``make x8-check-liberty`` and
+``make x8-check-views`` run the checks of section Hand-off views on them,
+with the 32 scan pairs and the GDS's M7 over the middle third checked as
+well, and ``make x8-netlist-benches`` runs the extra benches on the
+synthesized and the layout netlists. Run 033 built and checked them on run
+029's layout, where every model port arc was within 1.94 ps of the block's
+own timing.
