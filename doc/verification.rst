@@ -1151,15 +1151,16 @@ RTL with the GELU copies held back three cycles, the commit run failed with
 Runs and figures
 ~~~~~~~~~~~~~~~~
 
-The figures come from ``signoff run -j 4 --only
-lock,design,bench,coverage,mutants --out build/signoff/x8-function`` on
-commit 66870e6, whose RTL is the derivative's frozen RTL of commit 5775412
-with the reset bypass of commit cdda0c4. All five groups pass. Other work
-was in progress in the checkout, so the run read an export of that commit
-under ``build/x8-rtl/head``, through copies of ``signoff/merlin_nlu_x8.toml``
-and of the design description that differ only in those paths. The
-earlier copy of the top at 8 lanes is the one of run 001, before the
-branches above.
+The figures come from ``signoff run signoff/merlin_nlu_x8.toml -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/x8-mutant`` in run
+032, on commit 7739b64, which adds the fourth extra bench below. All five
+groups pass. The RTL is the derivative's frozen RTL of commit 5775412 with
+the reset bypass of commit cdda0c4. The checkout held uncommitted changes
+only in files that these checks do not read (the Makefile and layout and
+view scripts). Run 030's figures, from the same groups on an export of
+commit 66870e6 (``--out build/signoff/x8-function``), are the same in every
+table. The earlier copy of the top at 8 lanes is the one of run 001, before
+the branches above.
 
 .. list-table::
    :header-rows: 1
@@ -1207,6 +1208,9 @@ takes 11 cycles more, and the two row buffers spread that over two rows.
    * - configuration copies (``tests/x8/config_copies.sv``)
      - commit, resets
      - pass
+   * - done flag of the exponential sum (``tests/x8/sum_reset_tb.sv``)
+     - functional and scan-test resets
+     - pass
 
 .. list-table::
    :header-rows: 1
@@ -1238,25 +1242,15 @@ of a clock gate, in an exponential lane and in the row statistics, and the
 assertions catch both. The release bars read the bench alone, 27 of 30 and
 20 of 20, against the 26 and 14 they ask for.
 
-Mutant 3 takes the core reset away from the exponential sum's done flag
-(``sum_valid``). The flag can then differ only on the first edge of a core
-reset. Its inputs are cleared on that edge, so it is clear from the second
-one, and the sequencer, its only reader, is in reset itself during both. A
-reset of the interface document's minimum of 8 cycles (section Resets)
-ends long after that, so we know of no legal sequence that shows the
-mutant, and we add no test for it. On the sources before commit cdda0c4
-sign-off proved the same mutant equivalent and drew another in its place.
-Now the reset reaches the logic through the kit cells of the bypass, which
-the proof cuts out, and the mutant stays a survivor.
+Mutant 3 has its own section below. The mutant check simulates a
+flattened copy of the RTL, in which the lane modules no longer exist. The
+copy checker then binds to nothing, so its check counts in the coverage
+runs and the runs above, not against mutants. No mutant of this draw fell
+in the copies.
 
-The mutant check simulates a flattened copy of the RTL, in which the lane
-modules no longer exist. The copy checker then binds to nothing, so its
-check counts in the coverage runs and the runs above, not against mutants.
-No mutant of this draw fell in the copies.
-
-In the team's four-state simulator, on the same export, all eleven runs
-pass on the 8-lane RTL with the copy checker bound in, the resets run
-passes with the assertions, and the six memory-clock runs pass. All eleven
+In the team's four-state simulator, on the export of commit 66870e6, all
+eleven runs pass on the 8-lane RTL with the copy checker bound in, the
+resets run passes with the assertions, and the six memory-clock runs pass. All eleven
 also pass from all X on a netlist of the same sources made with the
 project's synthesis script and the derivative's top, with the same
 figures. The 4-lane bench (``--out build/signoff/x4-bench``) still gives
@@ -1267,3 +1261,96 @@ Not run at 8 lanes: sign-off's gate-level, equivalence, crossing and
 structure checks on the derivative's own synthesized and routed netlists,
 the scan shift and capture runs through its 32 chains, and placed timing.
 They wait for the derivative's layout flow.
+
+Done flag of the exponential sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 3 takes the core reset away from the exponential sum's done flag
+(``sum_valid``), so the flag takes the tree's valid bit and the row's
+delayed last flag on every edge. This breaks the rule that every valid bit
+of a pipeline takes the reset (interface document, section Resets), but
+only on the first edge of a core reset that meets the last sum of a softmax
+row. That edge clears the tree's valid bits and the last flags, so the flag
+is clear again from the second edge. The main bench sees only the ports,
+and the assertions of ``tb/merlin_nlu_assertions.sv`` do not reach this
+flag.
+
+The fourth extra bench (``tests/x8/sum_reset_tb.sv``, top
+``nlu_sum_reset_tb``) is written for this case. It sends a 64-element row of
+the softmax run and resets the core at each cycle from the edge that takes
+its last beat to three cycles past its first output beat, which is 0 to 55
+cycles at 8 lanes. The run ``+reset=functional`` does this with resets of 8
+cycles, and ``+reset=scan`` in scan test with resets of 2 edges. After each
+reset the next row is offered in the first cycle and must match the model
+in full, and ``in_ready`` and ``out_valid`` must be low in reset, as in the
+main bench. A checker bound into ``nlu_exp_sum`` fails the run when
+``sum_valid`` is set after an edge at which the sum was in reset. It also
+counts the resets that the sum entered with a row's last sum at its input.
+Each run has exactly one, and a run with none fails, so the sweep cannot
+drift away from the case.
+
+We applied the mutant by hand to a copy of the derivative's sources (the
+flag's reset removed in ``nlu_exp_sum.sv``, under ``build/mutant-x8``) and
+ran the bench on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Sources
+     - Sign-off's coverage check (Verilator), through a copy of the
+       configuration that reads the changed copy
+     - Simulator, four-state
+   * - the derivative's, commit 7739b64
+     - both runs pass
+     - both runs pass
+   * - flag without its reset
+     - both runs fail (``sum_valid 1 after an edge in reset``), at clk
+       2316 in the functional run and at clk 2491 in the scan-test run
+     - both runs fail at the same cycles, and also at clk 3 of power-up,
+       where the flag takes unknown inputs (``sum_valid x``)
+
+In the mutant check the bench passes and mutant 3 survives. In the
+flattened copy ``nlu_exp_sum`` no longer exists and the flag is a plain
+register under a generated name, so the checker binds to nothing and the
+bench prints that it checks the ports only.
+We know of no port or register that can show the mutant:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Where it could show
+     - Why it does not
+   * - stream ports
+     - The flag's only reader is the sequencer, which sets its
+       ``exp_summed`` from it. The sequencer takes the same core reset on
+       the same edges, so it is in reset on the flag's wrong edge and on the
+       next, in a functional reset of 8 cycles and in a scan-test reset of 2
+       edges alike, and ``exp_summed`` stays clear. On the hand-made copy
+       every row after a reset matched the model.
+   * - a scan-test reset of one edge, shorter than the interface allows
+     - The sequencer takes the wrong flag on the first edge after the reset
+       and sets ``exp_summed``. The reset has cleared ``exp_busy``, so no
+       reciprocal is requested, and the start of the next pass one clears
+       ``exp_summed`` before anything reads it. With the bench's scan-test
+       resets cut to one edge in a copy, the hand-made mutant failed the
+       flag check alone and every row matched the model.
+   * - AHB registers
+     - No register reads the flag or the sequencer's state. ``STATUS``
+       shows the configuration handshake only.
+   * - clock gates
+     - The flag drives no gate enable, and every pipeline gate is forced
+       open in reset, so the gate assertions, which do bind in the flattened
+       copy, see nothing.
+   * - scan chains
+     - On the layout netlist the flag's flop is on a chain, and an unload
+       after a capture edge in reset would show it. The mutant check
+       simulates the RTL, whose ``scan_out`` is tied to 0.
+
+So mutant 3 stays listed as a survivor, and its test runs where the checker
+binds: sign-off's coverage check runs the bench on the sources as they are,
+and a lost reset of the flag fails it there. On the sources before commit
+cdda0c4 sign-off proved the same mutant equivalent and drew another in its
+place. Now the reset reaches the logic through the kit cells of the bypass,
+which the proof cuts out, and the proof does not finish in its time.
