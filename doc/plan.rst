@@ -1267,7 +1267,7 @@ Floorplan
 ~~~~~~~~~
 
 Edges, layers and the pin rule are those of the 4-lane block. The height is
-split into eight bands of about 14.3 um, and each datapath lane now has a
+split into eight bands of about 15.0 um, and each datapath lane now has a
 band of its own, so lane i's logic lies on the straight path from its
 input pins in band i to its output pins in band i. Inside a band the data
 flows west to east as at 4 lanes. The scalar unit and the row statistics
@@ -1279,6 +1279,113 @@ script places them from the new width and height.
 The middle third without M7 is x from W/3 to 2W/3 of the new width W. The
 south edge takes 32 scan pin pairs instead of 24, half in each outer third,
 and the other south pins keep their order around ``clk`` at the middle.
+
+Units where the memories cross the bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory group is 33.6 um high, so at 8 lanes it lies across two whole
+bands: the south groups across bands 1 and 2, the north groups across bands
+5 and 6. Each group is about 17 um wide and blocks M1 to M4, so a wire that
+passes it goes over on M6, and at the group's pin edge it meets the
+memories' own pin wires. The 4-lane order does not fit these four bands.
+West of the row buffers a band has about 275 um2 of rows outside the pin
+channel, and a GELU lane has about 520 um2 of cells, so the placer spread
+each of these GELU lanes over both sides of the row buffers, and the
+exponential lanes over both sides of the east group. Their own wires, scan
+links among them, then crossed the groups. In run 029 about 390 nets of
+GELU lanes crossed the row buffers and about 190 of exponential lanes
+crossed the east group, and global routing ended with 21 gcell edges over
+capacity, all on M6 at the pin edges of buffer A and of gamma and beta.
+
+In bands 1, 2, 5 and 6 every lane unit therefore keeps to one side of each
+group. Bands 0, 3, 4 and 7 keep the 4-lane order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span of a crossed band
+     - Units
+   * - West of the row buffers (x up to 25 um)
+     - input port, row statistics, buffer A's registers; no lane unit
+   * - Between the groups (x from 63.2 to 180.6 um)
+     - buffer B's registers, then the GELU, exponential and norm lanes
+   * - East of the exponential buffer (x from 211.0 um)
+     - exponential buffer's registers, probability lane, output port
+
+The GELU lane's INT16 operand comes from the input port's register, whose
+bits cross the row buffers anyway on their way to buffer B, whose pins face
+east. A GELU lane east of the group takes its operand from the same net, so
+the move puts no new wire over the group, and the lane's nine stages with
+their scan links stay on one side. Its INT8 result goes east to the output
+port in any case. The exponential lane reads the row buffers and writes the
+exponential buffer, so between the groups only its registered result crosses
+the east group. The probability lane reads the exponential buffer and feeds
+the output port, both east of the group. Cells that synthesis shares between
+a lane and a unit outside the lanes, such as logic common to a GELU lane and
+the row statistics, belong to neither side and are left free.
+
+The row buffers' registers decide the remaining crossings. Every memory
+input comes from a register and every output is registered, and a row
+buffer's registers exchange as many bits with the input port as with the
+lanes, so the placer is free to put them on either side of the group. A
+register on the far side sends its wire over the group to come down at the
+pin edge. Each row buffer macro therefore gets a column of 4.32 um for its
+208 registers (data, mask, both addresses, both enables and the read data),
+just outside the pin channel and over the macro's height. The east group
+needs none, because its registers already sit on their pin side.
+
+Between the groups a crossed band is 117.4 um wide. The three units of a
+lane there take about 1,015 um2 of cells at global placement (GELU 520,
+exponential 228, norm 279, less the shared cells), so with the 2.16 um half
+channels of the other bands (10.5 um of rows) the span would start at 82%.
+In the crossed bands the half channels are 1.08 um instead, which gives
+12.7 um of rows, 1,490 um2 and 68%. A channel is then 2.16 um (eight rows)
+between two crossed bands and 3.24 um between a crossed and an uncrossed
+band. East of the exponential buffer 27.7 um of width holds the probability
+lane's 127 um2 in 352 um2 (36%).
+
+The channel at mid-height holds the scalar unit, the sequencer and the row
+statistics trees, and its wires run along it. With the lanes moved, global
+routing ended one track short on up to four gcell edges there, in the
+scalar unit's multiplier, with the channel at 6.48 or 8.64 um (run 034).
+The channel is therefore 10.8 um high, which leaves bands 3 and 4 with 7.3
+um of rows and 66%, like the crossed spans. The multiplier's adders keep
+one free site on each side in placement, and the placer swells cells where
+it foresees routes above 90% of the routing capacity instead of 100%. The
+regions then hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Cells at global placement (um2)
+     - Fill
+   * - Bands 0 and 7
+     - 2,245
+     - 1,145
+     - 51%
+   * - Bands 3 and 4
+     - 1,732
+     - 1,143
+     - 66%
+   * - Bands 1, 2, 5, 6 between the groups
+     - 1,490
+     - 1,015
+     - 68%
+   * - Bands 1, 2, 5, 6 east of the exponential buffer
+     - 352
+     - 127
+     - 36%
+   * - Row buffer register columns
+     - 145
+     - 78
+     - 54%
+
+Nothing else moves: the outline, the pins and their bands, the macros and
+their orientations, the pin channels, the middle third without M7, the
+spare clusters in the channels at the south edge of each band, and the
+clock tree's structure. Each lane still lies in its own band.
 
 Power grid
 ~~~~~~~~~~
