@@ -25,3 +25,19 @@ x8-equivalence-job:
 	sed -e "s|@LIBERTY@|$(EQ_LIB_LIST)|" -e "s|_top: 'merlin_nlu'|_top: 'merlin_nlu_x8'|" tools/equivalence/placed.yaml > $(X8_EQ_DIR)/job.yaml
 	cd $$(realpath $(X8_EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 		status=$$?; grep -h "Verdict" eqcheck.out || tail -20 eqcheck.out; exit $$status
+
+# Global routing of the derivative must end with no gcell edge over its adjusted capacity on any layer,
+# after the first route and after each repair's incremental route, before detailed routing starts: the
+# final congestion table reads 0 on every layer and in total, and no later route reports an edge over.
+X8_GRT_LOG = $(X8_LOGS)/5_1_grt.log
+
+.PHONY: x8-grt-check
+
+x8-grt-check:
+	test -s $(X8_GRT_LOG)
+	awk '/GRT-0096/ { table = 1; next } table && /^(M[0-9]+|Total) / { rows++; if ($$NF != 0) bad = bad " " $$1 } \
+		table && /^Total / { table = 0 } \
+		END { if (rows < 8) { print "no final congestion table in $(X8_GRT_LOG)"; exit 1 } \
+			if (bad != "") { print "gcell edges over capacity on" bad; exit 1 } }' $(X8_GRT_LOG)
+	! grep "GRT-9010" $(X8_GRT_LOG)
+	@echo "global routing: 0 gcell edges over capacity on M1 to M7"
