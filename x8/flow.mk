@@ -14,7 +14,7 @@ X8_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(X8_CONFIG) 
 	-o $(X8_RESULTS)/1_2_yosys.v -o $(X8_RESULTS)/1_2_yosys.sdc
 
 .PHONY: x8-synth x8-floorplan x8-place x8-cts x8-grt x8-route x8-finish x8-gds x8-defs x8-check-floorplan \
-	x8-early x8-picture
+	x8-early x8-picture x8-congestion-picture
 
 x8-synth: $(X8_NETLIST)
 
@@ -29,7 +29,7 @@ $(X8_NETLIST): $(X8)/sources.sum $(X8_TOP) $(LAYOUT_SDC) $(SYNTH_SCRIPT) tools/x
 # derivative's config.mk or the list of barred cells change.
 x8_floorplan_files := $(X8_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
-x8_place_files := flow/place.tcl flow/x8/place.tcl flow/x8/lanes.tcl flow/x8/global_place.tcl flow/x8/spares.tcl flow/scan_stitch.tcl \
+x8_place_files := flow/place.tcl flow/x8/place.tcl flow/x8/memory_registers.tcl flow/x8/lanes.tcl flow/x8/global_place.tcl flow/x8/spares.tcl flow/scan_stitch.tcl \
 	flow/place_repair.tcl
 x8_cts_files := flow/cts.tcl flow/cts_repair.tcl flow/memory_clock.tcl flow/scan_order.tcl
 x8_route_files :=
@@ -71,11 +71,16 @@ x8-cts: $(X8_STAMPS)/cts.sum x8-place
 	$(X8_FLOW) cts
 	$(MAKE) $(foreach stage,$(cts_defs),$(X8_RESULTS)/$(stage).def)
 
+# Global routing writes a congestion report only when edges are over capacity, so the reports of an
+# earlier route go before a new one.
 x8-grt: $(X8_STAMPS)/route.sum x8-cts
+	test -f $(X8_RESULTS)/5_1_grt.odb || rm -f $(X8_REPORTS)/congestion*.rpt
 	$(X8_FLOW) grt
 	$(MAKE) $(foreach stage,$(grt_defs),$(X8_RESULTS)/$(stage).def)
 
-x8-route: $(X8_STAMPS)/route.sum x8-cts
+# Detailed routing starts only from a global route without overflow.
+x8-route: x8-grt
+	$(MAKE) x8-grt-check
 	$(X8_FLOW) NUM_CORES=$(ROUTE_CORES) route
 	$(MAKE) $(foreach stage,$(route_defs),$(X8_RESULTS)/$(stage).def)
 
@@ -106,3 +111,13 @@ $(X8_REPORTS)/layout.png: $(X8_RESULTS)/6_final.def flow/layout_picture.tcl
 		> $(X8_LOGS)/layout_picture.log 2>&1
 	convert $@.full.png -colors 32 -strip PNG8:$@
 	rm $@.full.png
+
+# The global route's placement with a ring at each gcell edge over capacity, from the last congestion report
+X8_CONGESTION_REPORT = $(firstword $(wildcard $(X8_REPORTS)/congestion_post_repair_timing.rpt) none)
+
+x8-congestion-picture: $(X8_RESULTS)/5_1_grt.def flow/congestion_picture.tcl scripts/congestion_marks.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(X8_REPORTS)/congestion.full.png openroad -no_splash \
+		-threads $(CORES) flow/congestion_picture.tcl > $(X8_LOGS)/congestion_picture.log 2>&1
+	python3 scripts/congestion_marks.py --report $(X8_CONGESTION_REPORT) --picture $(X8_REPORTS)/congestion.full.png \
+		--out $(X8_REPORTS)/congestion.png --die 239.76 119.88
+	rm $(X8_REPORTS)/congestion.full.png
