@@ -18,7 +18,8 @@ description, and worked shift, capture, functional mode, both resets with
 plan, the script and the gates. It found no wrong function either. S22
 comes from the eight-lane derivative's first whole sign-off run. X1
 onwards come from a review of the eight-lane derivative's plan by a
-reviewer with no part in it. The covering column says what ran, and where.
+reviewer with no part in it, and U1 to U8 from a review of its later change
+of unit order by another. The covering column says what ran, and where.
 
 Plan review
 -----------
@@ -595,3 +596,102 @@ first in the table, in our words, with what covers each in this project.
        (commit 5775412, 239.76 by 119.88 um), runs 024 to 026, and the
        floorplan check's utilization in CI; the ``die_area`` goal is still
        to join the derivative's limits
+
+Review of the derivative's unit order
+-------------------------------------
+
+The derivative's unit order in the bands that the memory groups cross
+(specification, section Units where the memories cross the bands) changed
+its floorplan after its first release candidate, so a reviewer with no part
+in it read that section against the requirements and the rest of the
+specification before the layout that adopted it was signed off. The
+reviewer had only the two documents and recomputed the areas, fills,
+channel widths, pin bands, the middle third, the GELU latency, the moved
+path ends, clock insertion and the power grid's strap across the middle
+third. Those that held are not listed. U7 and U8 were faults of the 4-lane
+text that the same reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The spans end at 180.6 um and start again at 211.0 um, 30.4 um
+       apart, but the east group needs 16.72 um of macros and at least 10 um
+       of hold channel in front of each pin edge, 36.72 um. Either a hold
+       channel is 3.7 um wide or part of one is counted as rows of a span.
+     - moderate
+     - The section gives the x of both groups, their pin edges and the 6.48
+       um pin channels that the layout has always used (the 4-lane text's
+       "at least 10 um" was wrong, U7), and the spans from them: 180.60 =
+       187.08 - 6.48 and 210.97 = 204.49 + 6.48.
+     - the floorplan check and the placed layout of run 034
+   * - U2
+     - The span between the groups is said to start at 63.2 um with buffer
+       B's registers in it, and the table does not count gamma's and beta's
+       registers, so the lanes' fill there reads 73 to 81% rather than 68%.
+     - moderate
+     - Buffer B's column ends at 63.22 um, where the span starts, and only
+       lane units are held to the spans. Gamma's, beta's and the exponential
+       buffer's registers are placed outside the regions, and the table has
+       a row for every cell outside them.
+     - run 034: 1,015 um2 of lane cells in 1,490 um2 of rows (68%) at
+       global placement, read from the regions of the database
+   * - U3
+     - The east span holds the probability lane, the exponential buffer's
+       registers and the output FIFO, 212 um2 in 351 um2 (60%), or 95% if
+       a hold channel lies inside it.
+     - moderate
+     - As U2: the region holds the probability lane alone (127 um2, 36%),
+       and the hold channel lies outside it. The output FIFO and the
+       exponential buffer's registers are placed outside the regions.
+     - run 034's placement and its 0 gcell edges over capacity
+   * - U4
+     - The regions table accounts for 9,456 of 12,328 um2 of cells and gives
+       no fill for the 2,872 um2 outside the regions.
+     - minor
+     - A row for the cells outside the regions: 3,255 um2 in 7,047 um2 of
+       rows (46%) at global placement.
+     - run 034
+   * - U5
+     - A 33.6 um group does not fit in two bands of 14.985 um, so its y and
+       that of the neighbouring regions decide whether the uncrossed bands
+       keep their full rows.
+     - minor
+     - The section gives the pairs' y (12.96 to 46.56 and 73.44 to 107.04
+       um) and the edges of the neighbouring regions (12.69, 47.25, 72.63,
+       107.19 um).
+     - the floorplan check (macro places) and run 034's regions
+   * - U6
+     - The channels between the bands have no stated purpose or least
+       width, and the crossed bands narrow them to 2.16 and 3.24 um.
+     - minor
+     - The section says what is placed outside the regions and keeps the
+       channels at eight rows or more.
+     - run 034: placement legal, spare clusters placed, detailed routing
+       clean
+   * - U7
+     - The 4-lane layers section gives the top's M7 keep-out as 66.7 to
+       133.3 um, the thirds of an early 200 um width; the 4-lane die is
+       196.56 um wide, so its thirds are 65.52 to 131.04 um. The 4-lane
+       placement section asks for at least 10 um in front of a pin edge,
+       while the layout has 6.48 um.
+     - minor
+     - Both figures corrected in the specification. The layout was always
+       right: the M7 blockage is drawn from the die's width, and the pin
+       channel is flow/place.tcl's.
+     - the 4-lane pin-band check of the views (middle third free of M7),
+       unchanged since release 1.2
+   * - U8
+     - The ``hclk`` tree is said to lie near the south edge, but beta's
+       write clock and registers lie in the north pair, 73 to 107 um up.
+     - minor
+     - The clock tree section says that the ``hclk`` tree reaches both
+       pairs, and our clock report measures every ``hclk`` pin.
+     - our clock report of run 034: ``hclk`` insertion 206.6 ps at SS,
+       latest at beta's write clock, skew 31.0 ps

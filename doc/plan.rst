@@ -629,14 +629,16 @@ In the east group gamma and beta face west towards the norm lanes, and the
 exponential buffer faces east towards the probability lanes. In the west
 group buffer A faces west and buffer B faces east, because each buffer
 exchanges as many bits with the input port as with the lanes. A pin edge has
-a channel of at least 10 um in front of it for hold buffers. The macros
+a channel of 6.48 um in front of it for hold buffers (the 2.16 um halo and
+two more halos' worth of rows), which a soft blockage keeps free of logic
+in global placement. The macros
 block M1 to M4 only, so data that must pass a group crosses it on M5 and M6.
 
 Layers
 ~~~~~~
 
 Signals use M1 to M7, with routing from M2. The middle third of the width (x
-from 66.7 to 133.3 um) holds no M7 shape at all, signal or supply, via
+from 65.52 to 131.04 um) holds no M7 shape at all, signal or supply, via
 landings included, because the top owns those tracks for its north-south
 buses. Vertical routing there uses M3 and M5. M8 and M9 carry power only.
 
@@ -683,7 +685,9 @@ at the macro pin, through the gate. The gate's own delay is taken
 up by that choice of tree net (run 016 record). The tree is built with
 clock wires estimated on M5 and with large buffers. The port budgets count from the mean clock arrival at the port registers, so
 these registers are kept within 30 ps of their mean. ``hclk`` has a small
-separate tree near the south edge.
+separate tree from the south edge, which reaches the AHB slave, the
+configuration registers and the write sides of gamma (south pair) and beta
+(north pair). Our clock report measures every one of its pins too.
 
 The scan chains are stitched by location before the tree exists. Once it is
 built, each chain keeps its flops and ports and is put in order leaf by
@@ -1283,9 +1287,15 @@ and the other south pins keep their order around ``clk`` at the middle.
 Units where the memories cross the bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A memory group is 33.6 um high, so at 8 lanes it lies across two whole
-bands: the south groups across bands 1 and 2, the north groups across bands
-5 and 6. Each group is about 17 um wide and blocks M1 to M4, so a wire that
+A memory group is 33.6 um high, so at 8 lanes it lies across two bands and
+2 to 4 um of the channels beside them: the south pairs from y 12.96 to 46.56
+um, across bands 1 and 2, and the north pairs from 73.44 to 107.04 um,
+across bands 5 and 6. The regions of bands 0, 3, 4 and 7 end at 12.69 and
+start at 47.25, end at 72.63 and start at 107.19 um, clear of the macros. In
+x the row buffers stand from 35.45 to 52.42 um, buffer A's pins facing west
+and buffer B's east, and the east group from 187.08 to 204.49 um, gamma's and
+beta's pins facing west and the exponential buffer's east. Each pin edge has
+its 6.48 um pin channel in front of it. Each group blocks M1 to M4, so a wire that
 passes it goes over on M6, and at the group's pin edge it meets the
 memories' own pin wires. The 4-lane order does not fit these four bands.
 West of the row buffers a band has about 275 um2 of rows outside the pin
@@ -1305,12 +1315,16 @@ group. Bands 0, 3, 4 and 7 keep the 4-lane order.
 
    * - Span of a crossed band
      - Units
-   * - West of the row buffers (x up to 25 um)
-     - input port, row statistics, buffer A's registers; no lane unit
-   * - Between the groups (x from 63.2 to 180.6 um)
-     - buffer B's registers, then the GELU, exponential and norm lanes
-   * - East of the exponential buffer (x from 211.0 um)
-     - exponential buffer's registers, probability lane, output port
+   * - West of the row buffers (x up to 24.65 um)
+     - input port, row statistics; no lane unit
+   * - Buffer A's register column (24.65 to 28.97 um), pin channel to 35.45 um
+     - buffer A's registers, hold buffers
+   * - Pin channel from 52.42 um, buffer B's register column (58.90 to 63.22 um)
+     - hold buffers, buffer B's registers
+   * - Between the groups (63.22 to 180.60 um), pin channel to 187.08 um
+     - GELU, exponential and norm lanes; hold buffers in the channel
+   * - Pin channel from 204.49 um, east of the exponential buffer (210.97 to 238.68 um)
+     - hold buffers; probability lane
 
 The GELU lane's INT16 operand comes from the input port's register, whose
 bits cross the row buffers anyway on their way to buffer B, whose pins face
@@ -1334,6 +1348,14 @@ pin edge. Each row buffer macro therefore gets a column of 4.32 um for its
 just outside the pin channel and over the macro's height. The east group
 needs none, because its registers already sit on their pin side.
 
+Only the lane units are held to these spans. Every other cell (the ports,
+the row buffers' registers aside, the registers of gamma, beta and the
+exponential buffer, the output FIFO, the scalar unit, the sequencer, and
+the buffers of repair, hold and the clock tree) is placed outside the
+regions: in the channels between bands, the west spans of the crossed bands
+and the pin channels. The channels keep at least eight rows, which holds a
+spare cluster (nine gates, a tie cell and a flop) in one or two of them.
+
 Between the groups a crossed band is 117.4 um wide. The three units of a
 lane there take about 1,015 um2 of cells at global placement (GELU 520,
 exponential 228, norm 279, less the shared cells), so with the 2.16 um half
@@ -1351,8 +1373,8 @@ scalar unit's multiplier, with the channel at 6.48 or 8.64 um (run 034).
 The channel is therefore 10.8 um high, which leaves bands 3 and 4 with 7.3
 um of rows and 66%, like the crossed spans. The multiplier's adders keep
 one free site on each side in placement, and the placer swells cells where
-it foresees routes above 90% of the routing capacity instead of 100%. The
-regions then hold:
+it foresees routes above 90% of the routing capacity instead of 100%. In
+run 034's final placement the regions hold:
 
 .. list-table::
    :header-rows: 1
@@ -1381,6 +1403,10 @@ regions then hold:
      - 145
      - 78
      - 54%
+   * - Outside the regions and pin channels
+     - 7,047
+     - 3,255
+     - 46%
 
 Nothing else moves: the outline, the pins and their bands, the macros and
 their orientations, the pin channels, the middle third without M7, the
