@@ -268,4 +268,5 @@ include eco/eco2.mk
 include x8/sources.mk
 include x8/flow.mk
 include x8/checks.mk
+include x8/hold.mk
 include x8/views.mk
