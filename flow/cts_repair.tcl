@@ -90,6 +90,9 @@ retap_memory_clocks $memory_drivers
 detailed_placement
 
 source flow/scan_order.tcl
+if {[info exists ::env(SCAN_LEAVES_TCL)]} {
+  source $::env(SCAN_LEAVES_TCL)
+}
 order_chains_by_leaf
 
 # The spare flops are on the tree now, so repair may leave them alone.

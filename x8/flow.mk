@@ -31,7 +31,7 @@ x8_floorplan_files := $(X8_NETLIST) $(LAYOUT_SDC) flow/floorplan.tcl flow/pins.t
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
 x8_place_files := flow/place.tcl flow/x8/place.tcl flow/x8/memory_registers.tcl flow/x8/lanes.tcl flow/x8/global_place.tcl flow/x8/spares.tcl flow/scan_stitch.tcl \
 	flow/place_repair.tcl
-x8_cts_files := flow/cts.tcl flow/cts_repair.tcl flow/memory_clock.tcl flow/scan_order.tcl
+x8_cts_files := flow/cts.tcl flow/cts_repair.tcl flow/memory_clock.tcl flow/scan_order.tcl flow/x8/scan_leaves.tcl
 x8_route_files :=
 x8_finish_files := flow/final_report.tcl
 

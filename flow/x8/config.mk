@@ -59,7 +59,10 @@ export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts_repair.tcl
 export NLU_SDC = constraints/implement.sdc
-export HOLD_SLACK_MARGIN = 20
+export SCAN_LEAVES_TCL = flow/x8/scan_leaves.tcl
+# Sign-off read hold at most 13.4 ps worse than the flow's repair after global routing, on the endpoints
+# that the repair can decide (run 031).
+export HOLD_SLACK_MARGIN = 14
 
 # finish
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
