@@ -1452,6 +1452,31 @@ placed before the chains are stitched and join the chains of their clock,
 so an ECO that uses one changes no chain. The full-scan check then allows
 no exception but the four reset synchronizer flops.
 
+The chains are stitched by location before the clock tree exists, so the
+flops of one clock leaf end up on several chains. Ordered leaf by leaf, the
+first release candidate still crossed between leaves 1,925 times, and a
+link between two leaves needed a hold buffer in shift five times as often
+as a link within one (run 031). Once the tree is built, the derivative
+therefore moves each leaf's flops to the chain of their clock that holds
+most of them, within the 450-flop limit, before the chains are put in leaf
+order. A flop and the flops that only it feeds move together, so no chain
+ends on a synchronizer's first stage.
+
+Hold repair
+~~~~~~~~~~~
+
+The 4-lane block repairs hold to a margin of 20 ps (Clock tree). For the
+derivative we measured how far sign-off's hold slack lies below the slack
+that the flow's last repair, after global routing, sees, at every endpoint
+at FF in both modes (run 031). On the endpoints that a margin can decide,
+those under 40 ps in the flow, the largest gap was 13.4 ps on scan links,
+12.8 ps on memory inputs, 11.3 ps on register paths and 8.4 ps on input
+ports. The classes differ by 5 ps at most and the largest class needs the
+most, so the derivative takes one margin of 14 ps for all. The top's flat
+timing may read a block's internal hold a few ps worse than the block
+alone, so the integration notes give the block's sign-off hold slack for
+the top to budget.
+
 Throughput at 8 lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
