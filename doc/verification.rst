@@ -1257,10 +1257,13 @@ figures. The 4-lane bench (``--out build/signoff/x4-bench``) still gives
 537, 273, 256 and 12, and the 4-lane and ECO 1 reference netlists of
 commit 564c506 keep their md5 sums.
 
-Not run at 8 lanes: sign-off's gate-level, equivalence, crossing and
-structure checks on the derivative's own synthesized and routed netlists,
-the scan shift and capture runs through its 32 chains, and placed timing.
-They wait for the derivative's layout flow.
+The figures above are those of the sources alone. Sign-off's gate-level,
+equivalence, crossing and structure checks on the derivative's own
+synthesized and routed netlists, the scan shift through its 32 chains, the
+four-state runs on its layout netlist and the extra benches on both of its
+netlists ran with its layout, first in runs 028 to 030 and last in the
+release run, run 036. The scan capture run of the 4-lane
+block was not run at 8 lanes.
 
 Done flag of the exponential sum
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

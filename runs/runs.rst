@@ -337,3 +337,53 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,502 (derivative)
      - SIGNOFF PASS for all four configurations with --record; released line to the digit; 154 minutes
+   * - 031
+     - ea94096, run 029's layout
+     - hold slack of the derivative, flow against sign-off, every endpoint at FF
+     - 
+     - 
+     - +15.4
+     - 
+     - 
+     - 
+     - largest gap 13.4 ps under 40 ps of flow slack (scan links), so a margin of 14 ps; links between two clock leaves carry most scan-link buffers
+   * - 032
+     - 7739b64
+     - sources and benches of the derivative (lock, design, bench, coverage, mutants)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a fourth extra bench shows mutant 3 on the RTL and fails on a hand-made copy; sign-off's flattened copy still cannot show it, 29 of 30 and 20 of 20
+   * - 033
+     - d536683, run 029's layout
+     - hand-off views of the derivative and their checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Liberty within 1.94 ps at SS, TT and FF, pin bands 19 of 19, extra benches pass on both netlists; release 1.4's views unchanged
+   * - 034
+     - 06e0f86
+     - global routing, nine steps of the derivative's unit order; step 9 to GDS
+     - +22.6 (step 9)
+     - 0
+     - +14.9 (step 9)
+     - 0 (step 9; 21 tracks on M6 before)
+     - 0
+     - 
+     - lane units on one side of each memory group, register columns, shared logic free, 10.8 um mid channel, padded scalar adders; 6,621 hold buffers at a 20 ps margin
+   * - 035
+     - 51e03ac
+     - GDS of the derivative from the clock tree; slack, own checks, views
+     - +21.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 
+     - hold margin 14 ps and chains gathered by clock leaf: 4,199 hold buffers, 1,047 on scan links; clk insertion 326.2 ps, skew 71.1 ps
