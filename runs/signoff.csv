@@ -62,16 +62,16 @@ merlin_nlu_x8,bench_layernorm_row_cycles,151
 merlin_nlu_x8,bench_softmax_row_cycles,287
 merlin_nlu_x8,bench_traffic_end_ns,8342
 merlin_nlu_x8,bench_traffic_start_ns,1437
-merlin_nlu_x8,cell_area_um2,13502.3
+merlin_nlu_x8,cell_area_um2,13329.4
 merlin_nlu_x8,core_area_um2,27970.3
 merlin_nlu_x8,die_area_um2,28742.4
 merlin_nlu_x8,excepted_endpoints,5604
 merlin_nlu_x8,exceptions,11
-merlin_nlu_x8,hold_slack_ns,0.015426
+merlin_nlu_x8,hold_slack_ns,0.010631
 merlin_nlu_x8,max_delays_ns,1
 merlin_nlu_x8,period_ns,1
-merlin_nlu_x8,power_mw,45.0733
-merlin_nlu_x8,setup_slack_ns,0.025974
+merlin_nlu_x8,power_mw,44.7516
+merlin_nlu_x8,setup_slack_ns,0.021142
 merlin_nlu_x8,synth_cells,78990
-merlin_nlu_x8,timed_endpoints,55082
-merlin_nlu_x8,wire_length_um,552168
+merlin_nlu_x8,timed_endpoints,55086
+merlin_nlu_x8,wire_length_um,528760
