@@ -627,9 +627,10 @@ text that the same reading found.
        channel is 3.7 um wide or part of one is counted as rows of a span.
      - moderate
      - The section gives the x of both groups, their pin edges and the 6.48
-       um pin channels that the layout has always used (the 4-lane text's
-       "at least 10 um" was wrong, U7), and the spans from them: 180.60 =
-       187.08 - 6.48 and 210.97 = 204.49 + 6.48.
+       um pin channels that the layout has always kept free of logic, and
+       the spans from them: 180.60 = 187.08 - 6.48 and 210.97 = 204.49 +
+       6.48. The 10 um of the 4-lane text is room kept clear of other
+       memories and the die edge, which lane cells may use (U7).
      - the floorplan check and the placed layout of run 034
    * - U2
      - The span between the groups is said to start at 63.2 um with buffer
@@ -679,12 +680,15 @@ text that the same reading found.
      - The 4-lane layers section gives the top's M7 keep-out as 66.7 to
        133.3 um, the thirds of an early 200 um width; the 4-lane die is
        196.56 um wide, so its thirds are 65.52 to 131.04 um. The 4-lane
-       placement section asks for at least 10 um in front of a pin edge,
-       while the layout has 6.48 um.
+       placement section asks for at least 10 um in front of a pin edge
+       but does not say of what, while the layout keeps 6.48 um free of
+       logic.
      - minor
-     - Both figures corrected in the specification. The layout was always
-       right: the M7 blockage is drawn from the die's width, and the pin
-       channel is flow/place.tcl's.
+     - The M7 figure corrected, and the placement section now says that
+       the 10 um are kept clear of other memories and the die edge (the
+       floorplan check's rule) and the first 6.48 um free of logic (the
+       soft blockage of ``flow/place.tcl``). The layout was always right:
+       the M7 blockage is drawn from the die's width.
      - the 4-lane pin-band check of the views (middle third free of M7),
        unchanged since release 1.2
    * - U8

@@ -550,10 +550,8 @@ row on the workload) with a GELU latency of exactly 11 cycles, one less than
 release 1.4, so the chip's residual stream must be delayed by 11 cycles for
 it. ``ID`` reads 0x4E4C_5508. Ports, registers, programming, stream and bus
 budgets and the reset rules are those of the 4-lane block, apart from the
-scan ports. The derivative is not released yet. The figures below are those
-of run 030, its whole sign-off run, and run 029 built the same routed layout
-to the digit, so a figure from either is that of one layout. They will be
-replaced by those of its release run.
+scan ports. The derivative is release 2.0. The figures below are those of
+run 036, its release run, where a run is not named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -563,13 +561,13 @@ replaced by those of its release run.
      - Run
    * - Width
      - 239.76 um
-     - 030
+     - 036
    * - Height
      - 119.88 um
-     - 030
+     - 036
    * - Column of four copies in R0
      - 239.76 by 479.52 um, channels aside
-     - 030
+     - 036
    * - Middle third without M7
      - x from 79.92 to 159.84 um, about 1,250 tracks at 0.064 um
      - 033
@@ -603,7 +601,7 @@ The south edge holds 156 pins, 16 more than release 1.4's.
      - M5
 
 The derivative has 32 scan chains, 30 on ``clk`` and 2 on ``hclk`` (chains
-14 and 26), with at most 422 flops a chain (run 030). Each ``scan_in[i]``
+12 and 24), with 320 to 450 flops a chain. Each ``scan_in[i]``
 sits beside its ``scan_out[i]``, half of the pairs in each outer third of
 the south edge. The 101 spare flops are stitched into the chains of their
 clock, so every flop but the four reset synchronizer flops is on a chain,
@@ -611,30 +609,31 @@ and a metal-only change that uses a spare flop leaves the chain description
 valid. The description, ``merlin_nlu_x8_scan_chains.txt``, has the format
 given under Scan.
 
-The power on the workload at TT, from run 030, is an estimate, because the
-memories have a typical view only.
+The power on the workload at TT is an estimate, because the memories have a
+typical view only.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power
-   * - Logic, clock tree and their leakage (clock tree 4.3 mW)
-     - 16.9 mW
+   * - Logic, clock tree and their leakage (clock tree 4.2 mW)
+     - 16.6 mW
    * - Eight memories, the model's own figure
      - 8.2 mW
    * - Eight memories, 2.5 mW each as the specification counts them
      - 20.0 mW
    * - Sign-off's ``power_mw``, the sum
-     - 45.1 mW
+     - 44.8 mW
 
 The ``clk`` insertion counts every flop and memory clock pin, as for the
 4-lane block. The top balances each copy's ``clk`` pin as a sink with this
-internal delay, and it must not reuse release 1.4's figure, which is 53 ps
-shorter at SS. The latest pins are lane 7's exponential-lane flops at the
-north edge, and the earliest are the gamma and beta read clocks. Sign-off's
-own figures over the registers are 263.2 ps of latency and 46.0 ps of skew
-at SS (run 030).
+internal delay, and it must not reuse release 1.4's figure, which is 61 ps
+shorter at SS. The latest pins are configuration copy registers of GELU
+lane 4, near the middle of the height, and the earliest is the write clock
+of buffer A's upper macro, which the memory clock rule sets ahead of its
+launch registers. Sign-off's own figures over the registers are 277.2 ps of
+latency and 49.0 ps of skew at SS.
 
 .. list-table::
    :header-rows: 1
@@ -645,34 +644,36 @@ at SS (run 030).
      - ``clk`` skew
      - ``hclk`` insertion
      - ``hclk`` skew
-     - Run
    * - SS
-     - 317.9 ps
-     - 245.8 ps
-     - 72.1 ps
-     - 218.0 ps
-     - 33.8 ps
-     - 030
+     - 326.2 ps
+     - 255.1 ps
+     - 71.1 ps
+     - 214.8 ps
+     - 37.7 ps
    * - TT
-     - 230.6 ps
-     - 175.9 ps
-     - 54.7 ps
-     - 167.6 ps
-     - 35.5 ps
-     - 029
+     - 237.3 ps
+     - 183.9 ps
+     - 53.4 ps
+     - 152.3 ps
+     - 24.4 ps
    * - FF
-     - 182.3 ps
-     - 138.0 ps
-     - 44.3 ps
-     - 139.2 ps
-     - 36.6 ps
-     - 029
+     - 187.6 ps
+     - 143.7 ps
+     - 43.9 ps
+     - 121.2 ps
+     - 21.1 ps
 
-The block's static drop from its M9 pins to the cells is 1.07% of the
-supply at worst (run 030), 7.48 mV on ``VSS`` and 7.42 mV on ``VDD`` at
-0.7 V (run 029), with each memory at its model's power plus 2.5 mW. The
-drops of the two levels add, so the top's grid may drop at most 1.93% to
-these pins if the 3% is shared out that way. The figure is an estimate for
+The block's own hold slack at sign-off is +10.6 ps at FF, +19.0 ps at TT
+and +20.5 ps at SS, in both modes. Its hold repair keeps 14 ps over the
+flow's estimate, which is what the block itself needs (run 031), so the top's
+flat timing, which can read a block's internal hold a few ps worse, has
+those figures to spend.
+
+The block's static drop from its M9 pins to the cells is 0.99% of the
+supply at worst, 6.97 mV on ``VSS`` and 6.69 mV on ``VDD`` at 0.7 V, with
+each memory at its model's power plus 2.5 mW. The drops of the two levels
+add, so the top's grid may drop at most 2.01% to these pins if the 3% is
+shared out that way. The figure is an estimate for
 the same reason as the power.
 
 The reset rules of section Resets hold unchanged. Each reset must be held
@@ -688,6 +689,6 @@ into ``build/x8/views``, one corner a session, with every file named
 ``make x8-check-views`` run the checks of section Hand-off views on them,
 with the 32 scan pairs and the GDS's M7 over the middle third checked as
 well, and ``make x8-netlist-benches`` runs the extra benches on the
-synthesized and the layout netlists. Run 033 built and checked them on run
-029's layout, where every model port arc was within 1.94 ps of the block's
-own timing.
+synthesized and the layout netlists. Run 036 built and checked them on the
+release layout, where every model port arc was within 1.51 ps of the
+block's own timing at SS, TT and FF.

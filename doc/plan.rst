@@ -629,9 +629,10 @@ In the east group gamma and beta face west towards the norm lanes, and the
 exponential buffer faces east towards the probability lanes. In the west
 group buffer A faces west and buffer B faces east, because each buffer
 exchanges as many bits with the input port as with the lanes. A pin edge has
-a channel of 6.48 um in front of it for hold buffers (the 2.16 um halo and
-two more halos' worth of rows), which a soft blockage keeps free of logic
-in global placement. The macros
+at least 10 um in front of it clear of other memories and the die edge,
+for hold buffers, and a soft blockage keeps the first 6.48 um of it (the
+2.16 um halo and two more halos' worth of rows) free of logic in global
+placement. The macros
 block M1 to M4 only, so data that must pass a group crosses it on M5 and M6.
 
 Layers
@@ -1437,7 +1438,9 @@ of skew at SS, counted over every clock pin, memories included. The
 longest Manhattan path from the clock pin at the middle of the south edge
 to a corner grows from about 196 to about 240 um, so we expected about 30
 ps more insertion than the 4-lane block's 265 ps. The first full pass
-measured 313.6 ps, 49 ps more, with 65.8 ps of skew (run 026). The memory request gates
+measured 313.6 ps, 49 ps more, with 65.8 ps of skew (run 026), and the
+release layout, with the lanes of the crossed bands between the groups,
+326.2 ps and 71.1 ps (run 036). The memory request gates
 keep their own leaf drivers, and our clock report measures every pin.
 
 Scan
