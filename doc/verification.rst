@@ -1356,4 +1356,8 @@ binds: sign-off's coverage check runs the bench on the sources as they are,
 and a lost reset of the flag fails it there. On the sources before commit
 cdda0c4 sign-off proved the same mutant equivalent and drew another in its
 place. Now the reset reaches the logic through the kit cells of the bypass,
-which the proof cuts out, and the proof does not finish in its time.
+which the proof cuts out, and the proof does not always finish in its
+time. In the release run (run 036) the ``make signoff`` run left the
+mutant a survivor, and the ``--release`` run on the same build proved it
+equivalent, where the main bench alone caught 28 of 30 with mutants 10 and
+14 as its survivors.

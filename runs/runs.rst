@@ -387,3 +387,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 
      - hold margin 14 ps and chains gathered by clock leaf: 4,199 hold buffers, 1,047 on scan links; clk insertion 326.2 ps, skew 71.1 ps
+   * - 036
+     - 7096f65, release commit e57b160
+     - GDS of releases 1.2, 1.3, 1.4 and 2.0; whole sign-off of all four with --record, own checks, the derivative's views (make signoff, clean clone); --release on the derivative
+     - +21.1 (release 2.0)
+     - 0
+     - +10.6 (release 2.0)
+     - 0
+     - 0
+     - 13,329 (release 2.0)
+     - SIGNOFF PASS for all four configurations; released line to the digit; Liberty within 1.51 ps, pin bands 19 of 19; 160 minutes
