@@ -1,5 +1,5 @@
 Run 034: the derivative's unit order and a global route without overflow
-======================================================================
+========================================================================
 
 Run 029's derivative ended global routing with 21 gcell edges one track
 over their adjusted capacity, all on M6 and all at the pin edges of the
