@@ -1,5 +1,5 @@
 # gatesyn script: merlin_nlu at the slow corner. Words: output folder, then the RTL files in order.
-# SYNTH_TOP names another top, such as the eight-lane merlin_nlu_x8.
+# SYNTH_TOP names another top, such as the eight-lane merlin_nlu_x8, and SYNTH_SDC another constraint file.
 set out_dir [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
 set top merlin_nlu
@@ -33,7 +33,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top $rtl_files
-read_sdc -read_dir /opt/signoff constraints/implement.sdc
+set sdc_file constraints/implement.sdc
+if {[info exists ::env(SYNTH_SDC)]} { set sdc_file $::env(SYNTH_SDC) }
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 
