@@ -270,3 +270,7 @@ include x8/flow.mk
 include x8/checks.mk
 include x8/hold.mk
 include x8/views.mk
+
+# the eight-lane block's 1.1 GHz grade
+include x8_1100/sources.mk
+include x8_1100/flow.mk
