@@ -155,16 +155,21 @@ early: place
 
 ci-flow: check-floorplan early
 
-# The test command of CI: the model's tables and the cases, then the two designs side by side, each in a log of
-# its own that is printed when both are done.
+# The test command of CI: the model's tables and the cases, then three parts side by side, each in a log of its
+# own that is printed when all are done, and last the released line's netlists.
 # 4 lanes: the unit benches, sign-off of the sources and the bench of release 1.2 and of ECO 1, whose patches
-# must apply, the configuration of ECO 2, the released line's netlists, the flow through placement with its
-# checks, equivalence of the placed netlist, scan shift and the four-state run.
+# must apply, the configuration of ECO 2, the netlists of release 1.2 and ECO 1, the flow through placement with
+# its checks, equivalence of the placed netlist, scan shift and the four-state run.
 # 8 lanes: sign-off of the derivative's sources and bench with coverage and mutants, its flow through
 # placement with the floorplan check and the early sign-off run, and equivalence of its placed netlist.
+# 1.1 GHz: the same for the grade.
+# The 8-lane part synthesizes the derivative, and any make that reaches that netlist also recomputes the sum of
+# its sources in place. So the released netlists are checked only once the three parts have ended, and no two
+# make processes ever build the same file.
 CI_LOGS := $(CURDIR)/build/ci
+CI_PARTS := x4 x8 x8-1100
 
-.PHONY: ci-x4 ci-x8
+.PHONY: ci-x4 ci-x8 ci-x8-1100
 
 ci: tools-check
 	python3 model/gen_tables.py --check
@@ -173,13 +178,17 @@ ci: tools-check
 	diff -r -x README.rst build/cases tests/cases
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	$(MAKE) ci-x4 > $(CI_LOGS)/x4.log 2>&1 & x4=$$!; \
-	$(MAKE) ci-x8 > $(CI_LOGS)/x8.log 2>&1 & x8=$$!; \
-	wait $$x4; x4_status=$$?; \
-	wait $$x8; x8_status=$$?; \
-	for part in x4 x8; do echo "==== $$part"; cat $(CI_LOGS)/$$part.log; done; \
-	echo "4 lanes: exit $$x4_status, 8 lanes: exit $$x8_status"; \
-	test $$x4_status = 0 -a $$x8_status = 0
+	for part in $(CI_PARTS); do \
+		{ $(MAKE) ci-$$part; echo $$? > $(CI_LOGS)/$$part.exit; } > $(CI_LOGS)/$$part.log 2>&1 & \
+	done; \
+	wait; \
+	{ $(MAKE) released-check-netlists; echo $$? > $(CI_LOGS)/released.exit; } > $(CI_LOGS)/released.log 2>&1; \
+	status=0; \
+	for part in $(CI_PARTS) released; do echo "==== $$part"; cat $(CI_LOGS)/$$part.log; done; \
+	for part in $(CI_PARTS) released; do \
+		code=$$(cat $(CI_LOGS)/$$part.exit); echo "$$part: exit $$code"; test "$$code" = 0 || status=1; \
+	done; \
+	exit $$status
 
 ci-x4:
 	mkdir -p build/unit build/unit-fabric
@@ -188,7 +197,7 @@ ci-x4:
 	$(MAKE) eco1-sources
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 --only lock,design,bench --out build/signoff/ci-eco1
 	signoff validate signoff/merlin_nlu_eco2.toml
-	$(MAKE) released-check-netlists
+	$(MAKE) synth eco1-synth
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
 
@@ -197,9 +206,15 @@ ci-x8:
 	signoff run signoff/merlin_nlu_x8.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8
 	$(MAKE) x8-check-floorplan x8-early x8-equivalence
 
-# The released line: release 1.2's synthesized netlist and routed DEF, ECO 1's reference netlist and the
-# routed DEFs of releases 1.3 and 1.4, which make must rebuild to the digit. The DEF sums are run 023's, and
-# the netlist sums come from a rebuild of its sources in run 027.
+ci-x8-1100:
+	$(MAKE) x8-1100-sources
+	signoff run signoff/merlin_nlu_x8_1100.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8-1100
+	$(MAKE) x8-1100-check-floorplan x8-1100-early x8-1100-equivalence
+
+# The released line, which make must rebuild to the digit: release 1.2's synthesized netlist and routed DEF,
+# ECO 1's reference netlist, the routed DEFs of releases 1.3 and 1.4, and release 2.0's synthesized netlist and
+# routed DEF. The 4-lane DEF sums are run 023's, the 4-lane netlist sums come from a rebuild of its sources in
+# run 027, and release 2.0's sums are run 036's.
 RELEASED_SUMS := signoff/released.md5
 
 .PHONY: released-check released-check-netlists
@@ -209,32 +224,78 @@ released-check:
 	for file in $$(awk '{ print $$2 }' $(RELEASED_SUMS)); do if test -f $$file; then echo "$$file: $$(head -1 $$file)"; fi; done
 	md5sum -c $(RELEASED_SUMS)
 
-# the two netlists alone, for CI, which routes nothing
-released-check-netlists: synth eco1-synth
+# the three netlists alone, for CI, which routes nothing
+released-check-netlists: synth eco1-synth x8-synth
 	for file in $$(awk '/ build\/.*\/synth\// { print $$2 }' $(RELEASED_SUMS)); do echo "$$file: $$(head -1 $$file)"; done
 	grep " build/.*/synth/" $(RELEASED_SUMS) | md5sum -c -
 
-# Sign-off from a clean checkout: every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, and the
-# eight-lane derivative to GDS; then the released line's md5 sums, and for release 1.2, ECO 1, ECO 2 and the
-# derivative the sign-off command and the project's own checks, which run even when the command fails
+# Sign-off from a clean checkout, in three parts side by side, each with its log in build/signoff-logs. The
+# 4-lane part builds every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, then runs the
+# sign-off command and the project's own checks for release 1.2, ECO 1 and ECO 2 in turn. The derivative's part
+# builds it to GDS, then signs it off and runs its checks and views. The grade's part does the same for the
+# 1.1 GHz grade, with its hold report. Once all three have ended, the released line's md5 sums are compared and
+# the grade's views are checked. These checks hold the grade's pin file to release 2.0's, which the derivative's
+# part writes, so they wait for it. A part whose build fails ends there. Every check runs even when another
+# fails, the recipe fails if any did, and the end of the output gives each part's verdicts and failed targets.
+#
+# The three layouts are built side by side at the pinned thread counts, on which the released DEFs depend.
+# While one detailed route (8 threads) overlaps the other two flows, up to 20 threads share the 15 cores for a
+# few minutes, which slows the builds but changes no result. Sign-off runs take turns through a lock, because a
+# whole run on an eight-lane layout takes a large part of the machine's memory and --record appends to one
+# file. So the five sign-off runs set the length of the whole run, while each part's own checks run beside
+# another part's sign-off run.
+SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
+SIGNOFF_PARTS := x4 x8 x8-1100
+SIGNOFF_CONFIGS := merlin_nlu merlin_nlu_eco1 merlin_nlu_eco2 merlin_nlu_x8 merlin_nlu_x8_1100
+
+.PHONY: signoff-x4 signoff-x8 signoff-x8-1100 $(SIGNOFF_CONFIGS:%=signoff-run-%) x8-power-report x8-1100-power-report
+
 signoff:
-	rm -rf $(BUILD) $(ECO1) $(ECO2) $(X8) $(X8_CHECKS)
+	rm -rf $(BUILD) $(ECO1) $(ECO2) $(X8) $(X8_CHECKS) $(X8_1100) $(X8_1100_CHECKS) $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS); \
+	start=$$(date +%s); \
+	for part in $(SIGNOFF_PARTS); do \
+		{ $(MAKE) signoff-$$part; echo "$$? $$(date +%s)" > $(SIGNOFF_LOGS)/$$part.exit; } > $(SIGNOFF_LOGS)/$$part.log 2>&1 & \
+	done; \
+	wait; \
+	{ $(MAKE) -k released-check x8-1100-check-views x8-1100-check-pin-file; \
+		echo "$$? $$(date +%s)" > $(SIGNOFF_LOGS)/last.exit; } > $(SIGNOFF_LOGS)/last.log 2>&1; \
+	status=0; \
+	for part in $(SIGNOFF_PARTS) last; do \
+		read code end < $(SIGNOFF_LOGS)/$$part.exit; \
+		echo "==== $$part: exit $$code after $$(( (end - start) / 60 )) minutes, $(SIGNOFF_LOGS)/$$part.log"; \
+		if test $$part = last; then cat $(SIGNOFF_LOGS)/last.log; else grep -E "^SIGNOFF |\*\*\*" $(SIGNOFF_LOGS)/$$part.log; fi; \
+		test "$$code" = 0 || status=1; \
+	done; \
+	exit $$status
+
+signoff-x4:
 	$(MAKE) gds
 	$(MAKE) eco1
 	$(MAKE) eco2
+	$(MAKE) -k signoff-run-merlin_nlu checks check-floorplan views check-liberty check-views hold-report power-report \
+		signoff-run-merlin_nlu_eco1 eco1-checks signoff-run-merlin_nlu_eco2 eco2-checks
+
+signoff-x8:
 	$(MAKE) x8-gds
-	status=0; \
-	$(MAKE) released-check || status=1; \
-	signoff run signoff/merlin_nlu.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu || status=1; \
-	$(MAKE) checks check-floorplan views check-liberty check-views hold-report power-report || status=1; \
-	signoff run signoff/merlin_nlu_eco1.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco1 || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	signoff run signoff/merlin_nlu_eco2.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_eco2 || status=1; \
-	$(MAKE) eco2-checks || status=1; \
-	signoff run signoff/merlin_nlu_x8.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/merlin_nlu_x8 || status=1; \
-	$(MAKE) x8-checks x8-check-floorplan x8-views x8-check-liberty x8-check-views x8-netlist-benches || status=1; \
-	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8 POWER_DIR=$(X8_CHECKS)/power || status=1; \
-	exit $$status
+	$(MAKE) -k signoff-run-merlin_nlu_x8 x8-checks x8-check-floorplan x8-views x8-check-liberty x8-check-views \
+		x8-netlist-benches x8-power-report
+
+signoff-x8-1100:
+	$(MAKE) x8-1100-gds
+	$(MAKE) -k signoff-run-merlin_nlu_x8_1100 x8-1100-checks x8-1100-check-floorplan x8-1100-views x8-1100-check-liberty \
+		x8-1100-netlist-benches x8-1100-hold-report x8-1100-power-report
+
+# one sign-off run at a time, with SIGNOFF_FLAGS (--record for a release)
+$(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
+	mkdir -p $(SIGNOFF_LOGS)
+	flock $(SIGNOFF_LOGS)/signoff.lock signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+x8-power-report:
+	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8 POWER_DIR=$(X8_CHECKS)/power
+
+x8-1100-power-report:
+	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8_1100 POWER_DIR=$(X8_1100_CHECKS)/power
 
 # Hold buffers by class at each corner, and the endpoints of each timing exception, on the routed layout
 hold-report:
