@@ -169,6 +169,7 @@ vt-share: $(VT_DESIGN)
 SYNTH_NETLIST ?= $(CHECKS_FLOW)/synth/merlin_nlu.v
 EXTRA_BENCH_CONFIG ?= signoff/merlin_nlu.toml
 NETBENCH_DIR := $(CHECKS_BUILD)/netbench
+NETBENCH_PERIOD_NS ?= 1.0
 NETBENCH_NETLIST_synth = $(SYNTH_NETLIST)
 NETBENCH_NETLIST_layout = $(LAYOUT_NETLIST)
 
@@ -226,7 +227,7 @@ netlist-benches-synth netlist-benches-layout: netlist-benches-%: $(CELL_LIST)
 		log=$(NETBENCH_DIR)/$*/$$name.log; \
 		start=$$(date +%s); \
 		$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(NETBENCH_NETLIST_$*) $$files --top $$top \
-			$$plusargs +period_ns=1.0 < /dev/null > $$log 2>&1; \
+			$$plusargs +period_ns=$(NETBENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
 		code=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
 		dropped=$$(sed -n -e 's/.*the target of this bind does not exist.*/1/p' \
