@@ -32,7 +32,7 @@ Sign-off runs each design's bench at that design's own period (1.0 ns for
 release 2.0, 0.909 ns for the grade). The number of ``clk`` cycles that a
 crossing takes depends on the ratio of the two clocks, so the two builds
 are only comparable under the same clocks. Every run therefore goes at
-both periods, 22 pairs in all. With four jobs the 44 simulations took
+both periods, 22 runs in all. With four jobs the 44 simulations took
 about 15 s, on the sources of commit cd90756 (``rtl/``, ``tb/``, ECO 1's
 patches and both bench patches as committed).
 
@@ -124,7 +124,7 @@ patches and both bench patches as committed).
      - 4,390
      - equal
 
-All 44 pairs of traces are equal, so the grade's RTL gives release 2.0's
+The two traces of each of the 22 runs are equal, so the grade's RTL gives release 2.0's
 output stream beat for beat and cycle for cycle on every run. The target
 still fails, because two bench runs fail at 0.909 ns on both builds::
 
