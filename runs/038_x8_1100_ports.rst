@@ -124,9 +124,9 @@ patches and both bench patches as committed).
      - 4,390
      - equal
 
-The two traces of each of the 22 runs are equal, so the grade's RTL gives release 2.0's
-output stream beat for beat and cycle for cycle on every run. The target
-still fails, because two bench runs fail at 0.909 ns on both builds::
+The two traces of each of the 22 runs are equal, so the grade's RTL gives
+release 2.0's output stream beat for beat and cycle for cycle on every run.
+The target still fails, because two bench runs fail at 0.909 ns on both builds::
 
     0.909 ns 09   +test=ahb                    5346     1937  equal, bench failed: reference grade
     0.909 ns 10   +test=commit                 7615     2762  equal, bench failed: reference grade
