@@ -2,7 +2,8 @@
 
 # One corner a session, so that each model is timed and labelled with its own corner's libraries
 # alone. VIEWS_BLOCK=1 writes the views that have no corner instead of the model. VIEWS_NAME names
-# the views and the model's cell, and it must be the database's block name.
+# the views and the model's cell, and it must be the database's block name. CONSTRAINTS_DIR names
+# another folder of mode and view constraints than constraints/.
 set corner $::env(VIEWS_CORNER)
 if {$corner ni {SS TT FF}} {
   error "VIEWS_CORNER is '$corner', not SS, TT or FF"
@@ -12,6 +13,7 @@ set design [expr {[info exists ::env(VIEWS_NAME)] ? $::env(VIEWS_NAME) : "merlin
 set platform $::env(PLATFORM_DIR)
 set block_views [expr {[info exists ::env(VIEWS_BLOCK)] && $::env(VIEWS_BLOCK) eq "1"}]
 set estimate [expr {[info exists ::env(VIEWS_ESTIMATE)] && $::env(VIEWS_ESTIMATE) eq "1"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 file mkdir $out
 
 # libraries of the corner, every threshold flavour
@@ -167,13 +169,13 @@ if {$block_views} {
   # SDC of each mode, with the port budgets taken from this layout's mean clock arrival
   set ::clock_tree_built 1
   foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $constraints/$mode.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
     write_sdc -mode $mode $out/${design}_$mode.sdc
   }
 } else {
-  read_sdc constraints/views.sdc
+  read_sdc $constraints/views.sdc
 
   # parasitics
   # The platform has one set of extraction rules, so every corner's SPEF holds the same extraction.

@@ -257,7 +257,8 @@ proc set_timing_derate {args} {
 }
 
 read_db $::env(VIEWS_DB)
-read_sdc constraints/views.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+read_sdc $constraints/views.sdc
 puts $report "cell derates of the SDC: early $cell_derate(early), late $cell_derate(late)"
 set_load $load [all_outputs]
 

@@ -50,9 +50,10 @@ proc set_max_transition {args} {
 }
 
 # The constraints source their neighbours by relative path, so this runs from the top of the checkout.
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 foreach mode $modes {
   set reading_mode $mode
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $constraints/$mode.sdc
 }
 
 # a scene for each mode and corner, with extracted or estimated parasitics

@@ -15,8 +15,9 @@ foreach file $lib_files {
 read_db $::env(EXCEPTION_DB)
 
 set ::clock_tree_built 1
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 foreach mode {func shift} {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $constraints/$mode.sdc
 }
 foreach mode {func shift} {
   define_scene $mode -mode $mode -liberty $lib_files
@@ -25,13 +26,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Each exception with the paths that it names. A false hold path names the same paths as the max
-# delay beside it, so it covers the same endpoints.
-set exceptions {
-  "set_max_delay 1000 and set_false_path -hold, clk to hclk" {-from {get_clocks clk} -to {get_clocks hclk}}
-  "set_max_delay 1000 and set_false_path -hold, hclk to clk" {-from {get_clocks hclk} -to {get_clocks clk}}
-  "set_max_delay 1000 and set_false_path -hold, from rst_n and hrst_n" {-from {get_ports {rst_n hrst_n}}}
-  "set_max_delay 1000 and set_false_path -hold, from test_mode (shift only)" {-from {get_ports test_mode}}
-}
+# delay beside it, so it covers the same endpoints. Every bound is one functional core period, so the
+# names take it from the func clock.
+set_mode func
+set bound [format %g [get_property [get_clocks clk] period]]
+set exceptions [subst -nocommands {
+  "set_max_delay $bound and set_false_path -hold, clk to hclk" {-from {get_clocks clk} -to {get_clocks hclk}}
+  "set_max_delay $bound and set_false_path -hold, hclk to clk" {-from {get_clocks hclk} -to {get_clocks clk}}
+  "set_max_delay $bound and set_false_path -hold, from rst_n and hrst_n" {-from {get_ports {rst_n hrst_n}}}
+  "set_max_delay $bound and set_false_path -hold, from test_mode (shift only)" {-from {get_ports test_mode}}
+}]
 
 proc endpoints {mode selection} {
   set pins {}

@@ -129,8 +129,9 @@ if {[llength $buffers]} {
   remove_buffers {*}$buffers
 }
 set ::clock_tree_built 1
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
 foreach mode {func shift} {
-  read_sdc -mode $mode constraints/$mode.sdc
+  read_sdc -mode $mode $constraints/$mode.sdc
 }
 foreach mode {func shift} {
   define_scene $mode -mode $mode -liberty $lib_files

@@ -161,7 +161,8 @@ if {$step eq "extracted"} {
 
   # The constraints source their neighbours by relative path, so this runs from the top of the checkout.
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+  read_sdc $constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 
   # Path ends are read out before any other query of the timer, which may free them.

@@ -16,7 +16,8 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $::env(LINK_DB)
 set block [ord::get_db_block]
-read_sdc constraints/shift.sdc
+set constraints [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+read_sdc $constraints/shift.sdc
 read_spef $::env(LINK_SPEF)
 set_propagated_clock [all_clocks]
 

@@ -236,7 +236,8 @@ check "link" [expr {$connected == [dict size $lef_pins]}] "${design}_top holds u
 
 # The top times through the model at every corner, and each corner takes its own model, so the
 # clock to output falls from SS to FF.
-create_clock -name clk -period 1000 [get_ports clk]
+set core_period [expr {[info exists ::env(VIEWS_CORE_PERIOD)] ? $::env(VIEWS_CORE_PERIOD) : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [get_ports -filter "direction == input" {in_* out_*}]
