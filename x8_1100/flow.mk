@@ -31,7 +31,7 @@ $(X8_1100_NETLIST): $(X8_1100)/sources.sum $(X8_1100_TOP) $(X8_1100_LAYOUT_SDC) 
 # grade's config.mk or the list of barred cells change.
 x8_1100_floorplan_files := $(X8_1100_NETLIST) $(X8_1100_LAYOUT_SDC) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_check.tcl
-x8_1100_place_files := flow/place.tcl flow/x8/place.tcl flow/x8/memory_registers.tcl flow/x8/lanes.tcl flow/x8/global_place.tcl flow/x8/spares.tcl flow/scan_stitch.tcl \
+x8_1100_place_files := flow/place.tcl flow/x8_1100/place.tcl flow/x8/place.tcl flow/x8/memory_registers.tcl flow/x8/lanes.tcl flow/x8/global_place.tcl flow/x8/spares.tcl flow/scan_stitch.tcl \
 	flow/place_repair.tcl
 x8_1100_cts_files := flow/cts.tcl flow/cts_repair.tcl flow/memory_clock.tcl flow/scan_order.tcl flow/x8/scan_leaves.tcl
 x8_1100_route_files :=

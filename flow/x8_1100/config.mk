@@ -48,7 +48,7 @@ export PLACE_DENSITY = 0.62
 # The placer swells cells where it foresees routes above this share of the routing capacity. At the
 # default of 1.0 global routing ended one track short on a few gcell edges of the scalar unit's multiplier.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
-export PRE_GLOBAL_PLACE_TCL = flow/x8/place.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/x8_1100/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/x8/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 
