@@ -335,3 +335,6 @@ include x8/views.mk
 # the eight-lane block's 1.1 GHz grade
 include x8_1100/sources.mk
 include x8_1100/flow.mk
+include x8_1100/checks.mk
+include x8_1100/hold.mk
+include x8_1100/views.mk
