@@ -110,9 +110,8 @@ at 0.909 ns, 3414 to 3421 at 1.0 ns).
 
 The race can be written down. Let E be the ``hclk`` edge that ends the
 clearing write, T the ``clk`` period and φ the time from E to the next
-``clk`` edge. The bench
-clears ``input_closed`` 1.5 ``hclk`` periods later, at E + 3.75 ns, and it
-decides the first beat at E + φ + 3.5 T. It therefore fails whenever
+``clk`` edge. The bench clears ``input_closed`` 1.5 ``hclk`` periods later,
+at E + 3.75 ns, and it decides the first beat at E + φ + 3.5 T. It therefore fails whenever
 φ + 3.5 T < 3.75 ns. With the bench's clock start times, φ is always 0.39 or
 0.89 ns at 1.0 ns, so the margin there is at least 0.14 ns. At 0.910 ns φ is
 0.315 ns at this step and the margin is -0.25 ns. The check would hold at
