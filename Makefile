@@ -155,21 +155,23 @@ early: place
 
 ci-flow: check-floorplan early
 
-# The test command of CI: the model's tables and the cases, then three parts side by side, each in a log of its
-# own that is printed when all are done, and last the released line's netlists.
-# 4 lanes: the unit benches, sign-off of the sources and the bench of release 1.2 and of ECO 1, whose patches
-# must apply, the configuration of ECO 2, the netlists of release 1.2 and ECO 1, the flow through placement with
-# its checks, equivalence of the placed netlist, scan shift and the four-state run.
-# 8 lanes: sign-off of the derivative's sources and bench with coverage and mutants, its flow through
-# placement with the floorplan check and the early sign-off run, and equivalence of its placed netlist.
-# 1.1 GHz: the same for the grade.
-# The 8-lane part synthesizes the derivative, and any make that reaches that netlist also recomputes the sum of
-# its sources in place. So the released netlists are checked only once the three parts have ended, and no two
-# make processes ever build the same file.
+# The test command of CI: the model's tables and the cases, the patched copies of the sources, then six parts
+# side by side, each in a log of its own that is printed when all are done, and last the released line's
+# netlists. Each design has a bench part and a flow part, and the flow part runs beside the longer bench part.
+# 4 lanes, bench: the unit benches, sign-off of the sources and the bench of release 1.2 with coverage and
+# mutants and of ECO 1, whose patches must apply, and the configuration of ECO 2.
+# 4 lanes, flow: the netlists of release 1.2 and ECO 1, the flow through placement with its checks, equivalence
+# of the placed netlist, scan shift and the four-state run.
+# 8 lanes and 1.1 GHz, bench: sign-off of the sources and bench with coverage and mutants.
+# 8 lanes and 1.1 GHz, flow: the flow through placement with the floorplan check and the early sign-off run,
+# and equivalence of the placed netlist.
+# Any make that reaches a patched copy recomputes the sum of its sources in place. So the copies are made before
+# the parts start, only the flow part of a design makes its netlist, and the released netlists, the derivative's
+# among them, are checked once all parts have ended. That way no two make processes ever build the same file.
 CI_LOGS := $(CURDIR)/build/ci
-CI_PARTS := x4 x8 x8-1100
+CI_PARTS := x4-bench x4-flow x8-bench x8-flow x8-1100-bench x8-1100-flow
 
-.PHONY: ci-x4 ci-x8 ci-x8-1100
+.PHONY: ci-x4 ci-x8 ci-x8-1100 $(CI_PARTS:%=ci-%)
 
 ci: tools-check
 	python3 model/gen_tables.py --check
@@ -178,6 +180,7 @@ ci: tools-check
 	diff -r -x README.rst build/cases tests/cases
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
+	$(MAKE) eco1-sources x8-sources x8-1100-sources
 	for part in $(CI_PARTS); do \
 		{ $(MAKE) ci-$$part; echo $$? > $(CI_LOGS)/$$part.exit; } > $(CI_LOGS)/$$part.log 2>&1 & \
 	done; \
@@ -190,26 +193,42 @@ ci: tools-check
 	done; \
 	exit $$status
 
-ci-x4:
+ci-x4-bench:
 	mkdir -p build/unit build/unit-fabric
 	$(MAKE) -j 4 unit unit-fabric UNIT_BUILD=$(CURDIR)/build/unit FABRIC_BUILD=$(CURDIR)/build/unit-fabric
 	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) eco1-sources
 	signoff run signoff/merlin_nlu_eco1.toml -j 4 --only lock,design,bench --out build/signoff/ci-eco1
 	signoff validate signoff/merlin_nlu_eco2.toml
+
+ci-x4-flow:
 	$(MAKE) synth eco1-synth
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
 
+ci-x8-bench:
+	signoff run signoff/merlin_nlu_x8.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8
+
+ci-x8-flow:
+	$(MAKE) x8-check-floorplan x8-early x8-equivalence
+
+ci-x8-1100-bench:
+	signoff run signoff/merlin_nlu_x8_1100.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8-1100
+
+ci-x8-1100-flow:
+	$(MAKE) x8-1100-check-floorplan x8-1100-early x8-1100-equivalence
+
+# one design's parts of CI, one after the other
+ci-x4:
+	$(MAKE) eco1-sources
+	$(MAKE) ci-x4-bench ci-x4-flow
+
 ci-x8:
 	$(MAKE) x8-sources
-	signoff run signoff/merlin_nlu_x8.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8
-	$(MAKE) x8-check-floorplan x8-early x8-equivalence
+	$(MAKE) ci-x8-bench ci-x8-flow
 
 ci-x8-1100:
 	$(MAKE) x8-1100-sources
-	signoff run signoff/merlin_nlu_x8_1100.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci-x8-1100
-	$(MAKE) x8-1100-check-floorplan x8-1100-early x8-1100-equivalence
+	$(MAKE) ci-x8-1100-bench ci-x8-1100-flow
 
 # The released line, which make must rebuild to the digit: release 1.2's synthesized netlist and routed DEF,
 # ECO 1's reference netlist, the routed DEFs of releases 1.3 and 1.4, and release 2.0's synthesized netlist and
