@@ -35,7 +35,8 @@ set_design_rules -same_polarity
 read_rtl -top $top $rtl_files
 set sdc_file constraints/implement.sdc
 if {[info exists ::env(SYNTH_SDC)]} { set sdc_file $::env(SYNTH_SDC) }
-read_sdc -read_dir /opt/signoff $sdc_file
+# A constraint file in a folder of its own may read the shared interface budgets in constraints/.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc_file
 
 synthesize -stages $out_dir/stages
 
