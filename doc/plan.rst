@@ -1530,3 +1530,246 @@ test bypass into a gate with a redundant term, which left the raw reset
 live behind the synchronizer in functional mode, and the crossing check
 failed (run 028). Commit cdda0c4 builds the bypass of kit cells at 8
 lanes only, so ``test_mode`` closes the gate that the raw reset passes.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The grade ``merlin_nlu_x8_1100`` is release 2.0 with ``clk`` at 0.909 ns.
+The chip can then run its matrix engines at 1.1 GHz, and the top takes
+either macro into the same column of four: the outline, the pins, the scan
+pairs, the reset rules and the cycle behaviour are release 2.0's, so the
+floorplan, the bus routing and the residual delay of the top do not change.
+Release 2.0 stays as it is, and ``make`` keeps building it to the digit.
+
+Design and sources
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade
+   * - Top module, sign-off level, flow design
+     - ``merlin_nlu_x8_1100`` (``rtl/x8_1100/merlin_nlu_x8_1100.sv``), the
+       derivative's top under its own name. It instantiates ``merlin_nlu``
+       as ``u_nlu`` with ``LANES`` at 8 and ``SCAN_CHAINS`` at 32, and has
+       exactly the derivative's ports, so both macros can sit in one
+       library.
+   * - RTL
+     - the derivative's, in a copy under ``build/x8_1100/src``
+       (``make x8-1100-sources``). The grade needs no RTL change of its own
+       (below), so no register moves.
+   * - Bench
+     - the derivative's bench with ``x8_1100/x8_1100_tb.patch``, which
+       changes only the instance's module name
+   * - Constraints
+     - ``constraints/x8_1100/``: ``clk`` at 909 ps in ``func``, the
+       crossings between ``clk`` and ``hclk`` and the asynchronous inputs
+       bounded at 909 ps in every mode, the port budgets unchanged in ps.
+       The derivative's files stay as they are.
+   * - Design description and sign-off
+     - ``x8_1100/merlin_nlu_x8_1100.json`` and
+       ``signoff/merlin_nlu_x8_1100.toml``, which includes the grade's
+       locked limits
+   * - Layout
+     - ``flow/x8_1100/config.mk`` and ``flow/x8_1100/place.tcl``, which
+       call the derivative's floorplan, placement, scan and clock scripts,
+       ``x8_1100/flow.mk``, all under ``build/x8_1100``
+
+Budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~
+
+The flop, the uncertainty and the clock's variation take as much as at
+1.0 ns, so all of the 91 ps comes out of the logic. With the figures of the
+Budgets section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Distant registers (ps)
+     - Within a lane (ps)
+   * - Period
+     - 909
+     - 909
+   * - Setup uncertainty, skew, OCV on the unshared clock path, setup time
+     - -165
+     - -115
+   * - Left for clock to ``QN`` and logic
+     - 744
+     - 794
+   * - Divided by 1.05, the late derate on data
+     - 709
+     - 756
+   * - Clock to ``QN``
+     - -65
+     - -65
+   * - Logic
+     - 643
+     - 691
+
+A lane stage built to the 1.0 ns budget of about 780 ps therefore misses
+by about 90 ps, and release 2.0's worst path, at +21.1 ps at 1.0 ns, reads
+about -70 ps. On the streams 909 - 400 - 30 - 25 = 454 ps remain from an
+input pin to its register and 909 - 450 - 30 = 429 ps from the last
+register to an output pin. Release 2.0's port paths have more than 91 ps
+to spare (below), so the port registers stay where they are. Insertion
+(350 ps) and skew (80 ps) are absolute, and 80 ps is now 8.8% of the
+period. Hold does not depend on the period.
+
+Where the 91 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 2.0's routed layout, with sign-off's own SS extraction,
+against the grade's constraints (run 037). At 0.909 ns 1,330 of the 27,544
+setup endpoints fail, with WNS -69.9 ps and TNS -43,733 ps, and every one
+of them is a ``clk`` register path. The same script at 1.0 ns gives
+sign-off's +21.1 ps and picks the same 1,330 endpoints at 91 ps. No output
+port, memory pin, clock-gate enable or crossing fails, and shift mode keeps
++68 ps. The worst lane paths carry about 750 to 760 ps of SS library delay,
+60 to 70 ps over the budget within a lane, because they were built to the
+1.0 ns budget of 780 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - WNS (ps)
+     - SLVT on the worst path
+     - What it gets
+   * - Lane multipliers (GELU, norm, exponential, probability)
+     - 980
+     - -69.9
+     - 14 to 38%
+     - SLVT swaps and sizing. About 500 to 700 ps of each worst path is
+       LVT or RVT, and a swap to SLVT saves about 18% of an LVT cell's
+       delay and 37% of an RVT cell's.
+   * - Lane, other logic (rounding, output shifts)
+     - 140
+     - -55.9
+     - 56%
+     - swaps of the RVT cells left (231 ps on the worst path) and sizing
+   * - Row statistics squarers and lane trees (max, sum, square,
+       exponential sum)
+     - 74
+     - -59.4
+     - 15 to 76%
+     - swaps and sizing. The max tree's worst path is already 76% SLVT,
+       so it needs sizing and placement as well.
+   * - Scalar unit
+     - 93
+     - -54.5
+     - 38 to 40%
+     - swaps and sizing. It cannot take another stage, because softmax
+       and layer norm keep 287 and 151 cycles a row.
+   * - Exponential buffer read registers to the probability lanes,
+       sequencer tags to the lanes
+     - 42
+     - -51.9
+     - 32 to 35%
+     - swaps and sizing of the fan-out
+   * - Input port (``in_mode[1]`` to ``in_ready``)
+     - 1
+     - -23.8
+     - 73%
+     - sizing and placement. The port register stays where it is.
+
+No group is a path that only a new stage could mend, so the plan first
+asks the layout's repair for swaps and sizing, and keeps a moved boundary
+inside a unit as the fallback for any group that the placed timing still
+shows failing. The first layout at 0.909 ns answered that (run 041): the
+repair after placement swapped about 24,000 cells to SLVT and resized
+about 5,000, and placed timing at SS came to +15.7 ps before the clock
+tree, against the limit of -45 ps (5% of the period). Every group closed,
+the max tree and the input port included.
+
+What the grade changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every failing group is a path of cells that the library offers faster,
+with LVT and RVT cells on it, and none is a single cell that no size or
+threshold can mend. So the grade closes by threshold swaps and sizing in
+the layout's own repair, with the derivative's floorplan, and moves no
+stage boundary. We preferred this for three reasons.
+
+* A moved boundary inside a 16x16 multiplier adds about 32 flops a lane
+  (256 across the block), against about 1,150 flops of room in the 32
+  fixed scan pairs at 450 a chain.
+* The GELU lane must keep exactly 11 cycles, so any boundary moved there
+  only shifts logic from one stage to the next, and every stage of the
+  lane fails by about the same amount.
+* Softmax and layer norm must keep 287 and 151 cycles a row, so the
+  scalar unit cannot take another stage from the turnaround, as the
+  derivative did.
+
+The RTL below the top is therefore the derivative's, register for
+register. The table of moved registers is empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers moved
+     - Flops added
+   * - every unit
+     - none
+     - 0
+
+The GELU lane keeps its stages as the GELU latency section gives them,
+and the rows keep 287, 151 and 128 cycles. Run 038 compares the grade with
+release 2.0 at the ports on every bench run, cycle by cycle.
+
+The one layout change is the scalar unit's padding. The first global route
+at 0.909 ns (run 041) left two or three gcell edges one track over
+capacity at mid-height, where the scalar unit's multiplier array and its
+long result wires share the strip between the two middle channels. Our
+reading is that timing-driven placement at the shorter period pulls the
+scalar unit's cells closer together, because its nets are the most
+critical there. The grade pads the scalar unit's logic by two sites on each
+side instead of one, which removed every overflow.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The repair swaps cells to SLVT only on paths that fail, and sizes LVT and
+RVT cells first where that is enough. Release 2.0 has 11.8% SLVT cells.
+The first layout at 0.909 ns came out at 17.5% (run 041), which leaves
+17 points of the 35% cap for a later change.
+
+Scan
+~~~~
+
+The grade has the derivative's 13,151 registers, 12,521 on ``clk`` and
+630 on ``hclk``, and adds none, so the chains are the derivative's: 30
+chains for ``clk`` and 2 for ``hclk`` at no more than 450 flops each, with
+the spare flops on the chains of their clock. The room in the 32 pairs,
+about 1,150 flops at 450 a chain, stays free for a later change.
+
+Clock tree
+~~~~~~~~~~
+
+The targets are the derivative's, at most 350 ps of insertion and 80 ps of
+skew at SS over every clock pin, memories included. The grade keeps the
+derivative's tree settings, and the tree is built on the same floorplan,
+so we expect the derivative's 326 ps and 71 ps within a few ps. A
+resized register changes the load of its leaf a little, so the insertion
+is measured again on the grade's layout.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power of the logic and the clock tree rises with the frequency,
+from 16.6 mW to about 18.3 mW at TT on the workload, and the SLVT cells add
+leakage, which at TT is small. The memories are counted at 2.5 mW each as
+before. The total comes to about 46.5 mW against release 2.0's 44.8 mW, so
+the static drop stays near 1.1% against the 3% limit, and the block's
+share of the top's limit is unchanged in the integration notes.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's locked limits hold release 2.0's cycle behaviour: at most 287
+cycles a softmax row, 151 a layer-norm row and 128 a GELU row, and a GELU
+latency of exactly 11, which the top's residual stream depends on. In time,
+a softmax row takes 261 ns instead of 287 ns.
