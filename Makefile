@@ -258,8 +258,8 @@ released-check-netlists: synth eco1-synth x8-synth
 # fails, the recipe fails if any did, and the end of the output gives each part's verdicts and failed targets.
 #
 # The three layouts are built side by side at the pinned thread counts, on which the released DEFs depend.
-# While one detailed route (8 threads) overlaps the other two flows, up to 20 threads share the 15 cores for a
-# few minutes, which slows the builds but changes no result. Sign-off runs take turns through a lock, because a
+# Where detailed routes (8 threads each) overlap, up to 20 threads share the 15 cores for a few minutes, which
+# slows the builds but changes no result. Sign-off runs take turns through a lock, because a
 # whole run on an eight-lane layout takes a large part of the machine's memory and --record appends to one
 # file. So the five sign-off runs set the length of the whole run, while each part's own checks run beside
 # another part's sign-off run.
