@@ -257,12 +257,11 @@ released-check-netlists: synth eco1-synth x8-synth
 # part writes, so they wait for it. A part whose build fails ends there. Every check runs even when another
 # fails, the recipe fails if any did, and the end of the output gives each part's verdicts and failed targets.
 #
-# The three layouts are built side by side at the pinned thread counts, on which the released DEFs depend.
-# Where detailed routes (8 threads each) overlap, up to 20 threads share the 15 cores for a few minutes, which
-# slows the builds but changes no result. Sign-off runs take turns through a lock, because a
-# whole run on an eight-lane layout takes a large part of the machine's memory and --record appends to one
-# file. So the five sign-off runs set the length of the whole run, while each part's own checks run beside
-# another part's sign-off run.
+# The three layouts are built side by side at the pinned thread counts, on which the released DEFs depend. Where
+# detailed routes (8 threads each) overlap, up to 20 threads share the 15 cores for a few minutes, which slows
+# the builds but changes no result. Sign-off runs take turns through a lock, because a whole run on an eight-lane
+# layout takes a large part of the machine's memory and --record appends to one file. So the five sign-off runs
+# set the length of the whole run, while each part's own checks run beside another part's sign-off run.
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_PARTS := x4 x8 x8-1100
 SIGNOFF_CONFIGS := merlin_nlu merlin_nlu_eco1 merlin_nlu_eco2 merlin_nlu_x8 merlin_nlu_x8_1100
