@@ -356,3 +356,5 @@ include x8_1100/flow.mk
 include x8_1100/checks.mk
 include x8_1100/hold.mk
 include x8_1100/views.mk
+include x8_1100/compare.mk
+include x8_1100/baseline.mk
