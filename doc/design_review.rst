@@ -699,3 +699,135 @@ text that the same reading found.
        pairs, and our clock report measures every ``hclk`` pin.
      - our clock report of run 034: ``hclk`` insertion 206.6 ps at SS,
        latest at beta's write clock, skew 31.0 ps
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The grade's section of the specification (Speed grade at 1.1 GHz) was read
+by a reviewer with no part in it, who had only the requirements, the
+specification and the grade's locked limits beside release 2.0's. The
+reviewer recomputed the stage and port budgets at 0.909 ns, the crossing
+bound, the reset lengths, the cycle counts, the SLVT share, clock insertion
+and skew, scan room, power and the middle third's IR drop, and looked for
+figures that silently assume a 1.0 ns period. The review ran no flow, and
+the cases that held are not listed. The review of the grade in the
+architecture plan found three faults, G1 to G3, which stand first in our
+words. G4 to G11 are the reviewer's. Every fix has been made in the
+specification, and none needed a change of the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade took the stage budgets of a 1.0 ns clock. Flop overhead,
+       uncertainty and clock variation do not shrink with the period, so
+       at 0.909 ns the budgets are about 643 ps between distant registers
+       and 691 ps within a lane, and a stage built to 780 ps misses by
+       about 90 ps. Release 2.0's worst path reads about -70 ps.
+     - serious
+     - The section gives its own budgets, and release 2.0's routed layout
+       was timed at 0.909 ns and every failing path grouped by unit and
+       kind before the plan was written, with what each group gets.
+     - run 037 (-69.9 ps on 1,330 endpoints), placed timing of run 041,
+       sign-off setup at SS
+   * - G2
+     - The 32 scan pairs are fixed by the pin file, and a boundary moved
+       into a multiplier adds about 32 flops a lane, so a few such moves
+       break the 450-flop rule.
+     - moderate
+     - Every moved boundary is counted in the plan, and swaps and sizing
+       come first. The grade moves none.
+     - run 038 (chain fit of the first synthesis), the placed chain report
+       and the full-scan check of run 040
+   * - G3
+     - Nothing held the drop-in's cycle behaviour: limits of 300 and 160
+       cycles and a GELU latency of at most 12 let one more scalar stage
+       pass sign-off while software timed on release 2.0 and the top's
+       residual stream would be wrong.
+     - moderate
+     - The grade's locked limits hold 287, 151 and 128 cycles a row and a
+       GELU latency of exactly 11.
+     - the goals check of the grade's sign-off and the bench's workload
+       run (287, 151, 128, 11)
+   * - G4
+     - The section said that the repair swapped about 24,000 cells to
+       SLVT while the share rose only from 11.8% to 17.5%. At 80,000 to
+       90,000 cells, 24,000 more SLVT cells would make 38 to 42%, over the
+       cap of 35%.
+     - serious
+     - The figure was the repair's count of threshold changes in both
+       directions, most of them from RVT to LVT. The section now says so
+       and gives the SLVT share after placement and in the routed layout.
+     - our SLVT share check and sign-off's ``vt`` figure on the release
+       candidate (run 041)
+   * - G5
+     - The bench patch changes only the module name, and the section did
+       not say at which period the grade is simulated. At 0.909 ns ``hclk``
+       is 2.75 ``clk`` cycles, so the crossings, commits, load windows and
+       resets meet new edge patterns that a bench at 1.0 ns never shows,
+       and a cycle-for-cycle comparison of runs at two periods cannot
+       hold.
+     - moderate
+     - The section says that sign-off runs the bench at 0.909 ns (ratio
+       2.75), that nine runs pass there, the resets run included, and that
+       two fail on a timing assumption of the bench, on release 2.0's RTL
+       too. The port comparison runs both designs at the same clocks, at
+       each period.
+     - runs 038 and 039, and sign-off's bench at 0.909 ns, whose two
+       misses are listed
+   * - G6
+     - The power total counted no extra leakage, left 8.2 mW of release
+       2.0's 44.8 mW unexplained and unscaled, and gave the top no current.
+     - minor
+     - The section names the three parts (logic and clock tree, the
+       memories' own model figure, the 2.5 mW a memory that the
+       specification counts), scales the first two with the frequency,
+       and gives the current a rail. The integration notes give the
+       measured figures.
+     - sign-off's power and IR drop on the release candidate
+   * - G7
+     - The failing group "``in_mode[1]`` to ``in_ready``" names two ports.
+       A path from pin to pin would have only 909 - 400 - 450 - 30 = 29 ps.
+     - minor
+     - The row names the end, the input port's ``in_ready`` register, and
+       the section says that no path runs from pin to pin.
+     - run 037's path list, sign-off's port budgets
+   * - G8
+     - The scan room of about 1,150 flops includes the two ``hclk``
+       chains, which ``clk`` flops cannot use, and 630 ``hclk`` flops
+       stood against the derivative's 628.
+     - minor
+     - The room is given a clock: 905 flops on ``clk`` and 243 on
+       ``hclk``, with the two reset synchronizer flops of each clock off
+       the chains.
+     - run 038 (chain fit), the full-scan check of run 040
+   * - G9
+     - That no memory path fails at 0.909 ns rests on the typical-only
+       view and its 10% derate, was not marked as an estimate, and gave no
+       slack.
+     - minor
+     - The section marks the memory paths as estimates and gives their
+       worst setup slack on the release candidate.
+     - sign-off's timing of the release candidate, whose memory paths it
+       notes as estimates
+   * - G10
+     - A synchronizer's first stage has 819 ps to settle at 0.909 ns
+       instead of 910 ps, and no failure rate is stated at either period.
+     - minor
+     - The section gives the settling time and says that the kit's views
+       have no metastability figures, so no failure rate can be computed.
+       The synchronizers stay two flops, and the item is listed as open.
+     - none: an open item in the README
+   * - G11
+     - The constraints row gave the 909 ps clock for ``func.sdc`` only,
+       while the layout reads ``implement.sdc``.
+     - minor
+     - The row names every file that sets the period.
+     - the files in ``constraints/x8_1100``, and the layout's placed
+       timing at 0.909 ns

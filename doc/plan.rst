@@ -1561,12 +1561,18 @@ Design and sources
        (below), so no register moves.
    * - Bench
      - the derivative's bench with ``x8_1100/x8_1100_tb.patch``, which
-       changes only the instance's module name
+       changes only the instance's module name. Sign-off runs it at the
+       design description's ``clk`` of 0.909 ns with ``hclk`` at 2.5 ns,
+       so the crossings run at a clock ratio of 2.75 instead of 2.5
+       (Bench at 0.909 ns).
    * - Constraints
-     - ``constraints/x8_1100/``: ``clk`` at 909 ps in ``func``, the
+     - ``constraints/x8_1100/``: ``clk`` at 909 ps in ``func.sdc``, in
+       the layout's ``implement.sdc`` and in the views' ``views.sdc``, the
        crossings between ``clk`` and ``hclk`` and the asynchronous inputs
-       bounded at 909 ps in every mode, the port budgets unchanged in ps.
-       The derivative's files stay as they are.
+       bounded at 909 ps in every mode (``common.sdc``, ``shift.sdc``),
+       the port budgets unchanged in ps (the shared
+       ``constraints/interfaces.sdc``). The derivative's files stay as
+       they are.
    * - Design description and sign-off
      - ``x8_1100/merlin_nlu_x8_1100.json`` and
        ``signoff/merlin_nlu_x8_1100.toml``, which includes the grade's
@@ -1580,8 +1586,8 @@ Budgets at 0.909 ns
 ~~~~~~~~~~~~~~~~~~~
 
 The flop, the uncertainty and the clock's variation take as much as at
-1.0 ns, so all of the 91 ps comes out of the logic. With the figures of the
-Budgets section:
+1.0 ns, so the 91 ps come out of the logic, which loses 91 / 1.05 = 87 ps
+of SS library delay. With the figures of the Budgets section:
 
 .. list-table::
    :header-rows: 1
@@ -1669,20 +1675,24 @@ port, memory pin, clock-gate enable or crossing fails, and shift mode keeps
      - -51.9
      - 32 to 35%
      - swaps and sizing of the fan-out
-   * - Input port (``in_mode[1]`` to ``in_ready``)
+   * - Input port (from the pin ``in_mode[1]`` to the input port's
+       ``in_ready`` register)
      - 1
      - -23.8
      - 73%
      - sizing and placement. The port register stays where it is.
 
-No group is a path that only a new stage could mend, so the plan first
+No path runs from an input pin to an output pin, so no stream port has
+the 909 - 400 - 450 - 30 = 29 ps that such a path would get. No group is
+a path that only a new stage could mend, so the plan first
 asks the layout's repair for swaps and sizing, and keeps a moved boundary
 inside a unit as the fallback for any group that the placed timing still
-shows failing. The first layout at 0.909 ns answered that (run 041): the
-repair after placement swapped about 24,000 cells to SLVT and resized
-about 5,000, and placed timing at SS came to +15.7 ps before the clock
-tree, against the limit of -45 ps (5% of the period). Every group closed,
-the max tree and the input port included.
+shows failing. The layouts at 0.909 ns answered that (run 041). The
+repair after placement changed the threshold of about 22,000 cells and
+the size of about 4,400, most of the threshold changes from RVT to LVT,
+and placed timing at SS came to about +15 ps before the clock tree,
+against the limit of -45 ps (5% of the period). Every group closed, the
+max tree and the input port included.
 
 What the grade changes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1720,31 +1730,39 @@ The GELU lane keeps its stages as the GELU latency section gives them,
 and the rows keep 287, 151 and 128 cycles. Run 038 compares the grade with
 release 2.0 at the ports on every bench run, cycle by cycle.
 
-The one layout change is the scalar unit's padding. The first global route
-at 0.909 ns (run 041) left two or three gcell edges one track over
-capacity at mid-height, where the scalar unit's multiplier array and its
-long result wires share the strip between the two middle channels. Our
-reading is that timing-driven placement at the shorter period pulls the
-scalar unit's cells closer together, because its nets are the most
-critical there. The grade pads the scalar unit's logic by two sites on each
-side instead of one, which removed every overflow.
+The layout changes two placement settings, both at mid-height, where the
+scalar unit sits in the 10.8 um channel between lanes 3 and 4 together
+with the row statistics and the ports. The first global routes at 0.909
+ns (run 041) left one to three gcell edges one track over capacity there,
+on M2, M4 and M6. The repair's larger cells fill the channel more, and
+the scalar unit's registers end up as much as 80 um along the channel
+from the logic that drives them, so their long wires cross the channel's
+few horizontal tracks. The grade pads the scalar unit's logic by two sites
+on each side instead of one, and makes the channel two rows taller on
+each side (12.96 um), taken from the regions of lanes 3 and 4. With both,
+global routing has no edge over capacity and 4% less demand.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 The repair swaps cells to SLVT only on paths that fail, and sizes LVT and
 RVT cells first where that is enough. Release 2.0 has 11.8% SLVT cells.
-The first layout at 0.909 ns came out at 17.5% (run 041), which leaves
-17 points of the 35% cap for a later change.
+The share rises where the repair needs it and falls again where it
+recovers area and power: in the release candidate of run 041 it is 8.0%
+after global placement and 12.1% after the repair and in the routed
+layout, far under the cap of 35%.
 
 Scan
 ~~~~
 
-The grade has the derivative's 13,151 registers, 12,521 on ``clk`` and
-630 on ``hclk``, and adds none, so the chains are the derivative's: 30
-chains for ``clk`` and 2 for ``hclk`` at no more than 450 flops each, with
-the spare flops on the chains of their clock. The room in the 32 pairs,
-about 1,150 flops at 450 a chain, stays free for a later change.
+The grade has the derivative's 13,151 registers and adds none. Of these
+12,521 are on ``clk`` and 630 on ``hclk``, and two of each clock are reset
+synchronizer flops that stay off the chains. The chains are the
+derivative's, 30 for ``clk`` and 2 for ``hclk`` at no more than 450 flops
+each, with the 76 and 29 spare flops on the chains of their clock. The
+room at 450 a chain is therefore 30 x 450 - 12,519 - 76 = 905 flops on
+``clk`` and 2 x 450 - 628 - 29 = 243 on ``hclk``, which only ``hclk`` flops
+can use. It stays free for a later change.
 
 Clock tree
 ~~~~~~~~~~
@@ -1759,12 +1777,52 @@ is measured again on the grade's layout.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Dynamic power of the logic and the clock tree rises with the frequency,
-from 16.6 mW to about 18.3 mW at TT on the workload, and the SLVT cells add
-leakage, which at TT is small. The memories are counted at 2.5 mW each as
-before. The total comes to about 46.5 mW against release 2.0's 44.8 mW, so
-the static drop stays near 1.1% against the 3% limit, and the block's
-share of the top's limit is unchanged in the integration notes.
+Release 2.0 takes 44.8 mW at TT on the workload: 16.6 mW of logic, clock
+tree and their leakage, 8.2 mW that the memories' model gives for their
+own pins, and 20.0 mW that the specification counts for the eight
+memories. The first two are mostly dynamic and rise with the frequency,
+to about 18.3 and 9.0 mW, and the grade's SLVT cells add leakage, which at
+TT is a small part. That gives about 47.3 mW, or about 68 mA on each rail
+at 0.7 V. The static drop rises in proportion, from 0.99% to about 1.05%
+against the 3% limit, and the middle third, fed sideways on M6 and M5,
+draws about 7.0 mW over its straps, 1.7% against its 2% share. The
+integration notes give the measured figures and the block's share of the
+top's limit.
+
+Memories and synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories keep their typical view with its 10% derate, so every path
+that starts or ends at a macro pin is an estimate at 0.909 ns as at 1.0 ns.
+None of them failed in release 2.0's layout at 0.909 ns (run 037), and the
+grade's release candidate gives them at least +523 ps into a macro and
++577 ps out of one at SS, both estimates (run 041).
+
+A two-flop synchronizer's first stage has one period less the flop's
+clock to ``QN`` and the second flop's setup to settle, about 909 - 65 -
+25 = 819 ps at SS instead of 910 ps. The kit's Liberty views give no
+figures for metastability, so we cannot compute a failure rate at either
+period. The synchronizers stay two flops, as in release 2.0, and this is
+listed as an open item.
+
+Bench at 0.909 ns
+~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench at the grade's period, where ``hclk`` is 2.75
+``clk`` cycles instead of 2.5, so every crossing, commit, load window and
+reset of the bench meets a new pattern of clock edges. Nine of the eleven
+runs pass, the resets run included. Two fail on the grade and on release
+2.0's RTL alike (run 039): in the ``ahb`` run the bench marks the input
+open only when its two control writes have both ended, while the core may
+already take a beat once it has seen the first one, as the interface
+document allows, and in the ``commit`` run the fifty GELU rows of one
+block run out before its eighth commit, because each commit takes more
+``clk`` cycles at the shorter period. Both are timing assumptions of the
+bench that hold at 1.0 ns. The bench is kept as it is, and both runs stay
+as listed misses, with coverage and the mutant check, which need every run
+to pass. The comparison of run 038 runs every bench run on the grade and
+on release 2.0 at the same clocks, at 1.0 ns and at 0.909 ns, and the
+traces of the output ports are equal cycle for cycle in all 22 pairs.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
