@@ -762,8 +762,10 @@ specification, and none needed a change of the layout.
        cap of 35%.
      - serious
      - The figure was the repair's count of threshold changes in both
-       directions, most of them from RVT to LVT. The section now says so
-       and gives the SLVT share after placement and in the routed layout.
+       directions, most of which cancel. The section now gives the count,
+       the net change of each threshold (3,613 more SLVT cells in the
+       release candidate) and the SLVT share after placement and in the
+       routed layout (12.1%).
      - our SLVT share check and sign-off's ``vt`` figure on the release
        candidate (run 041)
    * - G5

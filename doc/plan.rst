@@ -1687,10 +1687,12 @@ the 909 - 400 - 450 - 30 = 29 ps that such a path would get. No group is
 a path that only a new stage could mend, so the plan first
 asks the layout's repair for swaps and sizing, and keeps a moved boundary
 inside a unit as the fallback for any group that the placed timing still
-shows failing. The layouts at 0.909 ns answered that (run 041). The
-repair after placement changed the threshold of about 22,000 cells and
-the size of about 4,400, most of the threshold changes from RVT to LVT,
-and placed timing at SS came to about +15 ps before the clock tree,
+shows failing. The layouts at 0.909 ns answered that (run 041). In
+the release candidate the repair after placement changed the threshold of
+27,752 cells and the size of 4,735. It speeds up failing paths and gives
+back leakage on others, so most changes cancel, and the net result was
+3,613 more SLVT cells, 1,218 more LVT and 4,653 fewer RVT. Placed timing
+at SS came to about +15 ps before the clock tree,
 against the limit of -45 ps (5% of the period). Every group closed, the
 max tree and the input port included.
 
