@@ -692,3 +692,99 @@ well, and ``make x8-netlist-benches`` runs the extra benches on the
 synthesized and the layout netlists. Run 036 built and checked them on the
 release layout, where every model port arc was within 1.51 ps of the
 block's own timing at SS, TT and FF.
+
+Speed grade at 1.1 GHz
+----------------------
+
+``merlin_nlu_x8_1100`` is release 2.0 with ``clk`` at 0.909 ns, so the chip
+can run its matrix engines at 1.1 GHz. It drops into release 2.0's place
+in the column of four: the outline (239.76 by 119.88 um), the pin file,
+the 32 scan pairs, the power pins and the reset rules are release 2.0's,
+and so are the function, the registers and the cycle counts (287, 151 and
+128 cycles a row and a GELU latency of exactly 11), so the top keeps its
+floorplan, its bus routing and its residual delay. Only the module name
+differs, so a library can hold both macros. ``ID`` reads 0x4E4C_5508, as
+in release 2.0. The figures below come from the grade's release candidate
+(run 041), which make signoff rebuilds from the same commit.
+
+The pin file that ``make x8-1100-views`` writes equals release 2.0's apart
+from the design name (``make x8-1100-check-pin-file``, 358 pins), and the
+pin-band check passes 19 of 19 on a fresh read of the abstract, the pin
+file and the GDS. The chain description has the format given under Scan,
+with 32 chains of 315 to 450 flops (``hclk`` on chains 11 and 24).
+
+The stream and bus budgets are unchanged in ns: 400 ps of input and 450
+ps of output delay on the streams and 1.25 ns on AHB-Lite, against a
+``clk`` of 0.909 ns. The crossings between ``clk`` and ``hclk`` and the
+asynchronous inputs are bounded at 0.909 ns inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at TT on the workload
+   * - Logic, clock tree and their leakage
+     - 18.0 mW
+   * - Eight memories, the model's own figure
+     - 8.7 mW
+   * - Eight memories, 2.5 mW each as the specification counts them
+     - 20.0 mW
+   * - Sign-off's ``power_mw``, the sum
+     - 46.7 mW
+
+The ``clk`` insertion counts every flop and memory clock pin, as for
+release 2.0, and the top balances the grade's ``clk`` pin with these
+figures, not release 2.0's. The latest pins are read address registers of
+the exponential buffer, and the earliest is the write clock of buffer B's
+upper macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` earliest
+     - ``clk`` skew
+     - ``hclk`` insertion
+     - ``hclk`` skew
+   * - SS
+     - 308.3 ps
+     - 239.1 ps
+     - 69.2 ps
+     - 208.6 ps
+     - 35.3 ps
+   * - TT
+     - 227.5 ps
+     - 172.2 ps
+     - 55.2 ps
+     - 147.7 ps
+     - 23.4 ps
+   * - FF
+     - 182.9 ps
+     - 135.3 ps
+     - 47.6 ps
+     - 118.3 ps
+     - 21.6 ps
+
+The block's own hold slack at sign-off is +11.0 ps at FF, +17.3 ps at TT
+and +23.8 ps at SS, in both modes, with the derivative's repair margin of
+14 ps. Hold does not depend on the period, so the top budgets it as for
+release 2.0.
+
+The block's static drop from its M9 pins to the cells is 1.25% on ``VDD``
+(8.77 mV at 0.7 V) and 1.20% on ``VSS`` (8.41 mV), with each memory at its
+model's power plus 2.5 mW, so the top's grid may drop at most 1.75% to
+these pins if the 3% is shared out that way. The block draws about 67 mA
+on each rail on the workload. Power and drop are estimates for the same
+reason as release 2.0's.
+
+``make x8-1100-views`` writes the grade's views into
+``build/x8_1100/views`` with every file named ``merlin_nlu_x8_1100``, and
+``make x8-1100-check-liberty`` and ``make x8-1100-check-views`` check them
+as for release 2.0. On the release candidate every model port arc was
+within 1.84 ps of the block's own timing at SS, TT and FF.
+
+The grade is not signed off. Two runs of the locked bench fail at 0.909 ns
+on a timing assumption of the bench itself, on release 2.0's RTL as well,
+and sign-off's coverage and mutant checks need every run to pass (see the
+release notes).

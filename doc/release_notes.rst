@@ -3,6 +3,8 @@ Merlin-NLU release notes
 
 Merlin-NLU has been released as the 4-lane block ``merlin_nlu`` (releases
 1.0 to 1.4) and as the eight-lane block ``merlin_nlu_x8`` (release 2.0).
+Release 2.1, the eight-lane block's 1.1 GHz grade, is built but not signed
+off.
 Releases 1.3 and 1.4 are metal-only changes (ECO 1 and ECO 2) of release
 1.2's routed database, so make must keep rebuilding that database to the
 digit. Run numbers refer to the records in ``runs/``.
@@ -10,9 +12,76 @@ digit. Run numbers refer to the records in ``runs/``.
 Release 2.1
 -----------
 
-Release 2.1, the 1.1 GHz grade ``merlin_nlu_x8_1100`` (release 2.0's
-function, ports, cycle behaviour and outline at a ``clk`` period of
-0.909 ns), is in progress and not signed off.
+Release 2.1 is the 1.1 GHz grade ``merlin_nlu_x8_1100``: release 2.0's
+function, ports, cycle behaviour and outline at a ``clk`` period of 0.909
+ns, so the top can take either macro into the same column of four. It is
+not signed off.
+
+Design
+~~~~~~
+
+The grade's top (``rtl/x8_1100/merlin_nlu_x8_1100.sv``) is release 2.0's
+under its own name, and its RTL below the top is release 2.0's, register
+for register. Its constraints (``constraints/x8_1100/``) set ``clk`` to
+909 ps and bound the crossings and asynchronous inputs at one period. Its
+layout (``flow/x8_1100/``) runs the derivative's floorplan, placement,
+scan and clock scripts, with the scalar unit's logic padded by two sites
+and the channel at mid-height two rows taller on each side. Release 2.0's
+RTL, constraints and flow settings are unchanged, and its synthesized
+netlist and routed DEF joined the released line's md5 sums.
+
+Release 2.0 at 0.909 ns missed by 69.9 ps on 1,330 register paths, 980
+of them lane multipliers (run 037). The plan closed them by threshold
+swaps and sizing rather than moved stage boundaries, because the GELU lane
+must keep exactly 11 cycles, softmax and layer norm 287 and 151 cycles a
+row, and the 32 fixed scan pairs leave little room. The layout's repair
+did so with the SLVT share at 12.1% (run 041). A reviewer with no part in
+the plan found one serious and seven minor faults of its text, G4 to G11,
+all fixed in the specification without a change of the layout.
+
+Results
+~~~~~~~
+
+The release candidate of run 041 (commit 1cd65c8, DEF md5 d03f23c5...),
+which make signoff rebuilt to the digit in run 042:
+
+* setup at 0.909 ns +14.9 / +166.4 / +230.7 ps at SS / TT / FF in
+  ``func``, +58.9 / +195.4 / +268.1 ps in ``shift``; hold +23.8 / +17.3 /
+  +11.0 ps in both modes; TNS 0
+* ``clk`` insertion 308.3 ps and skew 69.2 ps at SS over every flop and
+  memory clock pin, the latest at the exponential buffer's read address
+  registers and the earliest at buffer B's upper write clock
+* 92,926 placed cells, 83,404 synthesized, SLVT 12.1%
+* 3,954 hold buffers, 1,348 of them on memory inputs (release 2.0: 4,199
+  and 1,392), because the memory model asks 50 ps of hold at each input
+* 46.7 mW at TT on the workload at 1.1 GHz, static drop 1.25% on ``VDD``
+  and 1.20% on ``VSS`` (estimates)
+* Liberty models within 1.84 ps of the block's own timing at SS, TT and
+  FF; pin bands 19 of 19; the pin file equal to release 2.0's apart from
+  the design name
+* 287, 151 and 128 cycles a row and a GELU latency of 11 on the workload;
+  DRC 0, LVS pass, routing clean
+* on the RTL, the output ports of the grade and release 2.0 agree cycle for
+  cycle on all eleven bench runs at 1.0 ns and at 0.909 ns (run 038)
+
+Why it is not signed off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the locked bench at the grade's period, and two of its
+eleven runs fail there, on release 2.0's RTL exactly as on the grade's
+(run 039). In the ``ahb`` run the bench writes ``CTRL`` twice back to
+back, clearing and setting ``LOAD``, and marks the input open only when
+both writes have ended, while the core may take a beat as soon as it has
+seen the clear, as the interface document's load window allows. At 0.909
+ns the core sees it one ``clk`` edge sooner and takes the beat 0.25 ns
+before the bench expects it. The same race fails at some periods above 1.0
+ns too. In the ``commit`` run each of eight commits costs about 80 ns of
+bus traffic, which is 88 ``clk`` cycles at 0.909 ns instead of 80, so the
+fifty GELU rows of the run's third block are gone before its eighth
+commit, below about 0.95 ns. Both runs, the same runs on the netlists, and
+coverage and the mutant check, which need every run to pass, stand in
+``signoff/pending``. The bench is kept as it is, and the two runs stay in
+as listed misses until the bench itself is corrected.
 
 Release 2.0
 -----------

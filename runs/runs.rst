@@ -397,3 +397,53 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,329 (release 2.0)
      - SIGNOFF PASS for all four configurations; released line to the digit; Liberty within 1.51 ps, pin bands 19 of 19; 160 minutes
+   * - 037
+     - 38a71e8, run 036's layout
+     - release 2.0's routed layout timed at 0.909 ns, and the grade's first synthesis
+     - -69.9 (at 0.909 ns)
+     - -43.7
+     - 
+     - 
+     - 
+     - 
+     - 1,330 clk register endpoints under 0 ps, 980 of them lane multipliers; no port, memory, clock gate or crossing; +21.14 ps at 1.0 ns against sign-off's +21.1
+   * - 038
+     - 535eced
+     - bench runs of the grade and release 2.0 on the RTL at 1.0 and 0.909 ns, port traces compared
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all 22 pairs of traces equal cycle for cycle; the ahb and commit runs fail at 0.909 ns on both; flops fit 32 chains
+   * - 039
+     - d8b607f
+     - the locked bench's two failures at 0.909 ns traced
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both are timing assumptions of the bench, not design faults; ahb fails at 48 of 112 periods from 0.880 to 1.100 ns, commit below about 0.95 ns
+   * - 040
+     - 61d0f7a, step C of run 041
+     - the grade's views and own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Liberty within 1.72 ps, pin file equal to release 2.0's, pin bands 19 of 19; with no setting the changed scripts give release 2.0's views byte for byte
+   * - 041
+     - 1cd65c8
+     - the grade's layout: six steps judged at global routing, step F to GDS, whole sign-off, own checks and views
+     - +14.9 (0.909 ns)
+     - 0
+     - +11.0
+     - 0 (step F; 1 to 3 edges before)
+     - 0
+     - 13,653
+     - scalar unit padded by two sites, mid-height channel two rows taller a side; SLVT 12.1%; 3,954 hold buffers; every check passes but the bench runs of run 039
