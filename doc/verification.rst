@@ -1361,3 +1361,44 @@ time. In the release run (run 036) the ``make signoff`` run left the
 mutant a survivor, and the ``--release`` run on the same build proved it
 equivalent, where the main bench alone caught 28 of 30 with mutants 10 and
 14 as its survivors.
+
+1.1 GHz grade
+-------------
+
+The grade ``merlin_nlu_x8_1100`` has release 2.0's RTL below its top, so it
+has no branch of its own to cover. Its bench is release 2.0's with one more
+patch that changes only the instance's module name, and sign-off runs it at
+the grade's ``clk`` of 0.909 ns, where ``hclk`` is 2.75 core cycles instead
+of 2.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Question
+     - Checked by
+   * - Is the grade release 2.0 at the ports?
+     - ``make x8-1100-port-compare`` binds a trace of the output ports into
+       both tops and runs every bench run on both, at 1.0 ns and at 0.909
+       ns with the same seed. All 22 pairs of traces are equal cycle for
+       cycle (run 038). It fails on a copy of the grade with one reset
+       value changed, on a trace cut short and on an empty one.
+   * - Does the bench pass at 0.909 ns?
+     - Nine of eleven runs do, the resets run included, on the RTL and on
+       both netlists. The ``ahb`` and ``commit`` runs fail on release 2.0's
+       RTL too, because the bench waits on timing that holds only at the
+       1.0 ns clock ratio (run 039). Both stay in as listed misses.
+   * - Coverage and mutants
+     - not measured: sign-off runs them only when every bench run passes.
+       The RTL below the top is release 2.0's, whose figures are in the
+       derivative's section above.
+   * - Extra benches
+     - at 0.909 ns on both netlists (``make x8-1100-netlist-benches``): 18
+       of 22 runs pass, and the memory-clock bench's ``ahb`` run and the
+       copy bench's ``commit`` run fail on both netlists as the main bench
+       does (run 040)
+   * - Full scan, scan shift, four-state runs
+     - ``make x8-1100-checks`` on the release candidate: 32 chains, every
+       flop but the four reset synchronizer flops on them, shift through
+       all 32, control outputs known after reset on the RTL and on the
+       layout netlist (run 041)
