@@ -447,3 +447,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,653
      - scalar unit padded by two sites, mid-height channel two rows taller a side; SLVT 12.1%; 3,954 hold buffers; every check passes but the bench runs of run 039
+   * - 042
+     - de39b0c, moved to fca8bbb for the grade's sign-off
+     - GDS of releases 1.2, 1.3, 1.4, 2.0 and the grade; whole sign-off of all five with --record, own checks, views (make signoff, clean clone beside the lock)
+     - +14.9 (grade at 0.909 ns)
+     - 0
+     - +11.0 (grade)
+     - 0
+     - 0
+     - 13,653 (grade)
+     - SIGNOFF PASS for four configurations, SIGNOFF OPEN for the grade (the bench runs of run 039 pending); released line to the digit, seven sums; 227 minutes

@@ -75,3 +75,22 @@ merlin_nlu_x8,setup_slack_ns,0.021142
 merlin_nlu_x8,synth_cells,78990
 merlin_nlu_x8,timed_endpoints,55086
 merlin_nlu_x8,wire_length_um,528760
+merlin_nlu_x8_1100,bench_gelu_latency_cycles,11
+merlin_nlu_x8_1100,bench_gelu_row_cycles,128
+merlin_nlu_x8_1100,bench_layernorm_row_cycles,151
+merlin_nlu_x8_1100,bench_softmax_row_cycles,287
+merlin_nlu_x8_1100,bench_traffic_end_ns,7712
+merlin_nlu_x8_1100,bench_traffic_start_ns,1435
+merlin_nlu_x8_1100,cell_area_um2,13653.2
+merlin_nlu_x8_1100,core_area_um2,27970.3
+merlin_nlu_x8_1100,die_area_um2,28742.4
+merlin_nlu_x8_1100,excepted_endpoints,5604
+merlin_nlu_x8_1100,exceptions,11
+merlin_nlu_x8_1100,hold_slack_ns,0.010999
+merlin_nlu_x8_1100,max_delays_ns,0.909
+merlin_nlu_x8_1100,period_ns,0.909
+merlin_nlu_x8_1100,power_mw,46.7122
+merlin_nlu_x8_1100,setup_slack_ns,0.014946
+merlin_nlu_x8_1100,synth_cells,83404
+merlin_nlu_x8_1100,timed_endpoints,55090
+merlin_nlu_x8_1100,wire_length_um,523827
