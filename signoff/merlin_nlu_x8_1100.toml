@@ -130,3 +130,14 @@ plusargs = ["+test=commit", "+test=resets"]
 top = "nlu_sum_reset_tb"
 files = ["build/x8_1100/src/tests/sum_reset_tb.sv"]
 plusargs = ["+reset=functional", "+reset=scan"]
+
+# The bench's clock-ratio correction must still catch a core that breaks the two rules it touches.
+[[fault]]
+patch = "tests/faults/beat_in_load_window.patch"
+build = "make x8-1100-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/commit_in_open_row.patch"
+build = "make x8-1100-sources"
+fails = "bench"

@@ -1,9 +1,10 @@
-# The 1.1 GHz grade's sources: the derivative's RTL and bench in a copy of their own, the grade's bench patch
-# on top, and the grade's top, which stays where it is
+# The 1.1 GHz grade's sources: the derivative's RTL and bench in a copy of their own, with the bench's
+# clock-ratio correction first, the derivative's patches, the grade's bench patch on top, and the grade's top,
+# which stays where it is
 
 X8_1100 := $(CURDIR)/build/x8_1100
 X8_1100_SRC := $(X8_1100)/src
-X8_1100_PATCHES := $(X8_PATCHES) x8_1100/x8_1100_tb.patch
+X8_1100_PATCHES := tb/clock_ratio.patch $(X8_PATCHES) x8_1100/x8_1100_tb.patch
 X8_1100_TOP := rtl/x8_1100/merlin_nlu_x8_1100.sv
 X8_1100_RTL = $(patsubst rtl/%,$(X8_1100_SRC)/rtl/%,$(RTL_FILES)) $(X8_1100_TOP)
 
