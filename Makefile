@@ -357,4 +357,5 @@ include x8_1100/checks.mk
 include x8_1100/hold.mk
 include x8_1100/views.mk
 include x8_1100/compare.mk
+include x8_1100/sweep.mk
 include x8_1100/baseline.mk

@@ -61,11 +61,21 @@ export X8_1100_COMPARE_RUN
 
 .PHONY: x8-1100-port-compare x8-1100-port-runs x8-1100-port-table
 
-x8-1100-port-compare: x8-sources x8-1100-sources
+# Release 2.0's RTL runs the grade's bench but for the module name, that is with the clock-ratio correction
+# first. X8_1100_COMPARE_BENCH=locked runs it with release 2.0's own bench instead.
+X8_1100_COMPARE_BENCH ?= corrected
+X8_1100_COMPARE_MOVE_corrected = --move build/x8/src $(X8_1100_SWEEP)/corrected/src
+X8_1100_COMPARE_MOVE_locked :=
+
+x8-1100-port-compare: x8-1100-sweep-sources
 	test -n "$(X8_1100_COMPARE_NUMBERS)"
 	rm -rf $(X8_1100_COMPARE_DIR)/runs
-	$(MAKE) -f $(X8_1100_COMPARE_MK) -j $(X8_1100_COMPARE_JOBS) x8-1100-port-runs
-	$(MAKE) -f $(X8_1100_COMPARE_MK) x8-1100-port-table
+	mkdir -p $(X8_1100_COMPARE_DIR)
+	python3 scripts/bench_description.py $(X8_1100_COMPARE_REFERENCE) $(X8_1100_COMPARE_DIR)/reference.json \
+		$(X8_1100_COMPARE_MOVE_$(X8_1100_COMPARE_BENCH))
+	$(MAKE) -f $(X8_1100_COMPARE_MK) -j $(X8_1100_COMPARE_JOBS) X8_1100_COMPARE_REFERENCE=$(X8_1100_COMPARE_DIR)/reference.json \
+		x8-1100-port-runs
+	$(MAKE) -f $(X8_1100_COMPARE_MK) X8_1100_COMPARE_REFERENCE=$(X8_1100_COMPARE_DIR)/reference.json x8-1100-port-table
 
 x8-1100-port-runs: $(X8_1100_COMPARE_RESULTS)
 
