@@ -408,7 +408,9 @@ which the core reads neither memory.
 #. Software clears ``LOAD``. The window closes on ``hclk`` at the end of that
    write. A gamma or beta write whose address phase overlaps the data phase
    of any ``CTRL`` write gets ERROR. The core sees the clear through its
-   synchronizer, reports the window closed and reopens its input.
+   two-flop synchronizer, reports the window closed and reopens its input,
+   so it takes no beat before the fourth rising ``clk`` edge after the end
+   of that write.
 #. A new load request starts only once ``hclk`` has seen the window reported
    closed. ``LOAD`` may be set again at once; the request then waits.
 

@@ -131,7 +131,7 @@ top = "nlu_sum_reset_tb"
 files = ["build/x8_1100/src/tests/sum_reset_tb.sv"]
 plusargs = ["+reset=functional", "+reset=scan"]
 
-# The bench's clock-ratio correction must still catch a core that breaks the two rules it touches.
+# The bench's clock-ratio correction must still catch a core that breaks the rules it touches.
 [[fault]]
 patch = "tests/faults/beat_in_load_window.patch"
 build = "make x8-1100-sources"
@@ -139,5 +139,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/commit_in_open_row.patch"
+build = "make x8-1100-sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/reopen_before_sync.patch"
 build = "make x8-1100-sources"
 fails = "bench"
