@@ -259,14 +259,15 @@ released-check-netlists: synth eco1-synth x8-synth
 #
 # The three layouts are built side by side at the pinned thread counts, on which the released DEFs depend. Where
 # detailed routes (8 threads each) overlap, up to 20 threads share the 15 cores for a few minutes, which slows
-# the builds but changes no result. Sign-off runs take turns through a lock, because a whole run on an eight-lane
-# layout takes a large part of the machine's memory and --record appends to one file. So the five sign-off runs
-# set the length of the whole run, while each part's own checks run beside another part's sign-off run.
+# the builds but changes no result. A whole sign-off run peaks at about 16 GB on the 4-lane layout and 20 GB on
+# an eight-lane one (run 043), so one run of each lane may overlap within the machine's 47 GB with a fifth to
+# spare. The 4-lane runs take turns through one lock and the eight-lane runs through another, and each run
+# writes its peak memory beside its log.
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_PARTS := x4 x8 x8-1100
 SIGNOFF_CONFIGS := merlin_nlu merlin_nlu_eco1 merlin_nlu_eco2 merlin_nlu_x8 merlin_nlu_x8_1100
 
-.PHONY: signoff-x4 signoff-x8 signoff-x8-1100 $(SIGNOFF_CONFIGS:%=signoff-run-%) x8-power-report x8-1100-power-report
+.PHONY: signoff-x4 signoff-x8 signoff-x8-1100 $(SIGNOFF_CONFIGS:%=signoff-run-%) $(SIGNOFF_CONFIGS:%=release-run-%) x8-power-report x8-1100-power-report
 
 signoff:
 	rm -rf $(BUILD) $(ECO1) $(ECO2) $(X8) $(X8_CHECKS) $(X8_1100) $(X8_1100_CHECKS) $(SIGNOFF_LOGS)
@@ -285,6 +286,7 @@ signoff:
 		if test $$part = last; then cat $(SIGNOFF_LOGS)/last.log; else grep -E "^SIGNOFF |\*\*\*" $(SIGNOFF_LOGS)/$$part.log; fi; \
 		test "$$code" = 0 || status=1; \
 	done; \
+	cat $(SIGNOFF_LOGS)/*.memory; \
 	exit $$status
 
 signoff-x4:
@@ -304,10 +306,19 @@ signoff-x8-1100:
 	$(MAKE) -k signoff-run-merlin_nlu_x8_1100 x8-1100-checks x8-1100-check-floorplan x8-1100-views x8-1100-check-liberty \
 		x8-1100-netlist-benches x8-1100-hold-report x8-1100-power-report
 
-# one sign-off run at a time, with SIGNOFF_FLAGS (--record for a release)
+# one sign-off run a lane at a time, with SIGNOFF_FLAGS
+signoff_lane = $(if $(findstring _x8,$(1)),x8,x4)
+
 $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
 	mkdir -p $(SIGNOFF_LOGS)
-	flock $(SIGNOFF_LOGS)/signoff.lock signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*
+	flock $(SIGNOFF_LOGS)/signoff-$(call signoff_lane,$*).lock python3 scripts/peak_memory.py $(SIGNOFF_LOGS)/$*.memory \
+		signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*
+
+# a release run of one configuration on what make signoff built, recorded in runs/signoff.csv
+$(SIGNOFF_CONFIGS:%=release-run-%): release-run-%:
+	mkdir -p $(SIGNOFF_LOGS)
+	flock $(SIGNOFF_LOGS)/signoff-$(call signoff_lane,$*).lock python3 scripts/peak_memory.py $(SIGNOFF_LOGS)/$*.release.memory \
+		signoff run signoff/$*.toml -j 4 --release --record --out build/signoff/$*.release
 
 x8-power-report:
 	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8 POWER_DIR=$(X8_CHECKS)/power
