@@ -19,7 +19,9 @@ plan, the script and the gates. It found no wrong function either. S22
 comes from the eight-lane derivative's first whole sign-off run. X1
 onwards come from a review of the eight-lane derivative's plan by a
 reviewer with no part in it, and U1 to U8 from a review of its later change
-of unit order by another. The covering column says what ran, and where.
+of unit order by another. C1 to C14 come from a review of the bench's
+clock-ratio correction for the 1.1 GHz grade. The covering column says
+what ran, and where.
 
 Plan review
 -----------
@@ -833,3 +835,140 @@ specification, and none needed a change of the layout.
      - The row names every file that sets the period.
      - the files in ``constraints/x8_1100``, and the layout's placed
        timing at 0.909 ns
+
+Review of the bench's clock-ratio correction
+--------------------------------------------
+
+The grade's bench corrects two clock-ratio assumptions of the locked bench
+(run 043). A reviewer with no part in the correction read its first
+version against the interface specification (sections Gamma and beta,
+When in_ready is high, Configuration, and the ``CTRL`` and ``STATUS``
+registers), rebuilt the grade's sources with the same chain and bound a
+probe into the bench. It ran the ``ahb`` and ``commit`` runs at 0.909 and
+1.0 ns, the two listed faults at six periods (0.880, 0.909, 0.950, 1.002,
+1.054 and 1.100 ns), and a fault of its own and its proposed change over
+the 112 periods of the sweep. It ran no sign-off, netlist, other seed or
+other ``hclk`` phase. C1 to C5 are the two failing cases of run 039 and
+the two faults, which the first version handled correctly. The fixes of
+C6, C7, C9, C11 and C13 are in the correction as committed, and run 043
+and the grade's sign-off run cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``ahb`` run at 0.910 ns, step "LOAD cleared and set again": beat 0
+       of segment 16 is taken on the fifth rising ``clk`` edge after the
+       write of ``CTRL`` = 0 ends, which the interface allows, and the
+       locked bench flagged it.
+     - none, holds
+     - none needed
+     - the ``ahb`` runs of the sweep, 112 of 112 on both RTLs
+   * - C2
+     - ``ahb`` run at the six periods above 1.0 ns where the locked bench
+       failed, and the step with segment 10: the first beat is decided
+       3.57 to 4.39 ns after the clearing write, under the locked bench's
+       3.75 ns at some phases. The grade takes it on the fifth rising
+       ``clk`` edge after the write at every period, after the corrected
+       mark has ended. A run at exactly 0.909 ns (a copy with 100 fs
+       precision) passes too.
+     - none, holds
+     - none needed
+     - the sweep
+   * - C3
+     - ``commit`` run at 0.910 ns: block 3 reaches position 7 with 33 of
+       its rows left, and a position that is not reached still fails the
+       run.
+     - none, holds
+     - none needed
+     - the sweep
+   * - C4
+     - Fault "beat in the load window": the ``ahb`` run fails at every
+       period tried, first in a step that the correction leaves alone, and
+       6 to 16 beats fall under the corrected marks too.
+     - none, holds
+     - none needed
+     - sign-off's ``faults`` check
+   * - C5
+     - Fault "commit in an open row": the ``commit`` and ``ahb`` runs fail
+       at every period tried, first at block 1, position 0.
+     - none, holds
+     - none needed
+     - sign-off's ``faults`` check
+   * - C6
+     - The first version ended the mark on the ``hclk`` edge that ends the
+       clearing write, before the core can have seen the clear through its
+       synchronizer. A core that reopens without the synchronizer takes
+       beat 0 on the second ``clk`` edge and passed at all 112 periods,
+       where the locked bench failed it.
+     - moderate
+     - The mark ends on the third rising ``clk`` edge after that write,
+       and the interface specification now gives the earliest edge for a
+       beat (the fourth). The grade takes its first beat on the fifth.
+     - the sweep, and the third fault
+   * - C7
+     - The first version stopped the stream at the next position as soon
+       as a commit cleared, so positions 1 to 7 were committed in a stream
+       that had stood still for about 40 cycles with no GELU beat inside,
+       at every period, 1.0 ns included.
+     - serious
+     - After the shadow writes the held row goes on, and the stream stops
+       at the same position of the next row of the block. The reviewer
+       counted 3 to 6 GELU beats inside at each commit over the sweep.
+     - the sweep
+   * - C8
+     - In a stopped stream a stop row could be checked against two
+       generations, and the run alternates two register sets, so a core
+       that applied the commit inside that row could pass it (6 of 8 such
+       rows with the second fault).
+     - moderate
+     - the fix of C7, after which every stop row had one generation
+     - the sweep, the second fault
+   * - C9
+     - ``close_window`` ended the mark when its write returned, 1.25 ns
+       before the write ended (as in the locked bench).
+     - minor
+     - While the corrected rule is on, the mark ends only on the edge
+       that the correction gives.
+     - the ``ahb`` run
+   * - C10
+     - The mark is set again only when the bench reads the window open,
+       9 to 24 ns after the core opened it, and no check covers a new
+       request closing the input at the next row boundary (as in the
+       locked bench).
+     - minor
+     - none: the bench cannot know when the core sees the request
+     - nothing; listed
+   * - C11
+     - Both listed faults fail first in steps that the correction does
+       not touch, so they would pass a wrong correction.
+     - moderate
+     - A third fault (``tests/faults/reopen_before_sync.patch``) reopens
+       the input without the synchronizer. It passes the first version and
+       must fail the committed one.
+     - sign-off's ``faults`` check
+   * - C12
+     - The two new checks that the mark has ended after each clearing
+       sequence are not needed for the fix.
+     - minor
+     - kept, as checks of the bench's own mark
+     - the ``ahb`` run
+   * - C13
+     - The clearing write was recognised without its transfer type, so
+       an idle transfer to ``CTRL`` would have ended the mark.
+     - minor
+     - The write must be a NONSEQ or SEQ transfer.
+     - reading the patch
+   * - C14
+     - ECO 1's step with refused table writes keeps the old mark, because
+       the corrected rule starts later in the run. It holds, since no row
+       waits at the input there.
+     - minor
+     - none: the step is ECO 1's and holds
+     - the ``ahb`` run

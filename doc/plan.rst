@@ -1560,11 +1560,13 @@ Design and sources
        (``make x8-1100-sources``). The grade needs no RTL change of its own
        (below), so no register moves.
    * - Bench
-     - the derivative's bench with ``x8_1100/x8_1100_tb.patch``, which
-       changes only the instance's module name. Sign-off runs it at the
-       design description's ``clk`` of 0.909 ns with ``hclk`` at 2.5 ns,
-       so the crossings run at a clock ratio of 2.75 instead of 2.5
-       (Bench at 0.909 ns).
+     - the locked bench with the clock-ratio correction
+       (``tb/clock_ratio.patch``), then ECO 1's and the derivative's
+       bench patches and ``x8_1100/x8_1100_tb.patch``, which changes only
+       the instance's module name. Sign-off runs it at the design
+       description's ``clk`` of 0.909 ns with ``hclk`` at 2.5 ns, so the
+       crossings run at a clock ratio of 2.75 instead of 2.5 (Bench at
+       0.909 ns).
    * - Constraints
      - ``constraints/x8_1100/``: ``clk`` at 909 ps in ``func.sdc``, in
        the layout's ``implement.sdc`` and in the views' ``views.sdc``, the
@@ -1812,19 +1814,29 @@ Bench at 0.909 ns
 
 Sign-off runs the bench at the grade's period, where ``hclk`` is 2.75
 ``clk`` cycles instead of 2.5, so every crossing, commit, load window and
-reset of the bench meets a new pattern of clock edges. Nine of the eleven
-runs pass, the resets run included. Two fail on the grade and on release
-2.0's RTL alike (run 039): in the ``ahb`` run the bench marks the input
-open only when its two control writes have both ended, while the core may
-already take a beat once it has seen the first one, as the interface
-document allows, and in the ``commit`` run the fifty GELU rows of one
-block run out before its eighth commit, because each commit takes more
-``clk`` cycles at the shorter period. Both are timing assumptions of the
-bench that hold at 1.0 ns. The bench is kept as it is, and both runs stay
-as listed misses, with coverage and the mutant check, which need every run
-to pass. The comparison of run 038 runs every bench run on the grade and
-on release 2.0 at the same clocks, at 1.0 ns and at 0.909 ns, and the
-traces of the output ports are equal cycle for cycle in all 22 pairs.
+reset of the bench meets a new pattern of clock edges. The locked bench
+fails two runs there, on the grade and on release 2.0's RTL alike (run
+039). In the ``ahb`` run it marks the input open only when its two control
+writes have both ended, while the core may already take a beat once it
+has seen the first one, as the interface document allows. In the
+``commit`` run the fifty GELU rows of one block run out before its eighth
+commit, because each commit takes more ``clk`` cycles at the shorter
+period. Both are timing assumptions of the bench that hold at 1.0 ns.
+
+The grade's bench corrects both with one patch applied first in its chain
+(run 043). The ``ahb`` run ends its mark on the third ``clk`` edge after
+the clearing write, once the core can have seen the clear through its
+synchronizer, and the ``commit`` run holds the stream at the next beat
+position of its block while the next shadow set is written and then stops
+at that position of the following row. On both RTLs the two runs then pass
+at all 112 periods from 0.880 to 1.100 ns, and three deliberate faults show
+that they still catch a core that takes a beat inside its load window,
+applies a commit inside a row or reopens before its synchronizer. The locked bench
+stays as it is for releases 1.2 to 2.0, and the correction waits to join
+the lock. The comparison of runs 038 and 043 runs every bench run on the
+grade and on release 2.0 at the same clocks, at 1.0 ns and at 0.909 ns,
+and the traces of the output ports are equal cycle for cycle in all 22
+pairs.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

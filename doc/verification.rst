@@ -1366,10 +1366,25 @@ equivalent, where the main bench alone caught 28 of 30 with mutants 10 and
 -------------
 
 The grade ``merlin_nlu_x8_1100`` has release 2.0's RTL below its top, so it
-has no branch of its own to cover. Its bench is release 2.0's with one more
-patch that changes only the instance's module name, and sign-off runs it at
-the grade's ``clk`` of 0.909 ns, where ``hclk`` is 2.75 core cycles instead
-of 2.5.
+has no branch of its own to cover. Its bench is the locked bench with a
+correction of two clock-ratio assumptions (``tb/clock_ratio.patch``), then
+ECO 1's and the derivative's bench patches and the module name. Sign-off
+runs it at the grade's ``clk`` of 0.909 ns, where ``hclk`` is 2.75 core
+cycles instead of 2.5. The bench keeps time to 1 ps, so its half period is
+rounded and the runs go at 0.910 ns, within 0.2% of the grade's period.
+The sweep below covers 0.908 and 0.909 ns too.
+
+The correction changes two tests only (run 043). In the ``ahb`` run the
+mark that the input must be closed ends on the third rising ``clk`` edge
+after an OKAY write clearing ``LOAD`` has ended, instead of when the bus
+sequence returns, because the interface specification lets the core
+reopen once it has seen the clear through its two-flop synchronizer. In
+the ``commit`` run the stream waits at the next beat position of its
+block while the next shadow set is written, then stops at that position
+of the following row, so that each block lasts for its eight positions at
+any ratio of bus time to ``clk`` cycles and each commit meets beats in
+flight. The locked bench, which releases 1.2 to 2.0 keep, fails these two runs at
+some periods (run 039), so the correction is meant to join the lock.
 
 .. list-table::
    :header-rows: 1
@@ -1379,19 +1394,32 @@ of 2.5.
      - Checked by
    * - Is the grade release 2.0 at the ports?
      - ``make x8-1100-port-compare`` binds a trace of the output ports into
-       both tops and runs every bench run on both, at 1.0 ns and at 0.909
-       ns with the same seed. All 22 pairs of traces are equal cycle for
-       cycle (run 038). It fails on a copy of the grade with one reset
-       value changed, on a trace cut short and on an empty one.
+       both tops and runs every bench run on both, release 2.0's RTL with
+       the grade's bench chain, at 1.0 ns and at 0.909 ns with the same
+       seed. All 22 pairs of traces are equal cycle for cycle (runs 038
+       and 043). It fails on a copy of the grade with one reset value
+       changed, on a trace cut short and on an empty one. With
+       ``X8_1100_COMPARE_BENCH=locked`` release 2.0 runs its own bench,
+       and the nine runs that the correction leaves alone are equal at
+       both periods.
+   * - Does the corrected bench pass at every clock ratio?
+     - ``make x8-1100-bench-sweep`` runs the ``ahb`` and ``commit`` runs
+       of the main bench and of the two extra benches that run them, at
+       112 periods from 0.880 to 1.100 ns, on release 2.0's RTL and on
+       the grade's, before and after the correction. After it every run
+       passes and the two RTLs' port traces are equal at every period
+       (run 043). It fails if any run after the correction fails.
+   * - Do the corrected runs still catch a bad core?
+     - Three ``[[fault]]`` entries of the grade's sign-off configuration:
+       a core that takes a beat while its load window is open, one that
+       applies a commit while a row is open, and one whose input reopens
+       without the load request's synchronizer. Each turns ``bench`` from
+       passing to failing (run 043).
    * - Does the bench pass at 0.909 ns?
-     - Nine of eleven runs do, the resets run included, on the RTL and on
-       both netlists. The ``ahb`` and ``commit`` runs fail on release 2.0's
-       RTL too, because the bench waits on timing that holds only at the
-       1.0 ns clock ratio (run 039). Both stay in as listed misses.
+     - All eleven runs, on the RTL and on both netlists (run 043).
    * - Coverage and mutants
-     - not measured: sign-off runs them only when every bench run passes.
-       The RTL below the top is release 2.0's, whose figures are in the
-       derivative's section above.
+     - Sign-off's coverage and mutant checks on the grade's sources
+       (run 043).
    * - Extra benches
      - at 0.909 ns on both netlists (``make x8-1100-netlist-benches``): 18
        of 22 runs pass, and the memory-clock bench's ``ahb`` run and the

@@ -457,3 +457,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,653 (grade)
      - SIGNOFF PASS for four configurations, SIGNOFF OPEN for the grade (the bench runs of run 039 pending); released line to the digit, seven sums; 227 minutes
+   * - 043
+     - 88a072e, 16f45d7
+     - the grade's bench correction: sweep of 112 periods on both RTLs, port comparison, three faults, the review's fixes; peak memory of the 4-lane and grade sign-off runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ahb and commit pass at 112 of 112 periods on both RTLs after the correction (64 and 78 before); 22 of 22 port traces equal; every fault fails the bench; 4-lane sign-off run peaks at 15.9 GB
