@@ -314,11 +314,12 @@ $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
 	flock $(SIGNOFF_LOGS)/signoff-$(call signoff_lane,$*).lock python3 scripts/peak_memory.py $(SIGNOFF_LOGS)/$*.memory \
 		signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$*
 
-# a release run of one configuration on what make signoff built, recorded in runs/signoff.csv
+# A release run of one configuration on what make signoff built. It compares the figures with
+# runs/signoff.csv, so a --record run that renews them must be a run of its own (SIGNOFF_FLAGS=--record).
 $(SIGNOFF_CONFIGS:%=release-run-%): release-run-%:
 	mkdir -p $(SIGNOFF_LOGS)
 	flock $(SIGNOFF_LOGS)/signoff-$(call signoff_lane,$*).lock python3 scripts/peak_memory.py $(SIGNOFF_LOGS)/$*.release.memory \
-		signoff run signoff/$*.toml -j 4 --release --record --out build/signoff/$*.release
+		signoff run signoff/$*.toml -j 4 --release --out build/signoff/$*.release
 
 x8-power-report:
 	$(MAKE) power-report POWER_SIGNOFF=build/signoff/merlin_nlu_x8 POWER_DIR=$(X8_CHECKS)/power
