@@ -705,7 +705,8 @@ and so are the function, the registers and the cycle counts (287, 151 and
 floorplan, its bus routing and its residual delay. Only the module name
 differs, so a library can hold both macros. ``ID`` reads 0x4E4C_5508, as
 in release 2.0. The figures below come from the grade's release candidate
-(run 041), which make signoff rebuilds from the same commit.
+(run 041), which make signoff rebuilt to the digit at the release commit
+16f45d7 (run 044).
 
 The pin file that ``make x8-1100-views`` writes equals release 2.0's apart
 from the design name (``make x8-1100-check-pin-file``, 358 pins), and the

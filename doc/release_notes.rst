@@ -3,8 +3,7 @@ Merlin-NLU release notes
 
 Merlin-NLU has been released as the 4-lane block ``merlin_nlu`` (releases
 1.0 to 1.4) and as the eight-lane block ``merlin_nlu_x8`` (release 2.0).
-Release 2.1, the eight-lane block's 1.1 GHz grade, is built but not signed
-off.
+Release 2.1 is the eight-lane block's 1.1 GHz grade ``merlin_nlu_x8_1100``.
 Releases 1.3 and 1.4 are metal-only changes (ECO 1 and ECO 2) of release
 1.2's routed database, so make must keep rebuilding that database to the
 digit. Run numbers refer to the records in ``runs/``.
@@ -15,7 +14,7 @@ Release 2.1
 Release 2.1 is the 1.1 GHz grade ``merlin_nlu_x8_1100``: release 2.0's
 function, ports, cycle behaviour and outline at a ``clk`` period of 0.909
 ns, so the top can take either macro into the same column of four. It is
-not signed off.
+signed off at commit 16f45d7 (run 044).
 
 Design
 ~~~~~~
@@ -42,8 +41,9 @@ all fixed in the specification without a change of the layout.
 Results
 ~~~~~~~
 
-The release candidate of run 041 (commit 1cd65c8, DEF md5 d03f23c5...),
-which make signoff rebuilt to the digit in run 042:
+Release 2.1 is run 041's release candidate (DEF md5 d03f23c5...), which
+make signoff rebuilt to the digit at the release commit 16f45d7 (run 044).
+Its sign-off run there gave the same figures as run 041:
 
 * setup at 0.909 ns +14.9 / +166.4 / +230.7 ps at SS / TT / FF in
   ``func``, +58.9 / +195.4 / +268.1 ps in ``shift``; hold +23.8 / +17.3 /
@@ -62,26 +62,46 @@ which make signoff rebuilt to the digit in run 042:
 * 287, 151 and 128 cycles a row and a GELU latency of 11 on the workload;
   DRC 0, LVS pass, routing clean
 * on the RTL, the output ports of the grade and release 2.0 agree cycle for
-  cycle on all eleven bench runs at 1.0 ns and at 0.909 ns (run 038)
+  cycle on all eleven bench runs at 1.0 ns and at 0.909 ns (runs 038 and
+  043)
+* all eleven bench runs at 0.909 ns on the RTL and 22 of 22 on the two
+  netlists, and the extra benches 22 of 22 on the netlists; coverage 99.8%
+  of lines and 99.2% of branches; 29 of 30 mutants and 20 of 20 in control
+  logic, as release 2.0, with mutant 3 the survivor (run 044); at the
+  release bars, where the extra benches do not count, 27 of 30 (90.0%),
+  one fewer than release 2.0, because the proof that mutant 3 is
+  equivalent did not finish
 
-Why it is not signed off
-~~~~~~~~~~~~~~~~~~~~~~~~
+The bench's correction
+~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off runs the locked bench at the grade's period, and two of its
-eleven runs fail there, on release 2.0's RTL exactly as on the grade's
-(run 039). In the ``ahb`` run the bench writes ``CTRL`` twice back to
-back, clearing and setting ``LOAD``, and marks the input open only when
+Sign-off runs the bench at the grade's period, and two of the locked
+bench's eleven runs fail there, on release 2.0's RTL exactly as on the
+grade's (run 039). In the ``ahb`` run the bench writes ``CTRL`` twice back
+to back, clearing and setting ``LOAD``, and marks the input open only when
 both writes have ended, while the core may take a beat as soon as it has
-seen the clear, as the interface document's load window allows. At 0.909
-ns the core sees it one ``clk`` edge sooner and takes the beat 0.25 ns
-before the bench expects it. The same race fails at some periods above 1.0
+seen the clear through its synchronizer, as the interface document's load
+window allows. The same race fails at six periods between 1.002 and 1.054
 ns too. In the ``commit`` run each of eight commits costs about 80 ns of
 bus traffic, which is 88 ``clk`` cycles at 0.909 ns instead of 80, so the
 fifty GELU rows of the run's third block are gone before its eighth
-commit, below about 0.95 ns. Both runs, the same runs on the netlists, and
-coverage and the mutant check, which need every run to pass, stand in
-``signoff/pending``. The bench is kept as it is, and the two runs stay in
-as listed misses until the bench itself is corrected.
+commit, below about 0.95 ns.
+
+The grade's bench therefore starts from the locked bench with a
+correction of its own (``tb/clock_ratio.patch``, run 043), ahead of ECO
+1's and the derivative's bench patches and the module name. The ``ahb``
+run ends its mark on the third ``clk`` edge after the clearing write, and
+the ``commit`` run holds the stream at the next position while the next
+set is written and then stops at that position of the following row. Both
+runs then pass at 112 periods from 0.880 to 1.100 ns, on the grade and on
+release 2.0's RTL, and the output ports of the two designs agree cycle for
+cycle on every run. Three deliberate faults show that the corrected runs
+still fail a core that takes a beat inside its load window, applies a
+commit inside a row or reopens before its synchronizer. A reviewer with
+no part in the correction worked both failing cases and the faults
+through it, and its cases C1 to C14 are in the design review. The locked
+bench, which releases 1.2 to 2.0 keep, is unchanged, and the correction
+waits to join the lock.
 
 Release 2.0
 -----------

@@ -1416,15 +1416,22 @@ some periods (run 039), so the correction is meant to join the lock.
        without the load request's synchronizer. Each turns ``bench`` from
        passing to failing (run 043).
    * - Does the bench pass at 0.909 ns?
-     - All eleven runs, on the RTL and on both netlists (run 043).
+     - All eleven runs on the RTL, and 22 of 22 on the synthesized and
+       routed netlists from four start states each (run 044).
    * - Coverage and mutants
-     - Sign-off's coverage and mutant checks on the grade's sources
-       (run 043).
+     - 99.8% of lines and 99.2% of branches, 29 of 30 mutants and 20 of 20
+       in control logic, as release 2.0, with mutant 3 the survivor. The
+       main bench alone catches 27 of 30, and the assertion bench catches
+       mutants 10 and 14 (run 044). At the release bars that is one fewer
+       than release 2.0's 28, whose release run proved mutant 3
+       equivalent. The same proof did not finish in the grade's release
+       run.
    * - Extra benches
-     - at 0.909 ns on both netlists (``make x8-1100-netlist-benches``): 18
-       of 22 runs pass, and the memory-clock bench's ``ahb`` run and the
-       copy bench's ``commit`` run fail on both netlists as the main bench
-       does (run 040)
+     - at 0.909 ns on both netlists (``make x8-1100-netlist-benches``): 22
+       of 22 runs pass (run 044). The memory-clock bench's ``ahb`` run and
+       the copy bench's ``commit`` run, which failed there in run 040, bind
+       their checkers into the main bench's two corrected runs, so the
+       correction reaches them with no change of their own.
    * - Full scan, scan shift, four-state runs
      - ``make x8-1100-checks`` on the release candidate: 32 chains, every
        flop but the four reset synchronizer flops on them, shift through

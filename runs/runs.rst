@@ -467,3 +467,13 @@ One line for each run that decided something. Slack figures are for
      -
      -
      - ahb and commit pass at 112 of 112 periods on both RTLs after the correction (64 and 78 before); 22 of 22 port traces equal; every fault fails the bench; 4-lane sign-off run peaks at 15.9 GB
+   * - 044
+     - 16f45d7
+     - GDS of releases 1.2, 1.3, 1.4, 2.0 and the grade, whole sign-off of all five, own checks, views (make signoff, clean clone beside the lock); the grade's --release run and its --record run
+     - +14.9 (grade at 0.909 ns)
+     - 0
+     - +11.0 (grade)
+     - 0
+     - 0
+     - 13,653 (grade)
+     - SIGNOFF PASS for all five, the grade on the corrected bench (coverage 99.8% and 99.2%, mutants 29 of 30 and 20 of 20, three faults caught); released line to the digit, seven sums; peaks 12.6 to 15.7 GB; 162 minutes; the grade's release bars pass (mutants 27 of 30 by the main bench, mutant 3 unproved), its record unchanged
