@@ -158,10 +158,9 @@ ci-flow: check-floorplan early
 # The test command of CI: the model's tables and the cases, the patched copies of the sources, then six parts
 # side by side, each in a log of its own that is printed when all are done, and last the released line's
 # netlists. Each design has a bench part and a flow part, and the flow part runs beside the longer bench part.
-# 4 lanes, bench: the unit benches, sign-off of the sources and the bench of release 1.2 with coverage and
-# mutants and of ECO 1, whose patches must apply, and the configuration of ECO 2.
-# 4 lanes, flow: the netlists of release 1.2 and ECO 1, the flow through placement with its checks, equivalence
-# of the placed netlist, scan shift and the four-state run.
+# 4 lanes, bench: the unit benches and sign-off of the sources and the patched bench with coverage and mutants.
+# 4 lanes, flow: the netlist, the flow through placement with its checks, equivalence of the placed netlist,
+# scan shift and the four-state run.
 # 8 lanes and 1.1 GHz, bench: sign-off of the sources and bench with coverage and mutants.
 # 8 lanes and 1.1 GHz, flow: the flow through placement with the floorplan check and the early sign-off run,
 # and equivalence of the placed netlist.
@@ -180,7 +179,7 @@ ci: tools-check
 	diff -r -x README.rst build/cases tests/cases
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	$(MAKE) eco1-sources x8-sources x8-1100-sources
+	$(MAKE) x4-sources x8-sources x8-1100-sources
 	for part in $(CI_PARTS); do \
 		{ $(MAKE) ci-$$part; echo $$? > $(CI_LOGS)/$$part.exit; } > $(CI_LOGS)/$$part.log 2>&1 & \
 	done; \
@@ -197,11 +196,9 @@ ci-x4-bench:
 	mkdir -p build/unit build/unit-fabric
 	$(MAKE) -j 4 unit unit-fabric UNIT_BUILD=$(CURDIR)/build/unit FABRIC_BUILD=$(CURDIR)/build/unit-fabric
 	signoff run signoff/merlin_nlu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	signoff run signoff/merlin_nlu_eco1.toml -j 4 --only lock,design,bench --out build/signoff/ci-eco1
-	signoff validate signoff/merlin_nlu_eco2.toml
 
 ci-x4-flow:
-	$(MAKE) synth eco1-synth
+	$(MAKE) synth
 	$(MAKE) ci-flow
 	$(MAKE) equivalence scan-shift xprop
 
@@ -219,7 +216,7 @@ ci-x8-1100-flow:
 
 # one design's parts of CI, one after the other
 ci-x4:
-	$(MAKE) eco1-sources
+	$(MAKE) x4-sources
 	$(MAKE) ci-x4-bench ci-x4-flow
 
 ci-x8:
@@ -230,10 +227,8 @@ ci-x8-1100:
 	$(MAKE) x8-1100-sources
 	$(MAKE) ci-x8-1100-bench ci-x8-1100-flow
 
-# The released line, which make must rebuild to the digit: release 1.2's synthesized netlist and routed DEF,
-# ECO 1's reference netlist, the routed DEFs of releases 1.3 and 1.4, and release 2.0's synthesized netlist and
-# routed DEF. The 4-lane DEF sums are run 023's, the 4-lane netlist sums come from a rebuild of its sources in
-# run 027, and release 2.0's sums are run 036's.
+# The released line, which make must rebuild to the digit: the synthesized netlist and the routed DEF of each
+# of the three released blocks, as the last release run built them.
 RELEASED_SUMS := signoff/released.md5
 
 .PHONY: released-check released-check-netlists
@@ -244,15 +239,13 @@ released-check:
 	md5sum -c $(RELEASED_SUMS)
 
 # the three netlists alone, for CI, which routes nothing
-released-check-netlists: synth eco1-synth x8-synth
+released-check-netlists: synth x8-synth x8-1100-synth
 	for file in $$(awk '/ build\/.*\/synth\// { print $$2 }' $(RELEASED_SUMS)); do echo "$$file: $$(head -1 $$file)"; done
 	grep " build/.*/synth/" $(RELEASED_SUMS) | md5sum -c -
 
-# Sign-off from a clean checkout, in three parts side by side, each with its log in build/signoff-logs. The
-# 4-lane part builds every stage afresh to GDS, ECO 1 on that database and ECO 2 on ECO 1's, then runs the
-# sign-off command and the project's own checks for release 1.2, ECO 1 and ECO 2 in turn. The derivative's part
-# builds it to GDS, then signs it off and runs its checks and views. The grade's part does the same for the
-# 1.1 GHz grade, with its hold report. Once all three have ended, the released line's md5 sums are compared and
+# Sign-off from a clean checkout, in three parts side by side, each with its log in build/signoff-logs. Each
+# part builds its block afresh to GDS, then runs the sign-off command, the project's own checks and the views
+# with their checks, and the grade's part adds its hold report. Once all three have ended, the released line's md5 sums are compared and
 # the grade's views are checked. These checks hold the grade's pin file to release 2.0's, which the derivative's
 # part writes, so they wait for it. A part whose build fails ends there. Every check runs even when another
 # fails, the recipe fails if any did, and the end of the output gives each part's verdicts and failed targets.
@@ -260,17 +253,17 @@ released-check-netlists: synth eco1-synth x8-synth
 # The three layouts are built side by side at the pinned thread counts, on which the released DEFs depend. Where
 # detailed routes (8 threads each) overlap, up to 20 threads share the 15 cores for a few minutes, which slows
 # the builds but changes no result. A whole sign-off run peaks at about 16 GB on the 4-lane layout and 20 GB on
-# an eight-lane one (run 043), so one run of each lane may overlap within the machine's 47 GB with a fifth to
-# spare. The 4-lane runs take turns through one lock and the eight-lane runs through another, and each run
-# writes its peak memory beside its log.
+# an eight-lane one (run 043), so two runs may overlap within the machine's 47 GB. Release 2.0's run has a lock
+# of its own, and the 4-lane block and the grade take turns through another, so that the two eight-lane runs
+# overlap only in the second half of release 2.0's. Each run writes its peak memory beside its log.
 SIGNOFF_LOGS := $(CURDIR)/build/signoff-logs
 SIGNOFF_PARTS := x4 x8 x8-1100
-SIGNOFF_CONFIGS := merlin_nlu merlin_nlu_eco1 merlin_nlu_eco2 merlin_nlu_x8 merlin_nlu_x8_1100
+SIGNOFF_CONFIGS := merlin_nlu merlin_nlu_x8 merlin_nlu_x8_1100
 
 .PHONY: signoff-x4 signoff-x8 signoff-x8-1100 $(SIGNOFF_CONFIGS:%=signoff-run-%) $(SIGNOFF_CONFIGS:%=release-run-%) x8-power-report x8-1100-power-report
 
 signoff:
-	rm -rf $(BUILD) $(ECO1) $(ECO2) $(X8) $(X8_CHECKS) $(X8_1100) $(X8_1100_CHECKS) $(SIGNOFF_LOGS)
+	rm -rf $(BUILD) $(X4) $(X8) $(X8_CHECKS) $(X8_1100) $(X8_1100_CHECKS) $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS); \
 	start=$$(date +%s); \
 	for part in $(SIGNOFF_PARTS); do \
@@ -290,11 +283,9 @@ signoff:
 	exit $$status
 
 signoff-x4:
+	$(MAKE) x4-sources
 	$(MAKE) gds
-	$(MAKE) eco1
-	$(MAKE) eco2
-	$(MAKE) -k signoff-run-merlin_nlu checks check-floorplan views check-liberty check-views hold-report power-report \
-		signoff-run-merlin_nlu_eco1 eco1-checks signoff-run-merlin_nlu_eco2 eco2-checks
+	$(MAKE) -k signoff-run-merlin_nlu checks check-floorplan views check-liberty check-views hold-report power-report
 
 signoff-x8:
 	$(MAKE) x8-gds
@@ -307,7 +298,7 @@ signoff-x8-1100:
 		x8-1100-netlist-benches x8-1100-hold-report x8-1100-power-report
 
 # one sign-off run a lane at a time, with SIGNOFF_FLAGS
-signoff_lane = $(if $(findstring _x8,$(1)),x8,x4)
+signoff_lane = $(if $(filter merlin_nlu_x8,$(1)),x8,x4-x8-1100)
 
 $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -351,9 +342,23 @@ power-report:
 clean-flow:
 	rm -rf $(BUILD)
 
-# ECO 1 on the routed database of release 1.2, and ECO 2 on that of ECO 1
-include eco/eco1.mk
-include eco/eco2.mk
+# The 4-lane bench: the locked bench with the checks of the TABLE flag, in a copy. A hunk that does not apply
+# exactly fails the build.
+X4 := $(CURDIR)/build/x4
+X4_SRC := $(X4)/src
+X4_PATCHES := eco/eco1_tb.patch
+
+.PHONY: x4-sources
+
+x4-sources: $(X4)/sources.sum
+
+$(X4)/sources.sum: FORCE
+	mkdir -p $(X4)
+	cat $(X4_PATCHES) tb/*.sv | md5sum > $@.new
+	if cmp -s $@.new $@ && test -d $(X4_SRC); then rm $@.new; else \
+		rm -rf $(X4_SRC) $@ && mkdir -p $(X4_SRC)/tb && cp tb/*.sv $(X4_SRC)/tb/ && \
+		for patch in $(X4_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(X4_SRC) -i $(CURDIR)/$$patch || exit 1; done && \
+		mv $@.new $@; fi
 
 # the eight-lane derivative
 include x8/sources.mk

@@ -54,7 +54,7 @@
   "bench": {
     "top": "merlin_nlu_tb",
     "files": [
-      "tb/merlin_nlu_tb.sv"
+      "build/x4/src/tb/merlin_nlu_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -107,13 +107,13 @@ reason = "The slave decodes only HTRANS[1], because it treats SEQ as NONSEQ and 
 # which the main bench may not do, so they run as a second bench of the same top.
 [[extra_bench]]
 top = "merlin_nlu_tb"
-files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
+files = ["build/x4/src/tb/merlin_nlu_tb.sv", "tb/merlin_nlu_assertions.sv"]
 plusargs = ["+test=resets"]
 
 # A checker bound into every memory macro holds its gated clocks to its requests, on the runs that use the memories most.
 [[extra_bench]]
 top = "merlin_nlu_tb"
-files = ["tb/merlin_nlu_tb.sv", "tb/merlin_nlu_memory_clocks.sv"]
+files = ["build/x4/src/tb/merlin_nlu_tb.sv", "tb/merlin_nlu_memory_clocks.sv"]
 plusargs = ["+test=workload", "+test=softmax", "+test=layernorm", "+test=mixed", "+test=ahb", "+test=resets"]
 
 # Power on the workload at TT. macro_power_mw is the memory model's own power plus the 2.5 mW a memory

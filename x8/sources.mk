@@ -3,7 +3,7 @@
 
 X8 := $(CURDIR)/build/x8
 X8_SRC := $(X8)/src
-X8_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch x8/x8_tb.patch
+X8_PATCHES := eco/eco1_tb.patch x8/x8_tb.patch
 X8_TOP := rtl/x8/merlin_nlu_x8.sv
 X8_RTL = $(patsubst rtl/%,$(X8_SRC)/rtl/%,$(RTL_FILES)) $(X8_TOP)
 
