@@ -1,7 +1,7 @@
 // The input port frames the stream into rows, takes each row's mode from its
 // first beat and closes the row at in_last or at the programmed length. It
-// decides on a row before taking its first beat, so in_ready comes from a flop
-// and no beat ever waits inside the block. With four lanes each beat leaves the
+// decides on a row before taking its first beat, so in_ready comes from a flop,
+// masked by the reset, and no beat ever waits inside the block. With four lanes each beat leaves the
 // arrival register as two half-beats on consecutive cycles.
 module nlu_in_port
   import nlu_pkg::*;
@@ -67,6 +67,11 @@ module nlu_in_port
   logic buffered;
   logic alloc;
 
+  // The ready flop clears only on the edge after the reset is asserted, so the
+  // reset also masks the port, and no beat is taken on that edge.
+  logic ready_reg;
+
+  assign in_ready = ready_reg & rst_n;
   assign take = in_valid & in_ready;
   assign first = !row_open;
   assign mode = row_open ? row_mode : in_mode;
@@ -178,7 +183,7 @@ module nlu_in_port
   // framing and control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      ready_reg <= 1'b0;
       row_open <= 1'b0;
       row_mode <= MODE_SOFTMAX;
       row_count <= '0;
@@ -189,7 +194,7 @@ module nlu_in_port
       mode_error <= 1'b0;
       core_idle <= 1'b0;
     end else begin
-      in_ready <= ready_next;
+      ready_reg <= ready_next;
       row_open <= row_open_next;
       row_mode <= row_mode_next;
       busy <= busy_next;

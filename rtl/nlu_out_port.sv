@@ -126,6 +126,11 @@ module nlu_out_port
   // A stored beat implies a full head, so the head loads from the store
   // exactly when the store holds any. Only the load enable waits for out_ready.
   assign stored_any = (stored != '0);
+  // The valid flop clears only on the edge after the reset is asserted, so the
+  // reset also masks the port, and no beat leaves on that edge.
+  logic valid_reg;
+
+  assign out_valid = valid_reg & rst_n;
   assign pop = out_valid & out_ready;
   assign head_free = !out_valid | pop;
   assign from_store = head_free & stored_any;
@@ -187,11 +192,11 @@ module nlu_out_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
+      valid_reg <= 1'b0;
       out_last <= 1'b0;
     end else begin
       if (head_free) begin
-        out_valid <= stored_any | push;
+        valid_reg <= stored_any | push;
       end
       if (head_load) begin
         out_last <= stored_any ? store_head_last : push_last;
