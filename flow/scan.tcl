@@ -20,12 +20,30 @@ proc net_source {net} {
   return ""
 }
 
-# The single flop that a flop's output feeds on its D pin, through at most one buffer or inverter, or ""
+# A load that only carries a scan chain: a scan input, a scan output buffer, or a buffer or inverter that
+# leads to nothing else
+proc scan_load {iterm} {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$inst getName]]} { return 1 }
+  if {![is_buffer_or_inverter $inst]} { return 0 }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} { return 0 }
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![scan_load $load]} { return 0 }
+  }
+  return 1
+}
+
+# The single flop that a flop's output feeds on its D pin, through at most one buffer or inverter, or "".
+# Scan links are left out, so a flop keeps its follower once the chains are stitched.
 proc follower {flop} {
   set net [[$flop findITerm QN] getNet]
   for {set hop 0} {$hop < 2} {incr hop} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![scan_load $iterm] ? $iterm : [continue]} }]
     if {[llength $loads] != 1} { return "" }
     set load [lindex $loads 0]
     set inst [$load getInst]
