@@ -23,11 +23,11 @@ LAYOUT_DB ?= $(firstword $(wildcard $(LAYOUT_STAGES:%=$(CHECKS_RESULTS)/%.odb)) 
 POPPY_SIM = timeout 1200 $(POPPY) sim --seed 1 --threads 4
 LAYPNR_RUN = timeout 1800 $(LAYPNR) -threads 4 -exit
 
-.PHONY: checks full-scan scan-shift xprop clock-report vt-share netlist-benches layout-netlist FORCE_CHECKS
+.PHONY: checks full-scan sync-pairs scan-shift xprop clock-report vt-share netlist-benches layout-netlist FORCE_CHECKS
 
 # every check on the latest layout, the four-state run on the RTL and on the layout netlist, and the
 # extra benches on both netlists
-checks: full-scan scan-shift xprop clock-report vt-share netlist-benches
+checks: full-scan sync-pairs scan-shift xprop clock-report vt-share netlist-benches
 	$(MAKE) xprop XPROP_NETLIST=$(LAYOUT_NETLIST)
 
 # netlist of the layout database
@@ -59,6 +59,14 @@ $(SCAN_CHAINS): FORCE_CHECKS
 	CHAINS_DB=$(LAYOUT_DB) CHAINS_FILE=$@.tmp $(LAYPNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 || \
 		(tail -5 $(@D)/scan_chains.log; false)
 	mv $@.tmp $@
+
+# Every synchronizer's first stage on a chain is directly followed by its own second stage
+SYNC_PAIRS_REPORT := $(CHECKS_BUILD)/scan/sync_pairs.txt
+
+sync-pairs: $(LAYOUT_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(dir $(SYNC_PAIRS_REPORT))
+	python3 scripts/check_sync_pairs.py --netlist $(LAYOUT_NETLIST) --chains $(SCAN_CHAINS) --report $(SYNC_PAIRS_REPORT)
+	tail -1 $(SYNC_PAIRS_REPORT)
 
 # Full scan: every flop of the layout netlist on a chain of the description, but unused spare flops and
 # the reset synchronizers. FULL_SCAN_MISS names flops that are known to be off the chains, and the check
@@ -173,7 +181,8 @@ NETBENCH_PERIOD_NS ?= 1.0
 NETBENCH_NETLIST_synth = $(SYNTH_NETLIST)
 NETBENCH_NETLIST_layout = $(LAYOUT_NETLIST)
 
-# one line a run: bench number, top, files and plusargs, separated by tabs
+# One line a run: bench number, top, files and plusargs, separated by tabs. Each bench's defines, a list of
+# NAME=VALUE or a table, go to benchNUMBER.defines in the folder given second, as the simulator's options.
 define EXTRA_BENCH_RUNS
 import sys, tomllib
 with open(sys.argv[1], "rb") as config:
@@ -181,6 +190,11 @@ with open(sys.argv[1], "rb") as config:
 if not benches:
     sys.exit(f"no extra bench in {sys.argv[1]}")
 for number, bench in enumerate(benches, 1):
+    defines = bench.get("defines", [])
+    if isinstance(defines, dict):
+        defines = [f"{name}={value}" for name, value in defines.items()]
+    with open(f"{sys.argv[2]}/bench{number}.defines", "w") as listing:
+        listing.write(" ".join(f"+define+{define}" for define in defines) + "\n")
     for plusargs in bench.get("plusargs", [""]):
         print(number, bench["top"], " ".join(bench["files"]), plusargs, sep="\t")
 endef
@@ -200,7 +214,7 @@ netlist-benches-synth netlist-benches-layout: netlist-benches-%: $(CELL_LIST)
 	mkdir -p $(NETBENCH_DIR)/$*
 	test -f $(NETBENCH_NETLIST_$*)
 	test -n "$(strip $(RTL_FILES))"
-	python3 -c "$$EXTRA_BENCH_RUNS" $(EXTRA_BENCH_CONFIG) > $(NETBENCH_DIR)/$*/runs.txt
+	python3 -c "$$EXTRA_BENCH_RUNS" $(EXTRA_BENCH_CONFIG) $(NETBENCH_DIR)/$* > $(NETBENCH_DIR)/$*/runs.txt
 
 	@status=0; \
 	for number in $$(cut -f1 $(NETBENCH_DIR)/$*/runs.txt | uniq); do \
@@ -225,9 +239,10 @@ netlist-benches-synth netlist-benches-layout: netlist-benches-%: $(CELL_LIST)
 	while IFS="$$(printf '\t')" read -r number top files plusargs; do \
 		name=$$(printf 'bench%s_%s' $$number "$$plusargs" | tr -cs 'A-Za-z0-9' '_'); \
 		log=$(NETBENCH_DIR)/$*/$$name.log; \
+		defines=$$(cat $(NETBENCH_DIR)/$*/bench$$number.defines); \
 		start=$$(date +%s); \
 		$(POPPY_SIM) -nospecify -f $(CELL_LIST) models/fakeregfile_128x64.v $(NETBENCH_NETLIST_$*) $$files --top $$top \
-			$$plusargs +period_ns=$(NETBENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+			$$defines $$plusargs +period_ns=$(NETBENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
 		code=$$?; \
 		seconds=$$(( $$(date +%s) - start )); \
 		dropped=$$(sed -n -e 's/.*the target of this bind does not exist.*/1/p' \
