@@ -22,7 +22,7 @@ X8_CHECKS_SETTINGS = CHECKS_TOP=merlin_nlu_x8 CHECKS_SCAN_CHAINS=32 CHECKS_FLOW=
 x8-checks: x8-sources
 	@echo "x8-checks: layout database $(X8_CHECKS_DB)"
 	status=0; \
-	$(MAKE) -k full-scan scan-shift clock-report vt-share xprop $(X8_CHECKS_SETTINGS) XPROP_RTL="$(X8_RTL)" \
+	$(MAKE) -k full-scan sync-pairs scan-shift clock-report vt-share xprop $(X8_CHECKS_SETTINGS) XPROP_RTL="$(X8_RTL)" \
 		XPROP_CELLS="$(addprefix $(CELL_MODELS)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)" || status=1; \
 	$(MAKE) xprop $(X8_CHECKS_SETTINGS) XPROP_NETLIST=$(X8_CHECKS)/layout/merlin_nlu_x8.v || status=1; \
 	exit $$status

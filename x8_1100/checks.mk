@@ -27,7 +27,7 @@ X8_1100_XPROP_RTL = XPROP_RTL="$(X8_1100_RTL)" XPROP_CELLS="$(addprefix $(CELL_M
 x8-1100-checks: x8-1100-sources
 	@echo "x8-1100-checks: layout database $(X8_1100_CHECKS_DB)"
 	status=0; \
-	$(MAKE) -k full-scan scan-shift clock-report vt-share $(X8_1100_CHECKS_SETTINGS) || status=1; \
+	$(MAKE) -k full-scan sync-pairs scan-shift clock-report vt-share $(X8_1100_CHECKS_SETTINGS) || status=1; \
 	$(MAKE) xprop $(X8_1100_CHECKS_SETTINGS) CHECKS_TOP=merlin_nlu_x8_1100 $(X8_1100_XPROP_RTL) || status=1; \
 	$(MAKE) xprop $(X8_1100_CHECKS_SETTINGS) XPROP_NETLIST=$(X8_1100_CHECKS)/layout/$(X8_1100_CHECKS_TOP).v || status=1; \
 	exit $$status
