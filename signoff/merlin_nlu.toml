@@ -116,6 +116,11 @@ top = "merlin_nlu_tb"
 files = ["build/x4/src/tb/merlin_nlu_tb.sv", "tb/merlin_nlu_memory_clocks.sv"]
 plusargs = ["+test=workload", "+test=softmax", "+test=layernorm", "+test=mixed", "+test=ahb", "+test=resets"]
 
+# Core resets alone in a GELU stream at ten phases of clk, with in_ready and out_valid low from the edge after the entry edge.
+[[extra_bench]]
+top = "nlu_reset_entry_tb"
+files = ["tests/reset_entry_tb.sv"]
+
 # Power on the workload at TT. macro_power_mw is the memory model's own power plus the 2.5 mW a memory
 # that the limits add for IR drop, so 40 mW leaves the eight macros 20 mW, 2.5 mW each, of their own.
 [[goal]]

@@ -130,3 +130,9 @@ plusargs = ["+test=commit", "+test=resets"]
 top = "nlu_sum_reset_tb"
 files = ["tests/x8/sum_reset_tb.sv"]
 plusargs = ["+reset=functional", "+reset=scan"]
+
+# Core resets alone in a GELU stream at ten phases of clk, with in_ready and out_valid low from the edge after the entry edge.
+[[extra_bench]]
+top = "nlu_reset_entry_tb"
+files = ["tests/reset_entry_tb.sv"]
+defines = ["TOP_MODULE=merlin_nlu_x8", "SCAN_CHAINS=32"]

@@ -131,6 +131,12 @@ top = "nlu_sum_reset_tb"
 files = ["build/x8_1100/src/tests/sum_reset_tb.sv"]
 plusargs = ["+reset=functional", "+reset=scan"]
 
+# Core resets alone in a GELU stream at ten phases of clk, with in_ready and out_valid low from the edge after the entry edge.
+[[extra_bench]]
+top = "nlu_reset_entry_tb"
+files = ["tests/reset_entry_tb.sv"]
+defines = ["TOP_MODULE=merlin_nlu_x8_1100", "SCAN_CHAINS=32"]
+
 # The bench's clock-ratio correction must still catch a core that breaks the rules it touches.
 [[fault]]
 patch = "tests/faults/beat_in_load_window.patch"
