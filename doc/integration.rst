@@ -142,6 +142,11 @@ Clocks
      - south edge, just west of ``clk``
      - small tree near the south edge, measured
 
+Either clock may run at any lower frequency, at any ratio and phase to the
+other. Where ``clk`` then runs slower than ``hclk``, ``hrst_n`` must be held
+low for at least 8 ``clk`` cycles rather than 8 ``hclk`` cycles, alone or
+together with ``rst_n`` (see Resets).
+
 The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
 with a known internal delay and balance the four copies against each other
@@ -203,7 +208,8 @@ length, and they are released in either order. The core then waits with
 alone keeps the committed configuration, gamma and beta, and the core
 reloads the configuration by itself. A fabric reset alone clears the
 shadow set, ``CTRL``, ``ERROR`` and ``CONFIG_VALID``, while the stream runs
-on with the active set.
+on with the active set. Software then writes and commits the shadow set
+again, or a later core reset stops the stream until it does.
 An AHB transfer addressed while ``hrst_n`` is low is not lost silently. It
 ends with ERROR and changes nothing, after the release for a fabric reset
 alone and during the reset while the core is in reset too, so software
@@ -515,8 +521,9 @@ Scan
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
 450 flops each as stitched (360 at most in run 017), and a change may
 lengthen one up to 500. Each chain stays within one clock domain, and two
-of them are on ``hclk`` (chains 11 and 18). The SDC gives each scan pin the clock of its chain,
-with 40% of that clock's period outside the block on both sides.
+of them are on ``hclk`` (chains 11 and 18). The SDC times every
+``scan_in`` and ``scan_out`` pin against both ``clk`` and ``hclk``, with
+400 ps outside the block in every mode (4% of the 10 ns shift period).
 ``test_mode`` takes the reset pins past their synchronizers, so the top
 controls both resets directly in test. Both inputs are static in each mode,
 and in functional use the top ties them low.
@@ -785,7 +792,8 @@ reason as release 2.0's.
 as for release 2.0. On the release candidate every model port arc was
 within 1.84 ps of the block's own timing at SS, TT and FF.
 
-The grade is not signed off. Two runs of the locked bench fail at 0.909 ns
-on a timing assumption of the bench itself, on release 2.0's RTL as well,
-and sign-off's coverage and mutant checks need every run to pass (see the
+The grade is signed off as release 2.1 at commit 16f45d7. In run 044
+``make signoff`` ended SIGNOFF PASS at every configuration, and the grade's
+release bars passed. Its bench is the locked bench with a correction of two
+clock-ratio assumptions that fail at 0.909 ns (runs 039 and 043, see the
 release notes).

@@ -171,8 +171,9 @@ and fall while ``in_valid`` is low.
 Rows and lengths
 ~~~~~~~~~~~~~~~~
 
-A row is a sequence of beats. Its first beat's ``in_mode`` sets its function,
-and ``in_mode`` on later beats is ignored. Each function has a programmed row
+A row is a sequence of beats. ``in_mode`` on its first beat alone sets its
+function. ``in_mode`` on later beats is ignored, and no register selects,
+enables or overrides the function. Each function has a programmed row
 length (``SM_LEN``, ``LN_LEN``, ``GELU_LEN``) of 8 to 1,024 elements, a
 multiple of 8. A row closes at the first of these two beats:
 
@@ -228,8 +229,9 @@ Output stream
 -------------
 
 A beat leaves on a rising ``clk`` edge where ``out_valid`` and ``out_ready``
-are both high. While ``out_valid`` is high and ``out_ready`` low,
-``out_data`` and ``out_last`` hold. Every row of m elements gives m/8 output
+are both high. Once ``out_valid`` is raised, it stays high and ``out_data``
+and ``out_last`` hold until the beat leaves, unless a core reset drops the
+beat. Every row of m elements gives m/8 output
 beats, lane i of output beat j being element 8j+i of the row, and
 ``out_last`` marks the row's last beat. Rows leave in the order they
 arrived. ``out_ready`` may be low for any time; no result is lost.
@@ -241,9 +243,11 @@ The slave decodes 4 KiB. Only word transfers (``ahb_hsize`` 2, address bits
 1:0 zero) are accepted. Every register read and write and every gamma or
 beta write completes with an OKAY response, unless this section gives an
 ERROR for it. Writes to ``CTRL``, ``SM_LEN``, ``LN_LEN`` and ``GELU_LEN``
-take one wait state, because their response depends on the write data.
-Every other transfer has no wait state. A read right behind a write to the
-same register returns the new value. An ERROR takes two cycles (``ahb_hreadyout``
+take one wait state, because their response depends on the write data. No
+other transfer has a wait state, and a transfer refused for its size or its
+address bits 1:0 gets ERROR without one at any address, these four included.
+A read right behind a write to the same register returns the new value. An
+ERROR takes two cycles (``ahb_hreadyout``
 low and ``ahb_hresp`` high, then both high), and a transfer answered with
 ERROR changes nothing, except that from release 1.3 most refused gamma and
 beta writes set ``ERROR.TABLE`` (see Errors). IDLE and BUSY transfers get a zero-wait OKAY.
@@ -371,24 +375,42 @@ Configuration
 
 The registers from ``SM_LEN`` to ``GELU_SHIFT`` form the shadow set. The core
 works from its own active copy, so a shadow write never changes a row in
-flight. Writing ``CTRL`` with ``COMMIT`` set copies the shadow set, at the end
-of that write, into a held set and starts a commit. The held set is not
+flight. Writing ``CTRL`` with ``COMMIT`` set copies the shadow set into a held
+set and starts a commit on the rising ``hclk`` edge that ends the write's
+wait state, one cycle before the write ends with OKAY. The held set is not
 cleared by ``hrst_n``. The core then closes its input at the next row
 boundary, waits until every row it has taken has left at the output, copies
-the held set into its active set and reopens the input. ``COMMIT_PENDING``
-reads 1 from the commit write until the core's acknowledgement has returned
-to ``hclk``. It also reads 1 while a reload after a core reset is in
-flight, and a ``COMMIT`` written then gets ERROR, so the held set never
-changes while a request to the core is up. A commit never splits a row: each row is computed entirely with
-one configuration.
+the held set into its active set and reopens the input. The first row with
+the new set is taken on the fifth rising ``clk`` edge after the edge that
+starts the commit at the earliest, so with ``hclk`` at more than four ``clk``
+periods it can be taken before the write has ended. ``COMMIT_PENDING`` reads
+1 from the commit write until the core's acknowledgement has returned to
+``hclk``, and while a reload request is up. A ``COMMIT`` written then gets
+ERROR, so the held set never changes while the core can apply a request. A
+commit never splits a row: each row is computed entirely with one
+configuration.
 
 After a core reset the core has no active set. It asks the fabric side for
 the held set, which comes back through the same commit path, and keeps
-``in_ready`` low until it has it. ``CONFIG_VALID`` is set when the first
-commit's acknowledgement returns to ``hclk`` and is cleared by ``hrst_n``.
-A core reset during a commit still leaves the core with the new set, because
-the reload that follows the reset fetches the held set. While it is clear, a core leaving reset waits for
-the next commit. A fabric reset alone leaves the core's active set in place.
+``in_ready`` low until it has it. While the core is in reset, the fabric
+side raises reload requests one after another and the core acknowledges
+each without applying it, so ``COMMIT_PENDING`` reads 0 for a few ``hclk``
+cycles between two requests, and can do so once more just after the core
+leaves reset. A single 0 after a core reset therefore does not mark the end
+of the reload. A ``COMMIT`` accepted in such a gap is applied once the core
+is out of reset.
+
+``CONFIG_VALID`` is set when the first commit's acknowledgement returns to
+``hclk`` and is cleared by ``hrst_n``. A core reset during a commit still
+leaves the core with the new set, because the reload that follows the reset
+fetches the held set. While ``CONFIG_VALID`` is clear, a core leaving reset
+waits for the next commit. A reload in flight when the fabric reset acts
+either completes, and the core runs on the held set with ``CONFIG_VALID``
+clear, or is dropped, and the core waits for the next commit. Only a core
+that leaves reset by the second rising ``clk`` edge after the slave enters
+reset can still load it, no later than the second rising ``clk`` edge after
+the next ``hclk`` edge, on which the fabric reset drops the request. A
+fabric reset alone leaves the core's active set in place.
 
 Gamma and beta
 ~~~~~~~~~~~~~~
@@ -429,9 +451,11 @@ Errors
 ~~~~~~
 
 ``LENGTH`` and ``MODE`` are set by the core and cross to ``hclk`` through a
-four-phase handshake, a few cycles of each clock after the row that set them
-is taken. They stay set until software writes 1 to them. A clear and a new
-event in the same cycle leave the flag set. An event still crossing when
+four-phase handshake, a few cycles of each clock after the beat that raises
+them is taken. That beat is the reserved row's first beat for ``MODE`` and
+the beat that closes the row for ``LENGTH``. They stay set until software
+writes 1 to them. A clear and a new event in the same cycle leave the flag
+set. An event still crossing when
 ``rst_n`` falls may be lost, and one crossing when ``hrst_n`` falls may set
 its flag again after the release.
 
@@ -543,7 +567,8 @@ low).
    * - both
      - both of the above, except that the slave answers as a default slave
        once it sees the core reset (see below)
-     - The core waits for a commit before it raises ``in_ready``.
+     - The core waits for a commit before it raises ``in_ready``, unless a
+       reload that the fabric reset cuts completes (see Configuration).
 
 ``hrst_n`` resets the block's fabric side only. The bus master and the
 interconnect keep running through it, as the rules below assume. A reset
