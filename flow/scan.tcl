@@ -37,11 +37,12 @@ proc scan_load {iterm} {
   return 1
 }
 
-# The single flop that a flop's output feeds on its D pin, through at most one buffer or inverter, or "".
-# Scan links are left out, so a flop keeps its follower once the chains are stitched.
+# The single flop that a flop's output feeds on its D pin, through at most three buffers or inverters
+# (the inverter of a QN flop and hold buffers), or "". Scan links are left out, so a flop keeps its
+# follower once the chains are stitched.
 proc follower {flop} {
   set net [[$flop findITerm QN] getNet]
-  for {set hop 0} {$hop < 2} {incr hop} {
+  for {set hop 0} {$hop < 4} {incr hop} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![scan_load $iterm] ? $iterm : [continue]} }]
     if {[llength $loads] != 1} { return "" }
@@ -52,6 +53,31 @@ proc follower {flop} {
     set net [[$inst getFirstOutput] getNet]
   }
   return ""
+}
+
+# A synchronizer's first stage: a flop whose data comes, through at most buffers and inverters, from a
+# flop on another clock
+proc first_stage {flop} {
+  set source [net_source [[$flop findITerm D] getNet]]
+  if {$source eq "" || [catch {$source findITerm CLK} clock] || $clock eq "NULL"} { return 0 }
+  expr {[clock_root $source] ne [clock_root $flop]}
+}
+
+# A chain's flops in the units that a reorder keeps together: each synchronizer's first stage with the
+# second stage that follows it, and every other flop alone
+proc chain_units {flops} {
+  set units {}
+  set previous ""
+  foreach flop $flops {
+    if {$previous ne "" && [first_stage $previous] && [follower $previous] eq $flop} {
+      lset units end [list $previous $flop]
+      set previous ""
+      continue
+    }
+    lappend units [list $flop]
+    set previous $flop
+  }
+  return $units
 }
 
 # The clock port behind a register, through buffers, inverters and clock gates

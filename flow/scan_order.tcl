@@ -4,8 +4,8 @@
 # on different leaves or behind different gates, and a link between two such flops needs hold buffers
 # in shift. Once the tree is built each chain keeps its flops and its ports and is put in order leaf by
 # leaf: leaves in the west half of the chain go up, the rest come down, so both ends stay near the scan
-# pins, and the flops of each leaf follow nearest first. A flop that feeds only the next one, such as a
-# synchronizer stage, stays in front of it.
+# pins, and the flops of each leaf follow nearest first. A synchronizer's first stage stays in front of
+# its second stage.
 
 source flow/scan.tcl
 
@@ -90,18 +90,7 @@ proc order_chains_by_leaf {} {
     incr links_before [same_leaf_links $flops]
     incr links [expr {[llength $flops] - 1}]
 
-    # units of a flop and the flops that only it feeds
-    set units {}
-    set unit {}
-    foreach flop $flops {
-      if {[llength $unit] && [follower [lindex $unit end]] eq $flop} {
-        lappend unit $flop
-      } else {
-        if {[llength $unit]} { lappend units $unit }
-        set unit [list $flop]
-      }
-    }
-    lappend units $unit
+    set units [chain_units $flops]
 
     # leaves with their units and centres
     set leaves {}
@@ -123,29 +112,45 @@ proc order_chains_by_leaf {} {
     set up [lsort -integer -index 1 [lmap place $places { expr {[lindex $place 0] < $middle ? $place : [continue]} }]]
     set down [lsort -integer -decreasing -index 1 [lmap place $places { expr {[lindex $place 0] >= $middle ? $place : [continue]} }]]
 
-    # each leaf's units nearest first from where the chain stands
+    # Each leaf's units nearest first from where the chain stands. A unit can end on another leaf, and the
+    # chain then goes on with that leaf's units while it has any, so that the link out of the unit stays
+    # within one leaf.
     lassign [inst_centre [lindex $flops 0]] x y
+    set sequence [lmap place [concat $up $down] { lindex $place 2 }]
     set order {}
-    foreach place [concat $up $down] {
-      set remaining [dict get $leaves [lindex $place 2]]
-      while {[llength $remaining]} {
-        set best 0
-        set best_distance -1
-        set index 0
-        foreach unit $remaining {
-          lassign [inst_centre [lindex $unit 0]] ux uy
-          set distance [expr {abs($ux - $x) + abs($uy - $y)}]
-          if {$best_distance < 0 || $distance < $best_distance} {
-            set best $index
-            set best_distance $distance
+    set current ""
+    while {[dict size $leaves]} {
+      if {![dict exists $leaves $current]} {
+        foreach leaf $sequence {
+          if {[dict exists $leaves $leaf]} {
+            set current $leaf
+            break
           }
-          incr index
         }
-        set unit [lindex $remaining $best]
-        set remaining [lreplace $remaining $best $best]
-        lappend order {*}$unit
-        lassign [inst_centre [lindex $unit end]] x y
       }
+      set remaining [dict get $leaves $current]
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach unit $remaining {
+        lassign [inst_centre [lindex $unit 0]] ux uy
+        set distance [expr {abs($ux - $x) + abs($uy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set unit [lindex $remaining $best]
+      set remaining [lreplace $remaining $best $best]
+      if {[llength $remaining]} {
+        dict set leaves $current $remaining
+      } else {
+        dict unset leaves $current
+      }
+      lappend order {*}$unit
+      lassign [inst_centre [lindex $unit end]] x y
+      set current [leaf_net [lindex $unit end]]
     }
     if {[llength $order] != [llength $flops]} { error "$port: [llength $order] flops ordered of [llength $flops]" }
 

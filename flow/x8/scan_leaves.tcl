@@ -4,8 +4,8 @@
 # several chains, and the chains cross between leaves about 1,900 times. A link between two leaves needed
 # a hold buffer in shift five times as often as a link within one (run 031). Once the tree is built, each
 # leaf's flops move to the chain of their clock that holds most of them, as long as that chain stays
-# within its length limit, and flow/scan_order.tcl then puts every chain in leaf order. A flop and the
-# flops that only it feeds (a synchronizer's stages) move together.
+# within its length limit, and flow/scan_order.tcl then puts every chain in leaf order. A synchronizer's
+# first stage and its second stage move together.
 
 set block [ord::get_db_block]
 set limit $::env(SCAN_MAX_CHAIN)
@@ -18,18 +18,7 @@ set crossings_before 0
 foreach port $ports {
   lassign [chain_from $block $port] flops buffer
   set output_buffer($port) $buffer
-  set units {}
-  set unit {}
-  foreach flop $flops {
-    if {[llength $unit] && [follower [lindex $unit end]] eq $flop} {
-      lappend unit $flop
-    } else {
-      if {[llength $unit]} { lappend units $unit }
-      set unit [list $flop]
-    }
-  }
-  lappend units $unit
-  set units_of($port) $units
+  set units_of($port) [chain_units $flops]
   set old_flops($port) $flops
   incr crossings_before [expr {[llength $flops] - 1 - [same_leaf_links $flops]}]
   dict lappend chains_of_clock [clock_root [lindex $flops 0]] $port
