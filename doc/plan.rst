@@ -534,7 +534,10 @@ the chains hold at most 360 each, which leaves room for flops added by an
 ECO under the limit of 500. The four flops of the two reset synchronizers
 stay out of the chains, because ``test_mode`` takes the reset pins past
 them in test. The data synchronizers are plain flops and are scanned like
-any other flop, but no chain ends on a synchronizer's first stage.
+any other flop, but each first stage is directly followed on its chain by
+its own second stage. Its only scan load is then the second stage's scan
+input, next to it, and no chain ends on it. Our check on the chain
+description of every layout fails where a pair is split.
 
 The scan flops are ``SDFH*`` cells, whose only output is ``QN``. The
 functional flops are ``DFFHQN*`` cells, which have ``QN`` only as well, so
@@ -693,7 +696,14 @@ configuration registers and the write sides of gamma (south pair) and beta
 The scan chains are stitched by location before the tree exists. Once it is
 built, each chain keeps its flops and ports and is put in order leaf by
 leaf, so that most links join two flops of one leaf and need no hold
-buffer in shift.
+buffer in shift. Only a synchronizer's two stages move as a pair, found as
+a flop whose data comes from a flop on the other clock and the flop that
+alone takes its output, with the scan links left out of that search. Every
+other flop moves alone. Keeping every flop together with the flops that it
+alone feeds, as the stitch does, left a pipeline stage's flops tied across
+the stages' own gates and leaves, which cost 2,000 links within a leaf at 8
+lanes, about 400 hold buffers at 4 lanes and a global route over capacity
+in both eight-lane layouts (run 045).
 
 Hold is repaired after the tree and again after global routing, at both
 corners, to a margin of 20 ps on the estimated parasitics. Two parts make it
@@ -1462,8 +1472,8 @@ link between two leaves needed a hold buffer in shift five times as often
 as a link within one (run 031). Once the tree is built, the derivative
 therefore moves each leaf's flops to the chain of their clock that holds
 most of them, within the 450-flop limit, before the chains are put in leaf
-order. A flop and the flops that only it feeds move together, so no chain
-ends on a synchronizer's first stage.
+order. A synchronizer's first stage and its second stage move together, as
+in the 4-lane block, so no chain ends on a first stage.
 
 Hold repair
 ~~~~~~~~~~~

@@ -186,15 +186,16 @@ proc lanes_of {bits} {
 }
 
 # The scalar unit's multiplier is a dense array of adders at mid-height, whose wires ran one track short
-# of the adjusted capacity there. Its logic keeps one free site on each side in placement.
+# of the adjusted capacity there, once with no free site beside its cells and again with one (run 045).
+# Its logic keeps two free sites on each side in placement, as the grade's does.
 set scalar_logic {}
 foreach inst [array names backward] {
   if {$backward($inst) == (1 << 33) && ![info exists forward($inst)]} {
     lappend scalar_logic [$inst getName]
   }
 }
-set_placement_padding -instances $scalar_logic -left 1 -right 1
-puts "Lane bands: [llength $scalar_logic] cells of the scalar unit's logic padded by a site on each side"
+set_placement_padding -instances $scalar_logic -left 2 -right 2
+puts "Lane bands: [llength $scalar_logic] cells of the scalar unit's logic padded by two sites on each side"
 
 set count [lrepeat 8 0]
 foreach inst $lanes {
