@@ -259,7 +259,9 @@ Stream and bus timing
 
 The budgets count from the mean clock arrival at the block's port registers.
 Each output comes from a flop, and each input goes into a register
-(``out_ready`` into the output skid register only).
+(``out_ready`` into the output skid register only). ``in_ready`` and
+``out_valid`` also pass a gate with the core's synchronized reset, so that
+neither port takes or gives a beat on the edge after the core enters reset.
 
 .. list-table::
    :header-rows: 1

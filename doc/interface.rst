@@ -50,7 +50,8 @@ Ports
      - out
      - 1
      - clk
-     - input beat accepted when high together with ``in_valid``; from a flop
+     - input beat accepted when high together with ``in_valid``; a flop
+       masked by the core's synchronized reset
    * - ``in_data``
      - in
      - 128
@@ -70,7 +71,7 @@ Ports
      - out
      - 1
      - clk
-     - output beat valid; from a flop
+     - output beat valid; a flop masked by the core's synchronized reset
    * - ``out_ready``
      - in
      - 1
@@ -615,6 +616,11 @@ rises, and an address phase taken on that edge gets ERROR. A held transfer
 shows the first ERROR cycle after the third edge and ends on the fifth. A
 transfer taken on the third edge or later is served. In scan test, where
 the pin acts directly, a held transfer ends on the third edge after
-``hrst_n`` rises. The core leaves reset on the second
+``hrst_n`` rises.
+
+The core enters reset on the second rising ``clk`` edge after ``rst_n``
+falls. The synchronized reset masks ``in_ready`` and ``out_valid`` from that
+edge on, so no beat is taken or leaves on the next edge, and the engine
+offers its beat again after the reset. The core leaves reset on the second
 rising ``clk`` edge after ``rst_n`` rises, and a beat offered then is taken
 once the core holds its set.

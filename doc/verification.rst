@@ -738,6 +738,14 @@ the placed design. Each was seen to fail once on a bad input.
        ns, then ``ahb_hreadyout 1, ahb_hresp x at 30.3 ns``, and end with
        ``XPROP FAIL: 7 errors``. Both runs of the RTL pass there, for the
        same reason
+   * - synchronizer pairs (``make sync-pairs``)
+     - on the chain description of the layout, each synchronizer's first
+       stage is directly followed by its own second stage, so that its
+       output drives no scan link to another flop and no scan output. The
+       pairs come from the layout netlist, each second stage traced back to
+       its first through the inverter and buffers on its ``D`` pin
+     - the layouts of releases 1.4, 2.0 and 2.1, as make rebuilt them at
+       commit 580e15d: 10, 10 and 7 of their 10 pairs split (run 045)
    * - clock report (``make clock-report``)
      - insertion at most 350 ps and skew at most 80 ps on ``clk`` at SS over
        every flop and memory clock pin, at each corner and mode, and the
@@ -780,7 +788,32 @@ the placed design. Each was seen to fail once on a bad input.
      - the database of run 007, which has no spare cells, and one spare
        input disconnected
 
-Sign-off runs the two extra benches on the RTL only, so
+Reset entry at the stream ports
+-------------------------------
+
+The interface has ``in_ready`` and ``out_valid`` low while the core is in
+reset, and the core enters reset on the second rising ``clk`` edge after
+``rst_n`` falls. An extra bench of every level (``tests/reset_entry_tb.sv``,
+top ``nlu_reset_entry_tb``, with the top and the scan width set by
+defines) commits a configuration and streams 16-beat GELU rows with
+``in_valid`` and ``out_ready`` held high. It then resets the core alone ten
+times, with the pin falling at 0.04, 0.14 and so on to 0.94 of a ``clk``
+period after an edge, each time while both ports are high, for 8 cycles.
+From the edge after the entry edge through the second edge after the
+release, ``in_ready`` or ``out_valid`` high fails the run, and it names the
+phase, the edge and whether a beat was taken or left. It also fails if a
+phase never finds both ports high, if fewer than ten resets run, or if the
+stream does not come back at its full rate within 2,000 cycles.
+
+On the RTL before the port mend (commit 580e15d) it fails with 20 errors at
+each level, one ``in_ready`` and one ``out_valid`` line a phase, all on the
+edge after the entry edge, and ten beats more go in and out than with the
+mend. With the mend it passes at 4 lanes, at 8 lanes and in the grade at
+0.909 ns (run 045). It runs GELU traffic only, with ``out_ready`` high, in
+functional mode, and checks no data, which the main bench's ``resets`` run
+does.
+
+Sign-off runs the extra benches on the RTL only, so
 ``make netlist-benches`` runs every run of both entries on the synthesized
 and on the layout netlist, in the four-state simulator from all X, and
 ``make signoff`` runs it with the checks above. There the reset assertions
