@@ -373,6 +373,11 @@
   task automatic test_events();
     int tries;
     $display("error events");
+
+    // Refused gamma and beta writes of the earlier tests may have set TABLE.
+    write_word(ADDR_ERROR, 32'd4);
+    expect_read(ADDR_ERROR, 32'd0, "after clearing TABLE");
+
     pulse_error(1'b0);
     wait_error_flags(2'b01, "length event");
     write_word(ADDR_ERROR, 32'd2);
