@@ -953,6 +953,16 @@ reset. Run 012 brings back the hold of a cut or taken transfer and its ERROR
 after the release for a fabric reset alone, and keeps the default slave for
 the time that the core is in reset too. It adds four flops (run 012 record).
 
+Two later changes are in ``rtl/`` as well (run 045). ECO 1's ``TABLE`` flag,
+below, is part of the AHB slave, so ``rtl/`` holds release 1.4's function.
+``in_ready`` and ``out_valid`` are their flops ANDed with the core's
+synchronized reset, because the flops clear only on the edge after the
+reset is asserted and the ports must refuse a beat on that edge. Since
+then every block is laid out in full from ``rtl/``: the 4-lane block
+(release 1.5), the eight-lane block (release 2.2) and the grade (release
+2.3). The metal-only ECOs below made releases 1.3 and 1.4 from release
+1.2's database, and their scripts run at commit 580e15d.
+
 ECO 1
 -----
 
@@ -1192,9 +1202,8 @@ Design and sources
        ``SCAN_CHAINS`` at 32. The file is outside the 4-lane file list.
        The GDS, LEF, Liberty and netlist carry this name.
    * - RTL
-     - ``rtl/`` with ECO 1's RTL patch, in a copy under ``build/x8/src``
-       (``make x8-sources``), so the function is release 1.4's, the
-       ``TABLE`` flag included
+     - ``rtl/``, in a copy under ``build/x8/src`` (``make x8-sources``),
+       so the function is release 1.4's, the ``TABLE`` flag included
    * - Bench
      - The bench with ECO 1's patch and ``x8/x8_tb.patch``, which changes
        only the instance's module name and the width of the scan vectors.
@@ -1549,7 +1558,7 @@ The chip can then run its matrix engines at 1.1 GHz, and the top takes
 either macro into the same column of four: the outline, the pins, the scan
 pairs, the reset rules and the cycle behaviour are release 2.0's, so the
 floorplan, the bus routing and the residual delay of the top do not change.
-Release 2.0 stays as it is, and ``make`` keeps building it to the digit.
+The eight-lane block and the grade are laid out from the same ``rtl/``.
 
 Design and sources
 ~~~~~~~~~~~~~~~~~~
