@@ -477,3 +477,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 13,653 (grade)
      - SIGNOFF PASS for all five, the grade on the corrected bench (coverage 99.8% and 99.2%, mutants 29 of 30 and 20 of 20, three faults caught); released line to the digit, seven sums; peaks 12.6 to 15.7 GB; 162 minutes; the grade's release bars pass (mutants 27 of 30 by the main bench, mutant 3 unproved), its record unchanged
+   * - 045
+     - 81877e2, 409b6e1, dd17b67
+     - the port mend and the synchronizer pairs: the reset-entry bench before and after, the pair check on the released layouts, the three blocks laid out again and judged at global routing, their record runs
+     - +28.6 (4 lanes), +26.8 (8 lanes), +15.1 (grade at 0.909 ns)
+     - 0
+     - +13.3, +2.4, +12.0
+     - 0
+     - 0
+     - 8,116, 13,306, 13,652
+     - bench fails 20 errors at each level before the mend, passes after; pairs split 10, 10 and 7 of 10 in releases 1.4, 2.0 and 2.1, none now; every unit kept lost 2,000 same-leaf links and left a track over capacity in both eight-lane layouts, so only synchronizer pairs stay together; the eight-lane scalar unit padded by two sites
