@@ -9,8 +9,9 @@ protocols are specified in the interface document (Merlin-NLU interface),
 and the floorplan and clocking in the specification (Merlin-NLU
 specification, sections Floorplan and Clocks, resets and crossings). The
 sizes below are those of the frozen outline (Merlin-NLU specification,
-section RTL freeze), and the figures those of release 1.2, made by run 017
-in ``runs/``.
+section RTL freeze). The block handed off is release 1.5, laid out in full
+from the RTL in run 045, and the figures below come from its sign-off in
+run 046 unless another run is named.
 
 Outline and pins
 ----------------
@@ -88,7 +89,7 @@ the top connects its grid to them (the LEF abstract gives both layers as
 pins). The block's static drop, from its M9
 pins to the cells, is held within 3% per rail (19 mV at 0.63 V) at the
 workload's power, with each memory counted at 2.5 mW. The figures below
-are sign-off's, at TT on the workload run of the testbench (run 017), and
+are sign-off's, at TT on the workload run of the testbench (run 046), and
 every one that involves a memory is an estimate, because the memory has a
 typical view only.
 
@@ -97,15 +98,15 @@ typical view only.
 
    * - Part
      - Power
-   * - Logic, clock tree and their leakage (clock 2.38 mW, sequential
-       3.95 mW, combinational 3.50 mW)
-     - 9.83 mW
+   * - Logic, clock tree and their leakage (clock 2.34 mW, sequential
+       3.99 mW, combinational 3.41 mW)
+     - 9.75 mW
    * - Eight memories, the model's own figure
      - 5.74 mW
    * - Eight memories, 2.5 mW each as the specification counts them
      - 20.0 mW
    * - Sign-off's ``power_mw``, the sum
-     - 35.6 mW
+     - 35.5 mW
 
 The memories' own power is low because each macro's ``rclk`` and ``wclk``
 are gated by the wrapper's registered requests, so a macro is clocked only
@@ -114,14 +115,14 @@ Units). On the workload a row or exponential macro reads and writes on
 10.6% of the cycles and takes 0.71 mW, gamma and beta 0.75 mW. A steadier
 stream raises that figure in proportion to the duty: reading and writing
 on every other cycle would cost about 2.8 mW a macro. Without the gates the
-model charged 40.9 mW for the eight (release 1.1).
+model charged 40.9 mW for the eight (release 1.1, run 015).
 
 The static IR drop is computed with each memory at its model's power plus
-the 2.5 mW that the specification counts it at: 1.07% on ``VDD`` (7.5 mV
-at 0.7 V) and 1.02% on ``VSS``. The drops of the two levels add, so the
-chip's budget must leave room for the top grid's drop to these pins on top
-of the block's 1.1%, which leaves the top 1.9% of the 3% if it is shared
-out that way.
+the 2.5 mW that the specification counts it at: 1.06% on ``VDD`` (7.45 mV
+at 0.7 V) and 1.00% on ``VSS`` (7.00 mV). The drops of the two levels add,
+so the chip's budget must leave room for the top grid's drop to these pins
+on top of the block's 1.06%, which leaves the top 1.9% of the 3% if it is
+shared out that way.
 
 Clocks
 ------
@@ -151,7 +152,7 @@ The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
 with a known internal delay and balance the four copies against each other
 and against the engines. The table gives the insertion (latest clock pin)
-and skew over every flop and memory clock pin in run 017.
+and skew over every flop and memory clock pin in run 046.
 
 .. list-table::
    :header-rows: 1
@@ -162,27 +163,35 @@ and skew over every flop and memory clock pin in run 017.
      - ``hclk`` insertion
      - ``hclk`` skew
    * - SS
-     - 264.8 ps
-     - 45.1 ps
-     - 180.6 ps
-     - 23.6 ps
+     - 281.2 ps
+     - 61.7 ps
+     - 188.4 ps
+     - 20.9 ps
    * - TT
-     - 192.9 ps
-     - 34.8 ps
-     - 131.6 ps
-     - 21.2 ps
+     - 209.2 ps
+     - 51.3 ps
+     - 136.1 ps
+     - 18.6 ps
    * - FF
-     - 153.4 ps
-     - 29.0 ps
-     - 104.4 ps
-     - 19.9 ps
+     - 169.3 ps
+     - 46.6 ps
+     - 107.2 ps
+     - 17.7 ps
 
-The earliest ``clk`` pins are the memories' (219.7 ps at SS), which are
-clocked ahead of the registers that launch into them through their request
-gates (Merlin-NLU specification, section Clock tree). Over the flops alone
-the skew at SS is 27.4 ps, and the mean arrival at the port registers,
-which the port budgets count from, is 227.4 ps. Release 1.1 had 258.8 ps
-of insertion at SS and memories from 207.9 ps.
+The earliest ``clk`` pins are the memories' (219.5 ps at SS, the write
+clock of buffer A's lower macro), which are clocked ahead of the registers
+that launch into them through their request gates (Merlin-NLU
+specification, section Clock tree). The latest are the read address
+registers of buffer B's lower macro. Over the flops alone the skew at SS
+is 53.4 ps, and the mean arrival at the port registers, which the port
+budgets count from, is 232.4 ps.
+
+The block's own hold slack at sign-off is +14.6 ps at FF, +29.2 ps at TT
+and +41.3 ps at SS in the functional mode, and +13.3, +26.8 and +41.3 ps
+in scan shift, where the worst paths at FF and TT run from ``in_data`` into
+the input port's registers. The top's flat timing can read a block's
+internal hold a few ps worse, so it has those figures to spend. The setup
+slack is +28.6 ps at SS in the functional mode.
 
 The Liberty models hold the block's own OCV in their setup and hold arcs
 (5% on cells and nets, 10% on the memories), but not in their
@@ -383,13 +392,17 @@ three SPEF files hold the same parasitics.
      - Every port arc of each model is within 10 ps of the routed block's
        own timing at that corner.
 
+All four passed in run 046. The largest difference between a model arc and
+the block's own timing was 5.80 ps at SS, 3.54 ps at TT and 2.59 ps at FF,
+each on the hold arc of ``in_valid``.
+
 Throughput and latency
 ----------------------
 
 The block is built with ``LANES`` = 4, so each stream beat of eight elements
 takes two cycles inside and throughput is half the 8-lane figure. The
 workload run of the testbench measures the steady-state row times below
-(run 017).
+(run 046).
 
 .. list-table::
    :header-rows: 1
@@ -418,79 +431,39 @@ in flight (Merlin-NLU interface, section Input stream).
 Spare cells
 -----------
 
-The layout carries 582 spare cells in 52 clusters for metal-only changes,
+The layout carries 584 spare cells in 52 clusters for metal-only changes,
 1% of the placed cells. Each cluster holds two NAND2, two NOR2, an INVx1,
 an INVx2, a BUFx2, an AO21 and an OA21 (RVT), a scan flop (``SDFHx1``) on
 ``clk``, and a ``TIELOx1`` that ties every spare input low. Clusters in the
-tiles that hold ``hclk`` registers have a second flop on ``hclk`` (10 in
+tiles that hold ``hclk`` registers have a second flop on ``hclk`` (12 in
 all). One cluster stands in each tile of a 10 by 4 grid over the core, and a
 second one in each of the twelve tiles with the most lane cells. The spare
 outputs are open, the spare flops hang on their clock trees and are not in
 the scan chains, and all of them are kept out of repair. The spare cell
 report of the views lists every spare with its place, its input ties and
-whether a change uses it (156 in the west third, 235 in the middle third and
-191 in the east third, run 020).
+whether a change uses it (153 in the west third, 273 in the middle third and
+158 in the east third, none used, run 046).
 
-Release 1.3
------------
+The ``TABLE`` flag
+------------------
 
-Release 1.3 is release 1.2's layout with ECO 1, a metal-only change that
-adds ``TABLE``, bit 2 of ``ERROR``. The flag is set by a gamma or beta write
-that the slave refuses with ERROR (Merlin-NLU interface, section Errors).
-Software that sees an imprecise bus fault during a table load can read it
-to learn that a table word was lost, and clears it by writing 1 to bit 2.
-The ``ID`` value is that of release 1.2, and every copy on a chip is of the
-same release. A driver for both releases tests the flags of ``ERROR`` bit
-by bit, because release 1.3 can return bit 2 set where release 1.2 always
-returned 0.
+Bit 2 of ``ERROR``, ``TABLE``, is set by a gamma or beta write that the
+slave refuses with ERROR (Merlin-NLU interface, section Errors). Software
+that sees an imprecise bus fault during a table load can read it to learn
+that a table word was lost, and clears it by writing 1 to bit 2. ``ID``
+(0x4E4C_5504) does not tell a block with the flag from one without it,
+where bit 2 reads 0. Every copy on a chip is of the same release, and a
+driver tests the flags of ``ERROR`` bit by bit rather than comparing the
+whole register with zero.
 
-Every cell of release 1.2 keeps its master and its place, filler cells
-included, and the supply layers M8 and M9 and the vias between M7 and M9
-are unchanged. Only signal wires on M2 to M6 and the vias between M1 and M6
-changed, on 25 nets: the 8 new nets of the change, the 11 existing nets
-whose pins changed (9 tapped signals and the tie nets of two clusters), and
-6 neighbours that the router moved (run 020). The change uses 8 spare cells, the ``hclk`` flop and six gates of
-the cluster ``spare_5_1_0`` beside the slave's error registers and one
-``AO21`` of the cluster ``spare_5_1_1``. 522 of the 530 spare gates and
-flops stay free for later changes.
-
-The block's ports, pins, abstract and pin placement file are those of
-release 1.2, so the top's floorplan, routing and grid stay as they are. The
-netlist, the Liberty models, the SPEF and the GDS of release 1.3 come from
-the ECO database (``build/views-eco1``) and replace release 1.2's. The flag's
-flop is outside the scan chains, like every spare, so the chains and their
-lengths are unchanged, and scan test does not reach that flop. Release 1.4
-closes that gap.
-
-Release 1.4
------------
-
-Release 1.4 is release 1.3 with ECO 2, a metal-only change that puts the
-``TABLE`` flop on a scan chain, so the block is fully scanned again. The
-function, the registers and ``ID`` are those of release 1.3.
-
-The flop (``spare_5_1_0_flop_hclk``) is flop 74 of chain 18, the ``hclk``
-chain from ``scan_in[18]`` to ``scan_out[18]``, between
-``u_gamma_beta.u_sram_gamma.wmask_reg[20]`` and
-``u_config_sync.held_reg[133]``. The chain grows from 314 to 315 flops. No
-inverter was added, so its inversion from scan input to scan output changes
-from 0 to 1, and every flop behind the new one shows its bit inverted at
-``scan_out[18]`` against release 1.3. Pattern generation at the top must
-therefore take release 1.4's chain description. The other 23 chains are
-unchanged.
-
-Three pins changed: the flop's SI and SE, which left their cluster's tie
-cell, and the SI of ``held_reg[133]``. Four nets were routed again (the
-old link's net, the flop's QN net, a branch of the ``scan_en`` tree and
-the cluster's tie net), with wires on M2 to M6 and vias between M1 and M6
-only. No cell was added, moved or resized, and M7 to M9 are unchanged
-(run 022). The change uses no new spare: 522 of the 530 spare gates and
-flops stay free, as in release 1.3.
-
-The abstract and the pin placement file are those of releases 1.2 and
-1.3. The netlist, the Liberty models, the SPEF, the GDS and the chain
-description of release 1.4 come from the ECO 2 database
-(``build/views-eco2``).
+The flag's flop (``u_ahb_regs.error_reg[2]``) is an ordinary register of
+the AHB slave, so the stitch puts it on an ``hclk`` chain with the rest of
+the fabric side, and the block is fully scanned (flop 20 of chain 10, see
+Scan). Pattern generation at the top must take the chain description of
+these views, ``merlin_nlu_scan_chains.txt``, because the order, length and
+inversion of every chain are those of this layout alone. Every view, the
+chain description included, is written by ``make views`` from the routed
+database of this layout into ``build/views`` (see Hand-off views).
 
 Estimates
 ---------
@@ -521,46 +494,50 @@ Scan
      - both at 10 ns
 
 The block has 24 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-450 flops each as stitched (360 at most in run 017), and a change may
-lengthen one up to 500. Each chain stays within one clock domain, and two
-of them are on ``hclk`` (chains 11 and 18). The SDC times every
-``scan_in`` and ``scan_out`` pin against both ``clk`` and ``hclk``, with
-400 ps outside the block in every mode (4% of the 10 ns shift period).
-``test_mode`` takes the reset pins past their synchronizers, so the top
-controls both resets directly in test. Both inputs are static in each mode,
+450 flops each as stitched (355 to 361 on ``clk`` and 314 on ``hclk`` in
+run 046), and a change may lengthen one up to 500. Each chain stays within
+one clock domain, and two of them are on ``hclk`` (chains 10 and 17). The
+SDC times every ``scan_in`` and ``scan_out`` pin against both ``clk`` and
+``hclk``, with 400 ps outside the block in every mode (4% of the 10 ns
+shift period). ``test_mode`` takes the reset pins past their synchronizers,
+so the top controls both resets directly in test. Both inputs are static in each mode,
 and in functional use the top ties them low.
 
 Every flop is on a chain except the unused spare flops and the four flops
-of the two reset synchronizers, which ``test_mode`` bypasses. Release 1.3
-is the exception: its ``TABLE`` flop is off the chains, and release 1.4
-puts it on chain 18.
+of the two reset synchronizers, which ``test_mode`` bypasses. Each data
+synchronizer's first stage is directly followed on its chain by its own
+second stage, so no chain ends on a first stage (``make sync-pairs``, 10
+pairs on the chains in run 046, none split).
 
 The scan flops have QN only, so a chain inverts once for each flop. The
 chain description, ``merlin_nlu_scan_chains.txt``, is written from the
 routed database and gives what pattern generation at the top needs. A line
-``chain 18 scan_in[18] scan_out[18] hclk 315 1`` gives the index, the two
+``chain 10 scan_in[10] scan_out[10] hclk 314 0`` gives the index, the two
 pins, the clock, the number of flops and the inversion from scan input to
 scan output. The flop lines under it follow in shift order, the first one
 nearest ``scan_in``. Each gives the position, the instance, the cell, the
 inversion from the scan input to the flop's state and the inversion from
 the state to the scan output. To load value v into a flop, the bit that
 reaches it is v XOR its first inversion, and a flop holding v shows v XOR
-its second inversion at the scan output. For example, release 1.4's
-``TABLE`` flop is flop 74 of chain 18 with inversions 1 and 0.
+its second inversion at the scan output. For example, the ``TABLE`` flop
+(``u_ahb_regs.error_reg[2]``) is flop 20 of chain 10 with inversions 1 and
+1, so a set flag is loaded with a 0 from ``scan_in[10]`` and shows a 0 at
+``scan_out[10]``.
 
 Eight-lane derivative
 ---------------------
 
 ``merlin_nlu_x8`` is the same block at 8 lanes, built as a macro of its own
 with its own module name, so its views and the chip model carry that name
-and a library can hold it beside release 1.4. It streams 8 elements a cycle
-and meets the specification's 8-lane throughput (287, 151 and 128 cycles a
-row on the workload) with a GELU latency of exactly 11 cycles, one less than
-release 1.4, so the chip's residual stream must be delayed by 11 cycles for
-it. ``ID`` reads 0x4E4C_5508. Ports, registers, programming, stream and bus
-budgets and the reset rules are those of the 4-lane block, apart from the
-scan ports. The derivative is release 2.0. The figures below are those of
-run 036, its release run, where a run is not named otherwise.
+and a library can hold it beside the 4-lane block. It streams 8 elements a
+cycle and meets the specification's 8-lane throughput (287, 151 and 128
+cycles a row on the workload) with a GELU latency of exactly 11 cycles, one
+less than the 4-lane block, so the chip's residual stream must be delayed
+by 11 cycles for it. ``ID`` reads 0x4E4C_5508. Ports, registers,
+programming, stream and bus budgets and the reset rules are those of the
+4-lane block, apart from the scan ports. The derivative handed off is release 2.2, laid out in full from
+the RTL in run 045. The figures below are those of its sign-off in run 046,
+where a run is not named otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -570,26 +547,26 @@ run 036, its release run, where a run is not named otherwise.
      - Run
    * - Width
      - 239.76 um
-     - 036
+     - 046
    * - Height
      - 119.88 um
-     - 036
+     - 046
    * - Column of four copies in R0
      - 239.76 by 479.52 um, channels aside
-     - 036
+     - 046
    * - Middle third without M7
      - x from 79.92 to 159.84 um, about 1,250 tracks at 0.064 um
-     - 033
+     - 046
    * - Lane band
      - 14.985 um, eight bands, lane 0 at the south
-     - 033
+     - 046
 
 The edges, layers and pin order are the 4-lane block's (Outline and pins
 above), scaled to the new height. Lane i's data pins sit in band i on both
 edges at a pitch of 0.576 um, with bit b of its output on the track of bit
 b of its input, so the top still routes each lane straight across. The
 stream control pins sit on the line between bands 3 and 4, at y = 59.94 um.
-The south edge holds 156 pins, 16 more than release 1.4's.
+The south edge holds 156 pins, 16 more than the 4-lane block's.
 
 .. list-table::
    :header-rows: 1
@@ -610,13 +587,15 @@ The south edge holds 156 pins, 16 more than release 1.4's.
      - M5
 
 The derivative has 32 scan chains, 30 on ``clk`` and 2 on ``hclk`` (chains
-12 and 24), with 320 to 450 flops a chain. Each ``scan_in[i]``
+12 and 24), with 311 to 450 flops a chain. Each ``scan_in[i]``
 sits beside its ``scan_out[i]``, half of the pairs in each outer third of
-the south edge. The 101 spare flops are stitched into the chains of their
+the south edge. The 102 spare flops are stitched into the chains of their
 clock, so every flop but the four reset synchronizer flops is on a chain,
 and a metal-only change that uses a spare flop leaves the chain description
-valid. The description, ``merlin_nlu_x8_scan_chains.txt``, has the format
-given under Scan.
+valid. Each data synchronizer's two stages stand next to each other on
+their chain, as in the 4-lane block. The description,
+``merlin_nlu_x8_scan_chains.txt``, has the format given under Scan, and
+pattern generation takes the one written with these views.
 
 The power on the workload at TT is an estimate, because the memories have a
 typical view only.
@@ -637,12 +616,13 @@ typical view only.
 
 The ``clk`` insertion counts every flop and memory clock pin, as for the
 4-lane block. The top balances each copy's ``clk`` pin as a sink with this
-internal delay, and it must not reuse release 1.4's figure, which is 61 ps
-shorter at SS. The latest pins are configuration copy registers of GELU
-lane 4, near the middle of the height, and the earliest is the write clock
-of buffer A's upper macro, which the memory clock rule sets ahead of its
-launch registers. Sign-off's own figures over the registers are 277.2 ps of
-latency and 49.0 ps of skew at SS.
+internal delay, and it must not reuse the 4-lane block's figure, which is
+43.3 ps shorter at SS. The latest pins are registers of lane 3's
+exponential unit, near the middle of the height, and the earliest is the
+write clock of the exponential buffer's lower macro, which the memory clock
+rule sets ahead of its launch registers. Sign-off's own figures at SS are
+281.3 ps of latency, which is the mean arrival at the port registers that
+the port budgets count from, and 39.5 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -654,34 +634,41 @@ latency and 49.0 ps of skew at SS.
      - ``hclk`` insertion
      - ``hclk`` skew
    * - SS
-     - 326.2 ps
-     - 255.1 ps
-     - 71.1 ps
-     - 214.8 ps
-     - 37.7 ps
+     - 324.5 ps
+     - 264.5 ps
+     - 60.0 ps
+     - 213.8 ps
+     - 31.7 ps
    * - TT
-     - 237.3 ps
-     - 183.9 ps
-     - 53.4 ps
-     - 152.3 ps
-     - 24.4 ps
+     - 241.1 ps
+     - 190.4 ps
+     - 50.6 ps
+     - 166.2 ps
+     - 31.2 ps
    * - FF
-     - 187.6 ps
-     - 143.7 ps
-     - 43.9 ps
-     - 121.2 ps
-     - 21.1 ps
+     - 195.3 ps
+     - 149.1 ps
+     - 46.2 ps
+     - 140.4 ps
+     - 35.5 ps
 
-The block's own hold slack at sign-off is +10.6 ps at FF, +19.0 ps at TT
-and +20.5 ps at SS, in both modes. Its hold repair keeps 14 ps over the
-flow's estimate, which is what the block itself needs (run 031), so the top's
-flat timing, which can read a block's internal hold a few ps worse, has
-those figures to spend.
+The block's own hold slack at sign-off is +2.5 ps at FF, +6.2 ps at TT
+and +5.0 ps at SS in the functional mode, and +2.4, +6.4 and +5.4 ps in
+scan shift. In every case the worst path is an AHB input
+(``ahb_hwdata[30]`` into the write data register of the gamma memory),
+with the minimum input delay of 0 counted from the mean clock arrival at
+the port registers. Between registers the worst hold slack is +10.7 ps at
+FF, +16.1 ps at TT and +20.0 ps at SS in both modes, on ``clk``. Hold
+repair keeps a margin of 14 ps over the flow's estimate, the gap between
+the flow's and sign-off's hold slack that run 031 measured. The top's flat
+timing, which can read a block's internal hold a few ps worse, has the
+figures above to spend, and on the AHB data inputs that is only a few ps.
+Setup closes with +26.8 ps at SS in the functional mode.
 
-The block's static drop from its M9 pins to the cells is 0.99% of the
-supply at worst, 6.97 mV on ``VSS`` and 6.69 mV on ``VDD`` at 0.7 V, with
+The block's static drop from its M9 pins to the cells is 1.00% of the
+supply at worst, 7.02 mV on ``VDD`` and 6.77 mV on ``VSS`` at 0.7 V, with
 each memory at its model's power plus 2.5 mW. The drops of the two levels
-add, so the top's grid may drop at most 2.01% to these pins if the 3% is
+add, so the top's grid may drop at most 2.00% to these pins if the 3% is
 shared out that way. The figure is an estimate for
 the same reason as the power.
 
@@ -698,30 +685,32 @@ into ``build/x8/views``, one corner a session, with every file named
 ``make x8-check-views`` run the checks of section Hand-off views on them,
 with the 32 scan pairs and the GDS's M7 over the middle third checked as
 well, and ``make x8-netlist-benches`` runs the extra benches on the
-synthesized and the layout netlists. Run 036 built and checked them on the
-release layout, where every model port arc was within 1.51 ps of the
+synthesized and the layout netlists. Run 046 built and checked them on the
+release layout, where every model port arc was within 1.43 ps of the
 block's own timing at SS, TT and FF.
 
 Speed grade at 1.1 GHz
 ----------------------
 
-``merlin_nlu_x8_1100`` is release 2.0 with ``clk`` at 0.909 ns, so the chip
-can run its matrix engines at 1.1 GHz. It drops into release 2.0's place
-in the column of four: the outline (239.76 by 119.88 um), the pin file,
-the 32 scan pairs, the power pins and the reset rules are release 2.0's,
-and so are the function, the registers and the cycle counts (287, 151 and
-128 cycles a row and a GELU latency of exactly 11), so the top keeps its
-floorplan, its bus routing and its residual delay. Only the module name
-differs, so a library can hold both macros. ``ID`` reads 0x4E4C_5508, as
-in release 2.0. The figures below come from the grade's release candidate
-(run 041), which make signoff rebuilt to the digit at the release commit
-16f45d7 (run 044).
+``merlin_nlu_x8_1100`` is the eight-lane block with ``clk`` at 0.909 ns, so
+the chip can run its matrix engines at 1.1 GHz. It drops into the
+eight-lane block's place in the column of four: the outline (239.76 by
+119.88 um), the pin file, the 32 scan pairs, the power pins and the reset
+rules are the eight-lane block's, and so are the function, the registers
+and the cycle counts (287, 151 and 128 cycles a row and a GELU latency of
+exactly 11), so the top keeps its floorplan, its bus routing and its
+residual delay. Only the module name differs, so a library can hold both
+macros. ``ID`` reads 0x4E4C_5508, as in the eight-lane block. The grade
+handed off is release 2.3, laid out in full from the RTL in run 045, and
+the figures below are those of its sign-off in run 046.
 
-The pin file that ``make x8-1100-views`` writes equals release 2.0's apart
-from the design name (``make x8-1100-check-pin-file``, 358 pins), and the
-pin-band check passes 19 of 19 on a fresh read of the abstract, the pin
-file and the GDS. The chain description has the format given under Scan,
-with 32 chains of 315 to 450 flops (``hclk`` on chains 11 and 24).
+The pin file that ``make x8-1100-views`` writes equals the eight-lane
+block's apart from the design name (``make x8-1100-check-pin-file``, 358
+pins), and the pin-band check passes 19 of 19 on a fresh read of the
+abstract, the pin file and the GDS. The chain description has the format
+given under Scan, with 32 chains of 316 to 450 flops (``hclk`` on chains
+13 and 24). The chains are the grade's own, so pattern generation takes
+the grade's description and not the eight-lane block's.
 
 The stream and bus budgets are unchanged in ns: 400 ps of input and 450
 ps of output delay on the streams and 1.25 ns on AHB-Lite, against a
@@ -734,19 +723,20 @@ asynchronous inputs are bounded at 0.909 ns inside the block.
    * - Part
      - Power at TT on the workload
    * - Logic, clock tree and their leakage
-     - 18.0 mW
+     - 18.3 mW
    * - Eight memories, the model's own figure
      - 8.7 mW
    * - Eight memories, 2.5 mW each as the specification counts them
      - 20.0 mW
    * - Sign-off's ``power_mw``, the sum
-     - 46.7 mW
+     - 47.0 mW
 
-The ``clk`` insertion counts every flop and memory clock pin, as for
-release 2.0, and the top balances the grade's ``clk`` pin with these
-figures, not release 2.0's. The latest pins are read address registers of
-the exponential buffer, and the earliest is the write clock of buffer B's
-upper macro.
+The ``clk`` insertion counts every flop and memory clock pin, as for the
+eight-lane block, and the top balances the grade's ``clk`` pin with these
+figures, not the eight-lane block's. The latest pins are read address
+registers of the beta memory, and the earliest is the read clock of buffer
+A's upper macro. Sign-off's own figures at SS are 266.9 ps of latency, the
+mean arrival at the port registers, and 45.0 ps of skew.
 
 .. list-table::
    :header-rows: 1
@@ -758,44 +748,48 @@ upper macro.
      - ``hclk`` insertion
      - ``hclk`` skew
    * - SS
-     - 308.3 ps
-     - 239.1 ps
-     - 69.2 ps
-     - 208.6 ps
-     - 35.3 ps
+     - 319.3 ps
+     - 252.8 ps
+     - 66.5 ps
+     - 205.6 ps
+     - 28.1 ps
    * - TT
-     - 227.5 ps
-     - 172.2 ps
-     - 55.2 ps
-     - 147.7 ps
-     - 23.4 ps
-   * - FF
+     - 230.8 ps
      - 182.9 ps
-     - 135.3 ps
-     - 47.6 ps
-     - 118.3 ps
-     - 21.6 ps
+     - 47.8 ps
+     - 152.7 ps
+     - 24.3 ps
+   * - FF
+     - 183.0 ps
+     - 141.7 ps
+     - 41.3 ps
+     - 126.8 ps
+     - 25.7 ps
 
-The block's own hold slack at sign-off is +11.0 ps at FF, +17.3 ps at TT
-and +23.8 ps at SS, in both modes, with the derivative's repair margin of
-14 ps. Hold does not depend on the period, so the top budgets it as for
-release 2.0.
+The block's own hold slack at sign-off is +12.0 ps at FF, +19.8 ps at TT
+and +28.3 ps at SS, in both modes, with the eight-lane block's repair
+margin of 14 ps. The AHB inputs have at least +13.5 ps at FF. Hold does not
+depend on the period, but the two layouts differ, so the top budgets each
+macro with its own figures. Setup closes at 0.909 ns with +15.1 ps at SS in
+the functional mode.
 
-The block's static drop from its M9 pins to the cells is 1.25% on ``VDD``
-(8.77 mV at 0.7 V) and 1.20% on ``VSS`` (8.41 mV), with each memory at its
-model's power plus 2.5 mW, so the top's grid may drop at most 1.75% to
+The block's static drop from its M9 pins to the cells is 1.21% on ``VDD``
+(8.48 mV at 0.7 V) and 1.22% on ``VSS`` (8.53 mV), with each memory at its
+model's power plus 2.5 mW, so the top's grid may drop at most 1.78% to
 these pins if the 3% is shared out that way. The block draws about 67 mA
 on each rail on the workload. Power and drop are estimates for the same
-reason as release 2.0's.
+reason as the eight-lane block's.
 
 ``make x8-1100-views`` writes the grade's views into
 ``build/x8_1100/views`` with every file named ``merlin_nlu_x8_1100``, and
 ``make x8-1100-check-liberty`` and ``make x8-1100-check-views`` check them
-as for release 2.0. On the release candidate every model port arc was
-within 1.84 ps of the block's own timing at SS, TT and FF.
+as for the eight-lane block. In run 046 every model port arc was within
+1.96 ps of the block's own timing at SS, TT and FF.
 
-The grade is signed off as release 2.1 at commit 16f45d7. In run 044
-``make signoff`` ended SIGNOFF PASS at every configuration, and the grade's
-release bars passed. Its bench is the locked bench with a correction of two
-clock-ratio assumptions that fail at 0.909 ns (runs 039 and 043, see the
-release notes).
+The grade is signed off as release 2.3 at commit 795da78. In run 046
+``make signoff`` ran every sign-off run against the release bars and ended
+SIGNOFF PASS for all three blocks, the grade with 30 checks passed. The
+synthesized netlists and routed DEFs of all three matched the md5 sums that
+run 045 recorded, so they are run 045's layouts. The grade's bench is
+the locked bench with a correction of two clock-ratio assumptions that fail
+at 0.909 ns (runs 039 and 043, see the release notes).

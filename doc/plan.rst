@@ -530,7 +530,7 @@ Scan and clock gating
 The block has full scan in 24 chains. Each chain stays within one clock
 domain, so no lockup latch is needed, and the ``hclk`` domain (627 flops,
 628 from release 1.4) takes two of them. The first synthesis gave 8,500 flops at 4 lanes, and
-the chains hold at most 360 each, which leaves room for flops added by an
+the chains hold at most 361 each, which leaves room for flops added by an
 ECO under the limit of 500. The four flops of the two reset synchronizers
 stay out of the chains, because ``test_mode`` takes the reset pins past
 them in test. The data synchronizers are plain flops and are scanned like

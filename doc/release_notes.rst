@@ -2,11 +2,107 @@ Merlin-NLU release notes
 ========================
 
 Merlin-NLU has been released as the 4-lane block ``merlin_nlu`` (releases
-1.0 to 1.4) and as the eight-lane block ``merlin_nlu_x8`` (release 2.0).
-Release 2.1 is the eight-lane block's 1.1 GHz grade ``merlin_nlu_x8_1100``.
-Releases 1.3 and 1.4 are metal-only changes (ECO 1 and ECO 2) of release
-1.2's routed database, so make must keep rebuilding that database to the
-digit. Run numbers refer to the records in ``runs/``.
+1.0 to 1.5) and as the eight-lane block ``merlin_nlu_x8`` (releases 2.0 and
+2.2). Releases 2.1 and 2.3 are the eight-lane block's 1.1 GHz grade
+``merlin_nlu_x8_1100``. Releases 1.3 and 1.4 were metal-only changes (ECO 1
+and ECO 2) of release 1.2's routed database, and their scripts run at
+commit 580e15d. Releases 1.5, 2.2 and 2.3 are full layouts of one ``rtl/``.
+Run numbers refer to the records in ``runs/``.
+
+Releases 1.5, 2.2 and 2.3
+-------------------------
+
+Releases 1.5, 2.2 and 2.3 are the 4-lane block, the eight-lane block and
+the 1.1 GHz grade laid out again from one ``rtl/``, with two faults mended
+that every earlier release had. They are signed off at commit 795da78
+(run 046).
+
+* The stream ports took and gave a beat on the edge after the core entered
+  reset. ``in_ready`` and ``out_valid`` were flops that the synchronized
+  reset cleared one edge after it was asserted, so a beat offered then was
+  taken and dropped, and an output beat of a dropped row left. Both are now
+  the flop ANDed with the synchronized reset. A new extra bench of every
+  level resets the core in mid-traffic at ten phases and fails on the RTL
+  of release 2.1 with 20 errors at each level (run 045).
+* The scan reorders after the clock tree split every synchronizer pair of
+  releases 1.4 and 2.0 and seven of the ten in release 2.1, so a first
+  stage drove a scan link to another flop from its possibly metastable
+  output. The follower search counted the scan links as loads. The
+  reorders now keep each first stage in front of its second stage and move
+  every other flop alone, and a new check on the chain description of each
+  layout holds every pair whole (run 045).
+
+The 4-lane block is a full layout of release 1.4's function: the
+``TABLE`` flag, which ECO 1 added by a metal-only change, is now part of
+the AHB slave in ``rtl/``, and its flop is on an ``hclk`` chain from the
+stitch. The metal-only line (release 1.2's database with ECO 1 and ECO 2)
+is no longer built, and its scripts (``eco/eco1.mk``, ``eco/eco2.mk``,
+``flow/eco1.tcl``, ``flow/eco2.tcl``, ``eco/eco1_rtl.patch``) run at commit
+580e15d. The eight-lane block pads its scalar unit's logic by two sites,
+as the grade does, after global routing ended a track over capacity there
+with one. Function, ports, pins, outline, cycle counts and the grade's
+period are unchanged. `layout.png <layout.png>`_, `x8_layout.png
+<x8_layout.png>`_ and `x8_1100_layout.png <x8_1100_layout.png>`_ show the
+three layouts.
+
+Results
+~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit
+795da78 ended SIGNOFF PASS for all three configurations with every own
+check passing, and it rebuilt the six released md5 sums (run 046). The
+figures, at SS unless a corner is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 2.2
+     - Release 2.3
+   * - Setup slack, ``func``
+     - +28.6 ps (1.4: +20.0)
+     - +26.8 ps (2.0: +21.1)
+     - +15.1 ps (2.1: +14.9)
+   * - Hold slack at FF
+     - +13.3 ps (+13.1)
+     - +2.4 ps (+10.6), on two AHB write-data inputs
+     - +12.0 ps (+11.0)
+   * - ``clk`` insertion and skew
+     - 281.2 and 61.7 ps (264.8 and 45.1)
+     - 324.5 and 60.0 ps (326.2 and 71.1)
+     - 319.3 and 66.5 ps (308.3 and 69.2)
+   * - Hold buffers
+     - 3,820
+     - 3,746 (4,199)
+     - 3,870 (3,954)
+   * - Placed and synthesized cells
+     - 54,607 and 47,355
+     - 89,026 and 79,390
+     - 93,091 and 83,312
+   * - SLVT share
+     - 10.2% (13.2%)
+     - 10.4% (11.8%)
+     - 11.7% (12.1%)
+   * - Workload power at TT, static drop (estimates)
+     - 35.5 mW, 1.06%
+     - 44.8 mW, 1.00%
+     - 47.0 mW at 1.1 GHz, 1.22%
+   * - Liberty port arcs against the block
+     - within 5.80 ps
+     - within 1.43 ps
+     - within 1.96 ps
+   * - Mutants at the release bars, main bench alone
+     - 29 of 30, 17 of 20 in control logic
+     - 28 of 30, 20 of 20
+     - 28 of 30 (2.1: 27 of 30), 20 of 20
+
+Coverage is 99.6% of lines and 99.5% of branches at 4 lanes and 99.8% and
+99.2% at 8 lanes. The cycle counts, the pin bands and the pin file are
+those of releases 1.4 and 2.0. The 4-lane block's larger arc difference is
+the hold of ``in_valid``, and the eight-lane block's least hold slack is on
+``ahb_hwdata[30]`` and ``[25]`` into the gamma memory's write data register
+(+2.5 and +3.6 ps at FF in ``func``), which the limit of 0 allows.
 
 Release 2.1
 -----------
@@ -136,9 +232,8 @@ tree, and hold repair uses a margin of 14 ps measured against sign-off.
 The plan is in the Merlin-NLU specification, section Eight-lane
 derivative, and its reviews are in the Merlin-NLU design review (D1 to D5
 and X1 to X5 for the plan, U1 to U8 for the change of unit order). Its
-runs are 024 to 036. `x8_layout.png <x8_layout.png>`_ shows the layout,
-and `x8_congestion.png <x8_congestion.png>`_ the global route before and
-after the change of unit order (run 034).
+runs are 024 to 036. `x8_congestion.png <x8_congestion.png>`_ shows the
+global route before and after the change of unit order (run 034).
 
 Sign-off
 ~~~~~~~~
@@ -646,8 +741,7 @@ five.
   split.
 * The hand-off views (GDS, LEF, Liberty at SS, TT and FF, pin placement,
   netlist, SPEF, SDC and the scan chain description) in ``build/views``.
-  `layout.png <layout.png>`_ shows the layout. At that scale the picture
-  of release 1.3's layout is the same file (run 020).
+  No picture of this layout is kept.
 
 Releases 1.1 and 1.0
 --------------------

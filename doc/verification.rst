@@ -1450,18 +1450,16 @@ some periods (run 039), so the correction is meant to join the lock.
        passing to failing (run 043).
    * - Does the bench pass at 0.909 ns?
      - All eleven runs on the RTL, and 22 of 22 on the synthesized and
-       routed netlists from four start states each (run 044).
+       routed netlists from four start states each (runs 044 and 046).
    * - Coverage and mutants
-     - 99.8% of lines and 99.2% of branches, 29 of 30 mutants and 20 of 20
-       in control logic, as release 2.0, with mutant 3 the survivor. The
-       main bench alone catches 27 of 30, and the assertion bench catches
-       mutants 10 and 14 (run 044). At the release bars that is one fewer
-       than release 2.0's 28, whose release run proved mutant 3
-       equivalent. The same proof did not finish in the grade's release
-       run.
+     - 99.8% of lines and 99.2% of branches. At the release bars the
+       main bench alone catches 28 of 30 mutants and 20 of 20 in control
+       logic, with mutant 3 proved equivalent and mutants 10 and 14
+       surviving, which the assertion bench catches (run 046, and CI on
+       commit c5f5527).
    * - Extra benches
-     - at 0.909 ns on both netlists (``make x8-1100-netlist-benches``): 22
-       of 22 runs pass (run 044). The memory-clock bench's ``ahb`` run and
+     - at 0.909 ns on both netlists (``make x8-1100-netlist-benches``): 24
+       of 24 runs pass, the reset-entry bench's included (run 046). The memory-clock bench's ``ahb`` run and
        the copy bench's ``commit`` run, which failed there in run 040, bind
        their checkers into the main bench's two corrected runs, so the
        correction reaches them with no change of their own.

@@ -487,3 +487,13 @@ One line for each run that decided something. Slack figures are for
      - 0
      - 8,116, 13,306, 13,652
      - bench fails 20 errors at each level before the mend, passes after; pairs split 10, 10 and 7 of 10 in releases 1.4, 2.0 and 2.1, none now; every unit kept lost 2,000 same-leaf links and left a track over capacity in both eight-lane layouts, so only synchronizer pairs stay together; the eight-lane scalar unit padded by two sites
+   * - 046
+     - 795da78
+     - GDS of releases 1.5, 2.2 and 2.3, whole sign-off of all three with the release bars, own checks, views (make signoff SIGNOFF_FLAGS=--release, clean clone beside the lock)
+     - +28.6, +26.8, +15.1 (grade at 0.909 ns)
+     - 0
+     - +13.3, +2.4, +12.0
+     - 0
+     - 0
+     - 8,116, 13,306, 13,652
+     - SIGNOFF PASS for all three at the release bars; six released sums rebuilt to the digit; synchronizer pairs 10 of 10 whole on each; mutants by the main bench 29 of 30, 28 of 30 and 28 of 30; peaks 11.7, 17.4 and 17.6 GB; 112 minutes
