@@ -101,5 +101,8 @@ Not run
 -------
 
 The capture test of the ``TABLE`` flop (``make scan-capture``) needs the
-net on that flop's output, which the new 4-lane layout names afresh, and it
-was not run. No separate run without the release bars was made.
+net on that flop's output, which synthesis names, so ``make signoff`` does
+not run it at 4 lanes. Run by hand afterwards on this run's 4-lane layout,
+with the net read from the layout netlist (``u_ahb_regs.error_reg[2]``,
+output ``_000035_``), it ended ``SCAN CAPTURE PASS: 4 cases``. No separate
+run without the release bars was made.
