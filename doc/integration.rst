@@ -144,9 +144,8 @@ Clocks
      - small tree near the south edge, measured
 
 Either clock may run at any lower frequency, at any ratio and phase to the
-other. Where ``clk`` then runs slower than ``hclk``, ``hrst_n`` must be held
-low for at least 8 ``clk`` cycles rather than 8 ``hclk`` cycles, alone or
-together with ``rst_n`` (see Resets).
+other, with the reset lengths that section Resets gives for a slower
+``clk``.
 
 The ``clk`` insertion counts all clock pins inside, the memories' included.
 Its limit of 350 ps lets the top treat each copy's ``clk`` pin as a sink
@@ -207,7 +206,9 @@ Resets
 low and may be asserted and released at any time, because each passes
 through a two-flop synchronizer in its domain. Each must be held low for at
 least 8 cycles of its own clock with that clock running, which is 8 ns for
-``rst_n`` and 20 ns for ``hrst_n``. The logic enters reset on the second
+``rst_n`` and 20 ns for ``hrst_n`` at the rated clocks, and ``hrst_n`` also
+for at least 8 ``clk`` cycles where ``clk`` is the slower (Merlin-NLU
+interface, section Resets). The logic enters reset on the second
 rising edge of its clock after the pin falls and leaves it on the second
 rising edge after the pin rises.
 
@@ -225,8 +226,8 @@ alone and during the reset while the core is in reset too, so software
 should wait for the release. ``hrst_n`` resets the block's fabric side
 only and assumes that the bus master keeps running. At power-up, after scan
 test and with any reset of the bus master or interconnect, both resets must
-be low together, with both clocks running, for at least 8 ``hclk`` cycles
-(20 ns). The interface document (Merlin-NLU interface, section
+be low together for at least their minimum lengths, with both clocks
+running (20 ns at the rated clocks). The interface document (Merlin-NLU interface, section
 Resets) gives the full behaviour.
 
 ``ahb_hready`` may come from an interconnect or be tied to the block's own
@@ -672,12 +673,8 @@ add, so the top's grid may drop at most 2.00% to these pins if the 3% is
 shared out that way. The figure is an estimate for
 the same reason as the power.
 
-The reset rules of section Resets hold unchanged. Each reset must be held
-low for at least 8 cycles of its own clock with that clock running (8 ns
-for ``rst_n``, 20 ns for ``hrst_n``). At power-up, after scan test and with
-any reset of the bus master or interconnect, both resets must be low
-together for at least 8 ``hclk`` cycles. ``test_mode`` takes both reset pins
-past their synchronizers, as in the 4-lane block.
+The reset rules of section Resets hold unchanged, and ``test_mode`` takes
+both reset pins past their synchronizers, as in the 4-lane block.
 
 ``make x8-views`` writes the derivative's views from its routed database
 into ``build/x8/views``, one corner a session, with every file named

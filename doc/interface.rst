@@ -519,11 +519,15 @@ Resets
 Each reset is taken into its own domain through a two-flop synchronizer,
 for assertion and release alike, so the logic enters and leaves reset on
 its own clock edges. Each reset must be held low for at least 8 cycles of
-its own clock, with that clock running. This covers the synchronizer, the
-pipeline clock gates' latches, which the reset forces open, and the deepest
-reset path. At power-up, after scan test, and for any reset of the bus
-master or the interconnect, both resets must be low together, with both
-clocks running, for at least 8 ``hclk`` cycles (20 ns).
+its own clock, with that clock running, and ``hrst_n`` also for at least 8
+``clk`` cycles where ``clk`` is the slower clock. The cycles of its own
+clock cover the synchronizer, the pipeline clock gates' latches, which the
+reset forces open, and the deepest reset path. The ``clk`` cycles let the
+core side see a commit request that the fabric reset drops before software
+can commit again and change the held set. At power-up, after scan test, and
+for any reset of the bus master or the interconnect, both resets must be
+low together for at least these lengths, with both clocks running (20 ns at
+the rated clocks).
 
 In scan test (``test_mode`` high) the reset pins bypass the synchronizers
 and act on the first rising edge at which they are low. A reset must then

@@ -471,11 +471,20 @@ A memory wrapper's capture gate opens on the edge after the macro's read
 edge, two edges after the read request is taken, and is not forced open.
 Its enable settles within the margin, and no
 beat leaves a memory wrapper during a reset in any case. So ``rst_n`` must
-stay low for 8 ns and ``hrst_n`` for 20 ns. In scan test the pins bypass the
-synchronizers, and the gate latches open in the low phase before the first
-reset edge, so only the deepest reset path is left: 2 edges. What each
-reset clears alone and together is given in the interface document
-(Merlin-NLU interface, section Resets).
+stay low for 8 ns and ``hrst_n`` for 20 ns.
+
+A fabric reset alone also drops a commit request that the core may not yet
+have applied, and the core can still apply it up to the second rising
+``clk`` edge after the drop, or the third if the first synchronizer stage
+goes metastable. Software can commit again, and change the held set, a few
+``hclk`` cycles after the release. Where ``clk`` is the slower clock,
+``hrst_n`` must therefore last at least 3 ``clk`` cycles, and we ask for 8,
+as for the core's own reset.
+
+In scan test the pins bypass the synchronizers, and the gate latches open
+in the low phase before the first reset edge, so only the deepest reset
+path is left: 2 edges. What each reset clears alone and together is given
+in the interface document (Merlin-NLU interface, section Resets).
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ started 0.37 ns later so that the two never share an edge. Every input
 changes on a falling edge, and every output is judged at the falling edge,
 half a cycle before the rising edge that takes it. This keeps the bench
 valid on netlists. Both resets are low from time zero, together for more than
-the 8 ``hclk`` cycles that the interface asks for at power-up. The core is
+the 20 ns that the interface asks for at power-up. The core is
 released after 24 cycles and the fabric side after 18 ``hclk`` cycles, so the
 slave spends its last cycles of reset in a fabric reset alone. No output is
 judged before its reset has been low for four cycles.
